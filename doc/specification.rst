@@ -86,7 +86,8 @@ frame numbers modulo 256. A lane whose number is behind another lane's
 (the difference is 1 to 127) drops its held beat and synchronizes again.
 When all four numbers are equal, all four lanes start on that beat in the
 same cycle. After the start, ``tuser[0]`` is not read again until the next
-``rst_n``.
+``rst_n``. Frame numbers exactly 128 apart are a fault of the sources: no
+lane is behind, and the lanes wait until the next ``rst_n``.
 
 A frame of the full detector is 131,072 beats per lane (1024 blocks). When
 ``tlast`` arrives on a beat other than the last of a block, the block is
@@ -200,15 +201,19 @@ it reserved at the block's first data word.
 Largest block
 ~~~~~~~~~~~~~
 
-Coded planes are largest at ``k`` = 9, where every code is 10 bits and at
-most one run of a plane can reach 512 (11 bits). A coded plane of ``c``
-ones then takes at most ``10c + 1`` bits, and this bound is above that of
-every other ``k`` for ``c`` of 2 or more (the reference model checks each
-``k`` by exhaustive search). A verbatim plane takes 1024 bits. A block
-therefore has at most ``10 (10T + 1)`` bits of data, and at ``T`` = 326
-that is 32,610 bits, or 255 data words, with the header 256 words. This is
-exactly the lane FIFO, so the hardware clamps the threshold to 326 and a
-larger register value cannot make a block that the FIFO cannot hold.
+A coded plane of ``c`` ones is largest at ``k`` = 9 once ``c`` is large:
+every code is then 10 bits and at most one run of the plane can reach 512
+(11 bits), so the plane takes at most ``10c + 1`` bits. At small ``k``
+sparse planes are dearer per one (at ``k`` = 0 every run of 8 or more is an
+18-bit escape), but their total stays lower. Over every ``k`` and every
+count up to 326 the largest coded plane is 3,261 bits, at ``k`` = 9 with 326
+ones, and the reference model checks this by an exact search over the
+shortest run for each code length. A verbatim plane takes 1024 bits. A
+block therefore has at most 32,610 bits of data at ``T`` = 326, or 255 data
+words, and with the header 256 words. This is exactly the lane FIFO, so the
+hardware clamps the threshold to 326 and a larger register value cannot
+make a block that the FIFO cannot hold. At 327 the worst block is 258
+words.
 
 Cycle counts
 ~~~~~~~~~~~~

@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before design work by independent reads of the
+requirements and the plan, each of which worked concrete cases through it.
+Every finding below was shown with a failing case and then fixed in the
+plan or the specification. The last column names the bench run (``+test=``)
+or the flow run that covers the case. Runs are described in the
+verification plan (*Waxwing-CMP verification*).
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Planes 9 to 5 coded with 1, 5, 17, 57 and 111 ones (191 in all).
+       Extraction that cannot overlap reads, or rounds up per plane, takes
+       131 to 142 cycles, so the input stalls three cycles a block and the
+       rate falls to 31.3 pixels per cycle.
+     - high
+     - Reads overlap extraction through a read-ahead buffer. A coded word
+       with ``n`` ones costs ``max(1, ceil(n/4))`` cycles and every other
+       word one, so the side is held at most ``80 + floor((N-1)/4)``
+       cycles, 127 at ``N`` = 191.
+     - ``workload``: that block in every lane, ``input_stall_cycles`` = 0
+   * - R2
+     - Output held off with 66-word blocks. After three blocks the lane
+       has 58 credits, the fourth block reserves slot 198 and its data
+       wraps onto the first block's unread header.
+     - high
+     - The first data word of a block costs two credits (itself and the
+       header slot), the header none.
+     - ``backpressure``: credits run out mid-block; output compared
+       bit-exact
+   * - R3
+     - Plane 7 coded with ones at pixels 3 and 40 and plane 6's first one
+       at pixel 10: the stream holds runs 3, 36 and 10, and nothing marks
+       the end of plane 7.
+     - high
+     - The header holds a verbatim bit and a 10-bit count of ones for
+       every plane. The reference model has a decoder.
+     - model round-trip tests on every case file; bench compares with the
+       model bit for bit
+   * - R4
+     - Blocks of two words: 256 credits allow 128 complete blocks while
+       the merger waits, more than any affordable queue of lengths.
+     - medium
+     - No length queue. Each FIFO counts complete blocks (0 to 128) and
+       the merger reads the length from the header in the FIFO.
+     - ``zeros``: all-zero blocks with the output held off for thousands
+       of cycles
+   * - R5
+     - Blocks of 64 coded words plus header and padding are 33 beats, so
+       four lanes need 132 beats per 128 cycles.
+     - medium
+     - Bits per pixel are counted on the output stream with header and
+       padding, so 8 bits per pixel is a block of at most 32 beats.
+     - ``workload``: 32-beat blocks on all lanes, ``pixels_per_cycle``
+       at least 31.6
+   * - R6
+     - The coder works on block ``n`` while block ``n+2`` enters. A table
+       copy at either boundary changes the threshold inside block ``n`` or
+       the segment table inside block ``n+2``.
+     - high
+     - The copy is made at the input block boundary. Only the first
+       requantizer stage reads the table, the selected fields travel with
+       the pixel, the threshold is taken with the block's first beat, and
+       the first block under new tables is flagged.
+     - ``ring``: commits in mid-traffic at several offsets
+   * - R7
+     - A commit to lane 1 and a write to lane 1 on the next ring cycle:
+       the write lands before or during the copy (a torn entry).
+       ``ring_rst_n`` alone clears the shadow while ``clk`` still sees the
+       request.
+     - high
+     - The shadow is frozen while request or acknowledge is high, and
+       writes are dropped and flagged. ``ring_rst_n`` clears the request at
+       once and the shadow two ring cycles later.
+     - ``ring`` (write during a pending commit); ``reset_ring``
+       (reset in each ring cycle of a handshake)
+   * - R8
+     - ``s_axis_tready`` is a register cleared by the same reset, so it is
+       still high in the first cycle of reset and a beat is lost.
+     - low
+     - ``tready`` is cleared from the fan-out stage one cycle ahead of the
+       lane's reset.
+     - bench assertion on every stream; ``reset_main``
+   * - R9
+     - Four chained find-first-and-clear steps over 128 bits take about 36
+       gate levels against about 17 in the period.
+     - medium
+     - Per-16-bit prefix counts are registered as each word enters the
+       read-ahead buffer, and a rank counter selects four ranks a cycle.
+     - placed timing of the lane at SS (runs table)
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Threshold 1023 and ``k`` = 6 in every plane from sparse blocks,
+       then a block with about 512 ones in each plane: 10 x 512 x 7 bits
+       is 280 words, more than the FIFO. The lane runs out of credits
+       before its header, the merger waits for that header and all four
+       lanes stop.
+     - high
+     - The hardware uses ``min(threshold, 326)``. At 326 the worst block
+       (ten coded planes at ``k`` = 9) is 255 data words and a header,
+       exactly the FIFO.
+     - ``largest``; model test of the bound over every ``k``
+   * - S2
+     - Dense blocks fill both sides. The side is released on the read of
+       a word with 125 ones, the transpose writes the next block into it
+       at once, and the header of the block still in the extractor is
+       built from the new block's counts.
+     - high
+     - The coder copies the block state (counts, threshold, flags) when
+       it takes the side and carries the copy until the header is sent.
+     - ``sides``
+   * - S3
+     - ``rst_n`` alone in mid-frame while the sources go on streaming.
+       Lanes resume at different beats, frame ends fall inside blocks, and
+       the merger mixes frames from then on.
+     - high
+     - After ``rst_n`` each lane discards input until a start of frame
+       and holds it. The top starts all four lanes together on the same
+       frame number, and a lane that is behind resynchronizes. The
+       statistics restart at every frame.
+     - ``reset_main``: sources continue through the reset
+   * - S4
+     - In dark frames only plane 0 has ones. After output backpressure
+       the next block's plane 0 starts before the last runs of the
+       previous block have reached the sums, so ``k`` is 7 where the
+       decoder expects 8.
+     - high
+     - ``k`` of a plane is computed only after the previous update of that
+       plane has landed.
+     - ``stats``: single-plane blocks after backpressure at a ``k``
+       boundary
