@@ -319,11 +319,13 @@ Where requests meet
    * - Commit to a lane whose commit is pending
      - Dropped and flagged as a write is; the pending commit goes on.
    * - Commit request meets an input block boundary
-     - The copy is made between the block's last beat and the next
-       block's first beat at the requantizer input; no block uses two
-       tables. With no block in progress the copy is made at once.
-   * - Beat arrives in the cycle of the copy
-     - If it is a block's first beat, that block uses the new tables.
+     - The copy is made in a cycle in which no block's first beat enters
+       the requantizer, between one block's last beat and the next
+       block's first beat, or at once when no block is in progress and no
+       beat enters. No block uses two tables.
+   * - First beat of a block in the cycle after the copy
+     - That block is the first under the new tables and carries
+       ``new_tables``.
    * - ``credit_return`` in the cycle a word is sent
      - Both count: the credit count gains two and loses the word's cost in
        the same cycle.

@@ -38,7 +38,7 @@ Clocks, modes and resets
      - configuration ring, asynchronous to ``clk``
    * - ``rst_n``
      - reset, active low
-     - at least 20 ``clk`` cycles
+     - at least 24 ``clk`` cycles
      - main reset, asynchronous at the port
    * - ``ring_rst_n``
      - reset, active low
@@ -81,13 +81,16 @@ pixels), so pixel ``i`` of a block is pixel ``i mod 8`` of beat
 After ``rst_n`` every lane is in frame synchronization. It accepts and
 discards beats until a beat with ``tuser[0]`` = 1 arrives, then holds that
 beat in its input buffer with ``tready`` low and reports the frame number
-to the top. When all four lanes hold a start beat, the top compares the
-frame numbers modulo 256. A lane whose number is behind another lane's
-(the difference is 1 to 127) drops its held beat and synchronizes again.
-When all four numbers are equal, all four lanes start on that beat in the
-same cycle. After the start, ``tuser[0]`` is not read again until the next
-``rst_n``. Frame numbers exactly 128 apart are a fault of the sources: no
-lane is behind, and the lanes wait until the next ``rst_n``.
+to the top. When all four lanes hold a start beat, the top takes the frame
+number of the lane whose start beat arrived last (the lowest lane number
+among those that arrived in the same cycle) as the target. Every lane whose
+number differs from the target drops its held beat and synchronizes again,
+while the target is kept, until all four hold the target number. All four
+lanes then start on that beat in the same cycle. After the start,
+``tuser[0]`` is not read again until the next ``rst_n``. The rule needs no
+comparison of frame numbers modulo 256, so it neither hangs nor cycles
+while the sources keep streaming. A source that never sends a start of
+frame holds the other lanes until it does.
 
 A frame of the full detector is 131,072 beats per lane (1024 blocks). When
 ``tlast`` arrives on a beat other than the last of a block, the block is
@@ -169,8 +172,7 @@ Rice statistics
 ~~~~~~~~~~~~~~~
 
 Each plane ``p`` has a run sum ``S[p]`` (16 bits) and a count ``N[p]``
-(6 bits). They start at 0 after ``rst_n`` and at the start of each block
-flagged as the start of a frame, so every frame can be decoded alone.
+(6 bits), both 0 after ``rst_n``.
 
 - ``k`` of a coded plane is the smallest value in 0 to 9 for which
   ``N[p] << k >= S[p]``, or 9 if there is none.
@@ -180,6 +182,11 @@ flagged as the start of a frame, so every frame can be decoded alone.
 - ``k`` of plane ``p`` is computed only after the update from plane ``p``
   of the previous block has landed, so the result does not depend on
   stalls or on how quickly the planes in between were skipped.
+- A block flagged as the start of a frame codes every plane with ``k`` =
+  0, and each of its plane updates replaces ``S[p]`` and ``N[p]`` instead
+  of adding to them. This is the same as clearing the sums at the frame
+  start, but cannot be undone by a late update from the previous frame,
+  so every frame can be decoded alone.
 
 Zero and verbatim planes leave the statistics unchanged.
 
@@ -291,9 +298,10 @@ statistics, the credits, the FIFOs and the merger, returns the active
 tables to their defaults, and puts every lane into frame synchronization.
 The ring domain keeps its state. A commit whose request is still high when
 ``rst_n`` ends is carried out again after it, so the active tables then
-hold the shadow. The minimum length of 20 ``clk`` cycles covers the
-synchronizer, the two fan-out stages and four ``ring_clk`` cycles, so the
-ring side of a commit handshake sees the acknowledge low.
+hold the shadow. The minimum length of 24 ``clk`` cycles (22.6 ns) keeps
+the acknowledge low for more than four ``ring_clk`` cycles (16 ns) after the
+synchronizer and the two fan-out stages, so the ring side of a commit
+handshake always sees it low.
 
 ``ring_rst_n`` alone clears the ring valid bits and the request at once,
 and the shadow tables two ring cycles later. The active tables keep their
@@ -301,6 +309,15 @@ values. A request caught by the reset commits whole tables or none,
 because the shadow stays intact until the main side has seen the request
 fall. The minimum length of 8 ``ring_clk`` cycles covers the synchronizer,
 the two-cycle delay and the acknowledge falling on the main side.
+
+Scan
+----
+
+Each lane has four scan chains, three on ``clk`` and one on ``ring_clk``,
+and the top has one on ``clk``. The flip-flops of the synchronizers are left
+out of the chains, so no chain ends on a synchronizer stage and the top's
+chain holds no ``ring_clk`` flip-flop. In the ``shift`` mode both clocks run
+at 10 ns with ``scan_en`` = 1.
 
 Clock-domain crossings
 ----------------------
