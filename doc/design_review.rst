@@ -153,3 +153,81 @@ Second review of the plan
        plane has landed.
      - ``stats``: single-plane blocks after backpressure at a ``k``
        boundary
+
+Review of the changed plan
+--------------------------
+
+The specification added frame synchronization, the threshold clamp, the
+copy of the block state, the statistics interlock, the header layout, the
+ring protocol and the reset lengths. That change was reviewed in the same
+way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Frame synchronization by a modular "behind" test. Lanes holding
+       frames 5 and 133 are 128 apart, so neither is behind and all four
+       wait for ever; skews of 129 to 255 frames start lanes on frames 256
+       apart; holding 0, 100, 200 and 200 makes every lane drop, again and
+       again.
+     - high
+     - The frame number of the lane whose start beat arrived last is the
+       target, kept until all four lanes hold it. Lanes with another
+       number drop and synchronize again.
+     - ``reset_main``
+   * - C2
+     - The restart at a start-of-frame block cleared the sums at the
+       block's start. A late update from the previous block (the end of
+       the frame, plane 0 with 120 ones in its last word) lands after the
+       clear, and plane 0 of the new frame is coded with a ``k`` that the
+       decoder does not expect.
+     - medium
+     - A start-of-frame block codes every plane with ``k`` = 0 and its
+       updates replace the sums instead of adding to them.
+     - ``stats``; ``escape`` (frame ends)
+   * - C3
+     - The block bound claimed that ``10c + 1`` bits at ``k`` = 9 is the
+       largest plane for every ``k`` once ``c`` is 2 or more. At ``k`` = 0
+       two escapes already take 36 bits.
+     - medium
+     - The bound is restated from the exact search over every ``k`` and
+       count. The FIFO result holds: 3,261 bits at most per plane up to
+       326 ones.
+     - model test of the bound
+   * - C4
+     - A dead link holds the other three lanes at frame synchronization,
+       and a source that stops in mid-block keeps a commit pending, with
+       no register that shows either.
+     - medium
+     - Not fixed in this revision. The status register shows only the
+       pending commit. Listed as an open item.
+     - none yet
+   * - C5
+     - A copy "at once" with no block in progress, in the cycle in which a
+       first beat enters the requantizer: that beat reads the old table
+       and the rest of its block the new one.
+     - medium
+     - The copy is made only in a cycle in which no first beat enters the
+       requantizer. The next block is the first under the new tables.
+     - ``ring``: commits at several offsets, compared bit-exact
+   * - C6
+     - A minimum ``rst_n`` of 20 cycles was said to cover the synchronizer,
+       the fan-out and four ring cycles, which add up to 21 or 22 cycles.
+     - low
+     - The minimum is 24 cycles, so the acknowledge stays low for more than
+       four ring cycles.
+     - ``reset_main`` at the minimum length
+   * - C7
+     - After ``rst_n`` alone the active tables are the defaults while a ring
+       read still shows the committed shadow with no commit pending.
+     - low
+     - Not fixed. The interface states that ``rst_n`` returns the active
+       tables to their defaults and a new commit is needed.
+     - none
