@@ -53,8 +53,9 @@ Clocks, modes and resets
      - ``scan_en`` = 1
      - both clocks at 10 ns
 
-Every flip-flop has a synchronous reset, because the ASAP7 scan flip-flops
-have no asynchronous reset. Each reset port enters a two-stage synchronizer
+Every control flip-flop has a synchronous reset, because the ASAP7 scan
+flip-flops have no asynchronous reset. Data registers that a valid bit
+qualifies have none. Each reset port enters a two-stage synchronizer
 in its own clock at the top. The main reset then passes two registered
 fan-out stages, so all lanes and the top leave reset in the same cycle. The
 first fan-out stage (``rst_early_n`` at the lane) clears the registered
