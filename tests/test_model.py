@@ -467,9 +467,14 @@ def test_round_trip_fails_on_corrupted_block(blocks, expected):
 
 # CASE FILES
 
+def data_lines(path):
+    # Generated case files open with a comment line
+    return [line for line in path.read_text().split('\n') if line.strip() and not line.startswith('//')]
+
+
 def read_lane_hex(path):
     beats = []
-    for line in path.read_text().split():
+    for line in data_lines(path):
         value = int(line, 16)
         assert len(line) == 35 and value >> 138 == 0, f'{path}: bad line {line}'
         beats.append((value & (1 << 128) - 1, value >> 128 & 1, value >> 129 & 0x1FF))
@@ -479,7 +484,7 @@ def read_lane_hex(path):
 def read_expect_hex(path):
     blocks = []
     words = []
-    for line in path.read_text().split():
+    for line in data_lines(path):
         value = int(line, 16)
         assert len(line) == 65 and value >> 257 == 0, f'{path}: bad line {line}'
         words += [value & (1 << 128) - 1, value >> 128 & (1 << 128) - 1]
@@ -497,7 +502,7 @@ def ring_commits(path):
     commits = [[] for _ in range(4)]
     if not path.exists():
         return commits
-    for line in path.read_text().split():
+    for line in data_lines(path):
         assert len(line) == 12, f'{path}: bad line {line}'
         word = wm.parse_ring_word(int(line, 16) & 0xFFFF_FFFF)
         lane = word['hop']
@@ -550,16 +555,25 @@ def expect_files():
     return [pytest.param(path, id=f'{path.parent.name}-{path.stem}') for path in paths]
 
 
-@pytest.mark.skipif(not expect_files(), reason='no expected-output case files in tests/cases yet')
+def single_outcome(path):
+    # A plan of one segment with one alternative: the stream has one outcome
+    plan = [int(line, 16) for line in data_lines(path.parent / f'plan{path.stem.removeprefix("expect")}.hex')]
+    return plan[0] == 1 and plan[1] & 0xFFFF == 1
+
+
 @pytest.mark.parametrize('path', expect_files() or [None])
 def test_case_expected_blocks(path):
-    # Every expected block must decode, and the stream must equal the
-    # model's, with the n-th flagged block taking the n-th commit.
+    # Every expected block must decode. Where timing leaves one outcome, the
+    # stream must also equal the model's, with the n-th flagged block taking
+    # the n-th commit; alternatives each start at a frame start.
     expected = read_expect_hex(path)
     assert expected, f'{path}: no block'
     decoder = Decoder()
     for words in expected:
         decoder.decode_block(words)
+    if not single_outcome(path):
+        assert parse_header(expected[0][0])['sof'], f'{path}: first alternative does not start a frame'
+        return
 
     lane = int(path.stem.removeprefix('expect'))
     lanes = [read_lane_hex(path.parent / f'lane{number}.hex') for number in range(4)]

@@ -1,0 +1,334 @@
+Waxwing-CMP verification
+========================
+
+The top-level testbench ``tb/waxwing_cmp_tb.sv`` drives all four lane
+inputs, the output ready and the configuration ring of ``waxwing_cmp`` and
+compares every output beat, bit for bit, with streams that the reference
+model computed ahead of the run. It was written from the specification and
+the interface document (*Waxwing-CMP specification*, *Waxwing-CMP
+interface*), not from the RTL. The design stands once as ``dut``, and the
+bench sees only its ports. The lane partition is tested where it stands, as
+``dut.u_lane0`` to ``dut.u_lane3``.
+
+Each run reads one folder of ``tests/cases/``, written by
+``tests/gen_cases.py`` from the model in ``model/``. The bench itself holds
+no test data and no model.
+
+Running the bench
+-----------------
+
+The bench is built once with Verilator and run from the repository root,
+once per run, with the run's name and the clock period::
+
+   verilator --binary --timing -j 4 -Wno-fatal --top-module waxwing_cmp_tb \
+       rtl/cmp_pkg.sv <the other rtl/*.sv> sim/*.sv tb/waxwing_cmp_tb.sv
+   obj_dir/Vwaxwing_cmp_tb +test=workload +period_ns=0.941
+
+The plusargs list of the sign-off configuration holds one ``+test=NAME``
+entry for each run below. A run passes when its last line is ``BENCH PASS``.
+``clk`` runs at ``+period_ns`` (a low phase of 470 ps and a high phase of
+471 ps at 0.941 ns) and ``ring_clk`` at 4 ns, so the two clocks are not
+related. Both resets are held from time 0 for 24 ``clk`` and 10 ``ring_clk``
+cycles, except in ``reset_both``.
+
+The case files are regenerated with ``python3 tests/gen_cases.py`` (all
+runs) or ``python3 tests/gen_cases.py NAME``. The generator is seeded, so
+the files repeat exactly. It takes about 25 seconds.
+
+Runs
+----
+
+The twelve runs together take about 2.5 seconds of simulation on one core
+with the RTL of this revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 22 18
+
+   * - Run
+     - Stimulus
+     - Checked beyond the output stream
+     - Review findings
+   * - ``workload``
+     - 24 blocks per lane in one frame, default tables, sources that never
+       pause and ``m_axis_tready`` always high. Most blocks are exactly 32
+       beats (seven verbatim planes and sparse coded planes), some 20 to 28.
+       Every lane carries the R1 block (planes 9 to 5 with 1, 5, 17, 57 and
+       111 ones, spread so that extraction takes longest) and a block of
+       191 coded ones that holds its side for exactly 127 cycles (a word
+       with 125 ones, a word with 65, one single one and seven verbatim
+       planes).
+     - ``FIGURE input_stall_cycles`` and ``FIGURE pixels_per_cycle`` over
+       cycles 512 to 2688
+     - R1, R5
+   * - ``dense``
+     - 14 blocks per lane: the 127-cycle block with eight verbatim planes,
+       192 coded ones, planes of 160 ones (coded) and 161 (verbatim),
+       all-ones planes, words with 4, 5, 8, 9, 12, 13, 16, 17 and 128 ones,
+       ten planes of 150 to 160 ones, all ten planes verbatim, single ones
+       at pixels 0 and 1023.
+     - input stalls of three cycles on every lane
+     -
+   * - ``backpressure``
+     - 16 blocks per lane of 66 lane words, every sixth 82 words.
+       ``m_axis_tready`` is low for cycles 300 to 1100, 1140 to 1700 and
+       2200 to 2900, and toggles every 1 to 6 cycles from 1700 to 2190, so
+       each lane runs out of credits inside a block.
+     - input and output stalls of three cycles
+     - R2
+   * - ``zeros``
+     - 140 all-zero blocks per lane (pixels below 64) in frames of 1 to 20
+       blocks, some ending after beat 1, 64 or 127. ``m_axis_tready`` is low
+       from cycle 50 to 17050, so every FIFO fills with 128 complete
+       two-word blocks and the lanes stall. The merger then sends 512
+       one-beat blocks back to back.
+     - input and output stalls
+     - R4
+   * - ``largest``
+     - The density threshold register is written to 1023 and committed in
+       every lane before the sources start. Sparse blocks with runs of
+       several hundred pixels drive ``k`` to 9 in every plane. Then comes a
+       block with 326 ones and one run of at least 512 in every plane (256
+       lane words, the whole FIFO) and, in the first frame, a block with 327
+       ones per plane, which is verbatim at the clamp. The output is held off
+       for 800 cycles around the first large block.
+     - ring read-back of 1023; input stalls
+     - S1
+   * - ``escape``
+     - Frames of 1 to 3 blocks numbered 254 to 5 across the wrap, ending on
+       beats 1, 2, 64, 100, 127 and 128 of a block. One frame's first beat
+       lacks the start bit, one frame has the start bit on a later beat and
+       other frame numbers on later beats. Runs sit at the edges ``q`` = 7
+       and 8 of each plane's ``k``, with escapes up to a run of 1023, runs of
+       0 and ones at pixel 1023.
+     -
+     - C2 (frame ends)
+   * - ``ring``
+     - Seven frames of three light blocks per lane. Full tables are written
+       by 49 ring words per lane and committed at 64, 121, 6 and 25 cycles
+       into an input block. Each commit is followed on the next three ring
+       cycles by a write, a commit and a status read to the same lane. Later
+       a few entries are rewritten and committed at 126, 2 and 40 cycles
+       into a block, and in lane 3 one ring cycle after lane 2. Reads of the
+       registers and of unused addresses, a write to an unused address, a
+       no-operation word and a word with a hop count of 5.
+     - every ``ring_out`` word; dropped and pending on the three words after
+       each commit; the shadow unchanged by the dropped write
+     - R6, R7, C5
+   * - ``reset_main``
+     - Frames of two light blocks. Tables committed in traffic, then
+       ``rst_n`` for 24 cycles three times with the sources streaming on:
+       in the middle of a frame; when lane 0 is two beats before a frame
+       start, the start beat then being offered in the first cycle after the
+       reset; and with commit words that reach the lanes while the main
+       logic is in reset. Lane 0 skips frame 255, so after the first reset
+       it holds frame 0 while lanes 1 to 3 hold frame 255 in the same cycle.
+     - reset rules below; every lane on the same frame after each reset;
+       shadow read back after the reset; the copy made again after the
+       third reset
+     - R8, S3, C1, C6, C7
+   * - ``reset_ring``
+     - Frames of two light blocks and five tables with density thresholds
+       150, 120, 90, 60 and 30. Three trials with the sources paused at a
+       frame end: ``ring_rst_n`` for 8 ring cycles falls 1 to 12 ring
+       cycles after a lane's commit word arrives, a different offset in
+       each lane. A fourth trial in traffic at 2, 9, 14 and 22 ring cycles,
+       and a ring reset with nothing pending. A ring word is sent in the
+       first ring cycle after each reset.
+     - whole old or whole new tables after every trial; status and shadow
+       reads after the resets
+     - R7
+   * - ``reset_both``
+     - 64 cycles of random inputs on every port before the first reset of
+       both domains at their minimum lengths. Tables committed in traffic,
+       then both resets together in mid-frame while a second commit to every
+       lane is pending, and again later with nothing pending. Before the
+       second, lane 3's frame ends 8 beats late and skips a number, so its
+       start beat arrives last with a number that the other lanes must
+       resynchronize to.
+     - default tables after both resets; ring access in the first ring
+       cycle after; every lane on the same frame
+     - C1
+   * - ``stats``
+     - Three verbatim blocks fill the FIFO, then blocks verbatim above plane
+       ``p`` ending in a coded plane ``p`` alternate with blocks coded in
+       plane ``p`` alone. Each of these moves ``k`` of plane ``p`` and most
+       leave ``N << k`` equal to ``S``. The output is ready one cycle in five,
+       so the lanes wait for credits inside blocks and the next block is
+       coded right after the current one. The first frame ends on a block
+       whose plane 0 has 120 of its ones in the last word, and the next frame
+       opens on plane 0.
+     - input and output stalls; the log lists the input beat of each long
+       stall
+     - S4, C2
+   * - ``sides``
+     - 12 dense blocks per lane whose last read word (plane 0 or 1, word 7)
+       holds 100 to 128 ones, with counts that change from block to block,
+       so the next block is written into the released side while the header
+       of the current one is still to be built.
+     - input stalls
+     - S2
+
+R3 is covered by the bit-exact comparison in every run and by the model's
+own round-trip tests. R9 is a timing finding and has no bench run.
+
+Expected streams
+----------------
+
+For each lane the generator writes the beats that the model produces from
+that lane's input, block after block. Where the RTL's timing decides
+something that the model cannot know, the expected stream is split into
+segments that start at frame starts, and a segment holds one alternative
+for each possible outcome:
+
+- A commit in traffic. The generator computes when the commit word reaches
+  the lane from the ring schedule, adds two to four ``clk`` cycles for the
+  synchronizer, and allows a lane's block to start between 0 and 20 cycles
+  after the cycle of its first beat index. Every block that could be the
+  first to enter after the copy gives one alternative (one or two in
+  practice). The header's ``new_tables`` flag and the coded data select
+  one.
+- A ring reset during a commit handshake. The tables after it are either
+  the old or the new ones, so both are alternatives. The alternatives of
+  later segments carry a table tag, and the bench keeps only those that
+  follow from the outcome it has seen.
+- A main reset. The generator places each reset where only one frame
+  start can follow it, and checks that every lane's first block after the
+  reset carries the same frame number. The stream before a reset may end
+  anywhere, since the blocks still in the pipeline are lost.
+
+The bench compares each output beat with every live alternative of the
+lane's current segment and drops those that differ. It fails when none is
+left. The log names the alternative that completed each open segment.
+
+The model keeps no timing, so it cannot say which of these outcomes is
+right. Each alternative is itself a complete model result, and everything
+in it (data, header, padding, ``tlast``) is checked exactly.
+
+Checks
+------
+
+Output stream:
+
+- Every beat equals the expected beat, ``tlast`` included.
+- ``m_axis_tuser`` follows the lane order 0, 1, 2, 3 from the first block
+  after each reset.
+- An offered beat stays, with the same data, until it is taken (an
+  assertion).
+- After the last expected block no beat arrives for 256 cycles.
+
+Resets. The bench samples ``rst_n`` at every ``clk`` edge. Because of the two
+synchronizer and two fan-out stages, the logic behind the ports is in reset
+at every edge at which ``rst_n`` was sampled low four edges earlier. At such
+edges ``m_axis_tvalid`` and every ``sK_axis_tready`` must be low, so no
+transfer is accepted while its logic is in reset. ``ring_out_valid`` must be
+low at every ring edge at which ``ring_rst_n`` was sampled low three and four
+edges earlier. After each main reset every lane with beats left must take
+one within 16 cycles of its logic leaving reset, since a lane in frame
+synchronization discards beats. Control outputs must not be unknown after
+the first reset, which matters only under a four-state simulator. Every
+reset event is at least the specified minimum (24 ``clk`` or 8
+``ring_clk`` cycles).
+
+Ring. Every word sent comes out on ``ring_out`` once and in order, with
+``hop`` decreased by four. The target lane sets ``done``. ``dropped`` and
+``pending`` are checked wherever the commit windows make them certain: the
+three words after an accepted commit find it pending, and words sent 60 ring
+cycles after it (16 with the sources paused) find it done. Read data follows
+the register map and the shadow that the generator keeps. Two fields are not
+checked, because the interface leaves them open: ``pending`` on the
+accepted commit word itself, and ``done`` on a no-operation word. Words that
+are inside the ring when its logic is reset may be lost.
+
+Run. Every run has a watchdog in ``clk`` cycles. A run ends when all input
+beats are taken, every lane has completed its expected stream, every ring
+word is back and every event has happened.
+
+Covers
+------
+
+Stalls of three or more cycles with the transfer that ends them are cover
+properties on every input and on the output, written as in *SVA cover
+property vs Covergroups*, section "Build it: temporal coverage in the
+interfaces", with one hit per stall. Verilator records cover properties only
+with ``--coverage-user``, so the bench counts the same sequences itself and
+prints ``COVER`` lines. A run whose plan relies on a stall fails when its
+cover is not hit (see the table above).
+
+Case files
+----------
+
+All files are hexadecimal, one value a line, for ``$readmemh``, and begin
+with a comment line that names the generator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - File
+     - Contents
+   * - ``laneK.hex``
+     - input beats of lane K: ``{2'b0, tuser[8:0], tlast, tdata[127:0]}``
+   * - ``expectK.hex``
+     - expected beats of lane K: ``{3'b0, tlast, tdata[255:0]}``, the
+       alternatives of every segment one after another
+   * - ``planK.hex``
+     - the segment count, then for each segment ``{reset[15:0],
+       alternatives[15:0]}`` followed by ``{pre[7:0], post[7:0],
+       beats[15:0]}`` for each alternative. ``reset`` is the main reset
+       after which the segment starts (0 for none), ``pre`` and ``post``
+       the table tags before and after (255 for any).
+   * - ``ring.hex``
+     - ring words: ``{ring cycles to wait before the word[15:0],
+       word[31:0]}``
+   * - ``ringout.hex``
+     - for each ring word, ``{bits checked[31:0], expected word[31:0]}``
+   * - ``events.hex``
+     - the event count, then ``{kind[7:0], argument[23:0], time[31:0]}``:
+       resets, ready levels and patterns, source gates, the measured
+       window, covers that must be hit and the watchdog
+   * - ``counts.hex``
+     - input beats of lanes 0 to 3, expected beats of lanes 0 to 3, ring
+       words
+
+Cycle 0 of ``clk`` is the first edge at which the main logic is out of its
+initial reset, and ring cycle 0 the same for ``ring_clk``. The generator
+uses the same time base to place ring words against input blocks.
+
+How the checkers were seen to fail
+----------------------------------
+
+Before the RTL was complete, the bench was run against a replay model of
+the top that sent the expected streams, outside the repository. One fault at
+a time was injected into it, and each made the run fail with the message of
+the intended checker:
+
+- a flipped data bit in one output beat;
+- a wrong ``m_axis_tuser`` on one beat;
+- ``sK_axis_tready`` cleared one cycle late in a reset;
+- a flipped ``done`` bit in one ring word;
+- the output stopped after 20 beats (watchdog);
+- ``m_axis_tvalid`` withdrawn during a stall;
+- the stall covers of ``dense`` and ``stats`` unhit, since the replay model
+  never stalls its inputs.
+
+A missing case file and a missing ``+period_ns`` also fail the run.
+
+Known gaps
+----------
+
+- The candidate windows for a commit are wide enough for any synchronizer
+  latency of two to four cycles and a block start up to 20 cycles late.
+  A copy one block early or late within that window is accepted.
+- The bench cannot see credits or FIFO contents. R2 and R4 are checked
+  only through the output stream and through the run finishing.
+- Whether the ``stats`` run codes two single-plane blocks back to back is
+  read from the log (an input stall at block ``n`` means blocks ``n-1``
+  and ``n-2`` were both held), not asserted.
+- The ring reset is not applied in the very ring cycle in which a commit
+  word arrives, and the phase between the two clocks is fixed by the bench.
+- A lane whose source never sends the target frame (open review item C4) is
+  not tested, since the design then waits by specification.
+- Scan is not exercised (``scan_en`` is 0).
+- ``zeros`` is the longest run (about 18,000 cycles), because the FIFO count
+  of 128 blocks needs 128 input blocks per lane.
