@@ -1,0 +1,168 @@
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(FLOW_HOME)/platforms/asap7
+BUILD := build/flow
+THREADS := 4
+
+OPENROAD := openroad -exit -no_splash -threads $(THREADS)
+YOSYS := yosys -q
+STAMP := flow/stamp
+
+LANE := $(BUILD)/cmp_lane
+TOP := $(BUILD)/waxwing_cmp
+LIB := $(BUILD)/lib
+
+LANE_RTL ?= $(shell jq -r '.files[]' designs/cmp_lane.json)
+TOP_RTL ?= $(shell jq -r '.files[]' designs/waxwing_cmp.json)
+
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+
+.PHONY: help synth-lane floorplan-lane pdn-lane global-lane place-lane clock-lane views-lane \
+	synth-top floorplan-top check-floorplan test-check-floorplan test-flow-checks \
+	early-lane early-top \
+	ci clean FORCE
+
+help:
+	@echo "make synth-lane            lane synthesis ($(LANE)/synth.v)"
+	@echo "make floorplan-lane        die, SRAMs, pins, taps and scan swap"
+	@echo "make pdn-lane              lane power grid"
+	@echo "make global-lane           global placement and scan stitching"
+	@echo "make place-lane            detailed placement and the timing report"
+	@echo "make clock-lane            lane clock tree (trial)"
+	@echo "make views-lane            lane abstract and timing views from placement (estimates)"
+	@echo "make synth-top             top synthesis, the lane as a black box"
+	@echo "make floorplan-top         strip floorplan on the lane abstract (estimate)"
+	@echo "make check-floorplan       floorplan and scan targets on the placed lane"
+	@echo "make test-check-floorplan  the same check must fail on tests/cases/floorplan_faults.tcl"
+	@echo "make test-flow-checks      the flow's own stops must fail on planted faults"
+	@echo "make early-lane early-top  signoff --early on the placed lane and the top netlist"
+	@echo "make ci                    everything CI runs from an empty build/"
+	@echo "make clean                 removes $(BUILD)"
+
+# LIBERTY
+# Yosys and ABC read the kit's compressed Liberty only once it is unpacked.
+SYNTH_GROUPS := AO_%_SS_nldm_211120 INVBUF_%_SS_nldm_220122 OA_%_SS_nldm_211120 SIMPLE_%_SS_nldm_211120
+SYNTH_LIBS := $(foreach vt,RVT LVT,$(patsubst %,$(LIB)/asap7sc7p5t_%.lib,$(subst %,$(vt),$(SYNTH_GROUPS)))) \
+	$(KIT)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	$(KIT)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+FLOP_LIB := $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+$(LIB)/%.lib: $(KIT)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+# SYNTHESIS
+SYNTH_ENV = CLOCK_PERIOD_PS=941 \
+	SYNTH_LIBS="$(SYNTH_LIBS)" \
+	FLOP_LIB="$(FLOP_LIB)" \
+	DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*" \
+	ABC_DRIVER="BUFx4_ASAP7_75t_R" \
+	ABC_LOAD_FF=5 \
+	TIE_HIGH="TIEHIx1_ASAP7_75t_R H" \
+	TIE_LOW="TIELOx1_ASAP7_75t_R L"
+
+synth-lane: $(LANE)/synth.v
+
+$(LANE)/synth.stamp: FORCE
+	@STAMP_SETTINGS='$(SYNTH_ENV)' $(STAMP) $@ $(LANE_RTL) flow/synth.tcl
+
+$(LANE)/synth.v: $(LANE)/synth.stamp $(SYNTH_LIBS)
+	$(SYNTH_ENV) BLOCK=cmp_lane BLOCK_DIR=$(LANE) RTL_FILES="$(LANE_RTL)" \
+	SYNTH_BLACKBOXES="" MACRO_LIBS="$(KIT)/lib/NLDM/fakeram7_128x64.lib" \
+	$(YOSYS) -l $(LANE)/synth.log -c flow/synth.tcl
+
+# LANE FLOW
+LANE_SETUP := flow/cmp_lane/setup.tcl $(FLOW_LIB)
+LANE_RUN = BLOCK_DIR=$(LANE) $(OPENROAD)
+
+floorplan-lane: $(LANE)/1_floorplan.odb
+pdn-lane: $(LANE)/2_pdn.odb
+global-lane: $(LANE)/3_global.odb
+place-lane: $(LANE)/4_place.odb
+
+$(LANE)/1_floorplan.stamp: FORCE
+	@$(STAMP) $@ $(LANE)/synth.v flow/cmp_lane/floorplan.tcl $(LANE_SETUP) constraints/cmp_lane_func.sdc
+$(LANE)/1_floorplan.odb: $(LANE)/synth.v $(LANE)/1_floorplan.stamp
+	$(LANE_RUN) -log $(LANE)/1_floorplan.log flow/cmp_lane/floorplan.tcl
+
+$(LANE)/2_pdn.stamp: FORCE
+	@$(STAMP) $@ $(LANE)/1_floorplan.odb flow/cmp_lane/pdn.tcl $(LANE_SETUP)
+$(LANE)/2_pdn.odb: $(LANE)/1_floorplan.odb $(LANE)/2_pdn.stamp
+	$(LANE_RUN) -log $(LANE)/2_pdn.log flow/cmp_lane/pdn.tcl
+
+$(LANE)/3_global.stamp: FORCE
+	@$(STAMP) $@ $(LANE)/2_pdn.odb flow/cmp_lane/global.tcl $(LANE_SETUP) constraints/cmp_lane_func.sdc
+$(LANE)/3_global.odb: $(LANE)/2_pdn.odb $(LANE)/3_global.stamp
+	$(LANE_RUN) -log $(LANE)/3_global.log flow/cmp_lane/global.tcl
+
+$(LANE)/4_place.stamp: FORCE
+	@$(STAMP) $@ $(LANE)/3_global.odb flow/cmp_lane/place.tcl $(LANE_SETUP) constraints/cmp_lane_func.sdc
+$(LANE)/4_place.odb: $(LANE)/3_global.odb $(LANE)/4_place.stamp
+	$(LANE_RUN) -log $(LANE)/4_place.log flow/cmp_lane/place.tcl
+
+clock-lane: $(LANE)/5_cts.odb
+
+$(LANE)/5_cts.stamp: FORCE
+	@$(STAMP) $@ $(LANE)/4_place.odb flow/cmp_lane/clock.tcl $(LANE_SETUP) constraints/cmp_lane_func.sdc
+$(LANE)/5_cts.odb: $(LANE)/4_place.odb $(LANE)/5_cts.stamp
+	$(LANE_RUN) -log $(LANE)/5_cts.log flow/cmp_lane/clock.tcl
+
+views-lane: $(LANE)/views/cmp_lane.lef
+
+$(LANE)/views.stamp: FORCE
+	@$(STAMP) $@ $(LANE)/4_place.odb flow/cmp_lane/views.tcl $(LANE_SETUP) constraints/cmp_lane_func.sdc
+$(LANE)/views/cmp_lane.lef: $(LANE)/4_place.odb $(LANE)/views.stamp
+	for corner in ss tt ff; do \
+	  CORNER=$$corner $(LANE_RUN) -log $(LANE)/views_$$corner.log flow/cmp_lane/views.tcl || exit 1; \
+	done
+
+# TOP FLOW
+synth-top: $(TOP)/synth.v
+
+$(TOP)/synth.stamp: FORCE
+	@STAMP_SETTINGS='$(SYNTH_ENV)' $(STAMP) $@ $(TOP_RTL) flow/synth.tcl
+
+$(TOP)/synth.v: $(TOP)/synth.stamp $(SYNTH_LIBS)
+	$(SYNTH_ENV) BLOCK=waxwing_cmp BLOCK_DIR=$(TOP) RTL_FILES="$(TOP_RTL)" \
+	SYNTH_BLACKBOXES="cmp_lane" MACRO_LIBS="$(KIT)/lib/NLDM/fakeregfile_128x64.lib $(KIT)/lib/NLDM/fakeram7_128x64.lib" \
+	$(YOSYS) -l $(TOP)/synth.log -c flow/synth.tcl
+
+TOP_SETUP := flow/waxwing_cmp/setup.tcl $(FLOW_LIB)
+TOP_RUN = BLOCK_DIR=$(TOP) LANE_VIEWS=$(LANE)/views $(OPENROAD)
+
+floorplan-top: $(TOP)/1_floorplan.odb
+
+$(TOP)/1_floorplan.stamp: FORCE
+	@$(STAMP) $@ $(TOP)/synth.v $(LANE)/views/cmp_lane.lef \
+	  flow/waxwing_cmp/floorplan.tcl $(TOP_SETUP) constraints/waxwing_cmp_func.sdc
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(LANE)/views/cmp_lane.lef $(TOP)/1_floorplan.stamp
+	$(TOP_RUN) -log $(TOP)/1_floorplan.log flow/waxwing_cmp/floorplan.tcl
+
+# CHECKS
+check-floorplan: $(LANE)/4_place.odb
+	BLOCK_DIR=$(LANE) $(OPENROAD) -log $(LANE)/check_floorplan.log tests/check_floorplan.tcl
+
+test-check-floorplan: $(LANE)/4_place.odb
+	@if BLOCK_DIR=$(LANE) FLOORPLAN_EDITS=tests/cases/floorplan_faults.tcl \
+	  $(OPENROAD) -log $(LANE)/check_floorplan_faults.log tests/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a floorplan with planted faults"; exit 1; fi
+	@for fault in $$(sed -n 's/^# fault: //p' tests/cases/floorplan_faults.tcl); do \
+	  grep -q "FAIL $$fault" $(LANE)/check_floorplan_faults.log || \
+	  { echo "check_floorplan missed $$fault"; exit 1; }; done
+	@echo "check_floorplan failed on every planted fault"
+
+test-flow-checks: $(LANE)/4_place.odb
+	BLOCK_DIR=$(LANE) $(OPENROAD) -log $(LANE)/check_flow_faults.log tests/check_flow_faults.tcl
+
+early-lane: $(LANE)/4_place.odb
+	signoff run signoff/cmp_lane.toml -j $(THREADS) --early $(LANE)/4_place.odb --out $(BUILD)/signoff/cmp_lane.early
+
+early-top: $(TOP)/synth.v $(LANE)/views/cmp_lane.lef
+	signoff run signoff/waxwing_cmp.toml -j $(THREADS) -D lane_views=$(LANE)/views \
+	  --early $(TOP)/synth.v --out $(BUILD)/signoff/waxwing_cmp.early
+
+ci: place-lane synth-top check-floorplan test-check-floorplan test-flow-checks early-lane early-top
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,222 @@
+Waxwing-CMP floorplan
+=====================
+
+The block is a strip between the link receiver to the north and the DMA
+engine to the south. From west to east it holds ``u_lane0``, ``u_lane1``,
+the top region with the lane FIFOs and the merger, ``u_lane2`` and
+``u_lane3``. Each lane is one hardened ``cmp_lane``. Lanes 0 and 1 are
+placed as drawn and lanes 2 and 3 mirrored about the y axis, so every
+lane's east edge, where its lane word leaves, faces the top region.
+
+Lane partition
+--------------
+
+Size
+~~~~
+
+The lane's size follows from its first synthesis (``runs/synthesis.rst``)
+and the partition utilization of 52%, counted as cells, taps and macros
+over the core, as the placement check counts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Standard cells from synthesis, ABC's buffers removed
+     - 6,503
+   * - Scan swap, 9,270 flops from ``DFFHQNx1`` (0.2916) to ``SDFHx1`` (0.3645)
+     - 676
+   * - Growth from placement repair, the clock tree and hold buffers (10%)
+     - 718
+   * - Tap and end cells (about 2,150 of 0.029)
+     - 63
+   * - SRAMs, four of 16.72 x 21.6 um
+     - 1,445
+   * - Total
+     - 9,405
+   * - Core at 52%
+     - 18,087
+
+The plan's estimate was 9,800 um2 (94 x 104 um) from 26,000 cells. The RTL
+synthesized to twice that, so the lane is about twice the plan's size. We
+keep the lane close to square, because four lanes and the top region then
+still make a strip of about 5:1 (see below). The core is 135.216 x 136.08
+um (18,400 um2), on a 0.432 um grid in x (sites and M5 tracks) and a 2.16
+um grid in y (rows and M4 tracks), with margins of 0.864 um at the sides and
+1.08 um at the top and bottom for the supply ring. The die is 136.944 x
+138.24 um.
+
+The placed lane has a utilization of 49.1% (run record *Lane placement*),
+so the floorplan check accepts 46% to 52% at placement: the remaining
+growth from the clock tree and hold repair must not take the lane past
+52%.
+
+SRAMs
+~~~~~
+
+The four ``fakeram7_128x64`` of the plane store stand in the middle of the
+lane as two facing pairs. A RAM has all its signal pins on its west edge
+(M4), so the west RAM of each pair is mirrored and both face a channel
+between them. The transpose writes and the coder reads through that
+channel, and the pixel data reaches it from the requantizer above. The
+RAMs are taken in name order: the first two form the north pair, the
+other two the south pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - RAM size
+     - 16.72 x 21.6 um
+   * - Cluster origin (south-west corner)
+     - (39.312, 45.36) um
+   * - Channel between the RAMs of a pair
+     - 12.96 um
+   * - Gap between the pairs
+     - 2.16 um
+   * - Halo (no rows) around each RAM
+     - 1.08 um
+   * - Orientation
+     - west RAMs ``MY``, east RAMs ``R0``
+
+The RAMs are placed on a 2.16 um grid in y, which keeps their M4 pins on
+M4 tracks and their edges on row boundaries. Rows are cut one halo around
+each RAM, and the tap cells at every row end keep cells next to a RAM
+within the kit's 30 um tap distance.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Place
+   * - ``s_axis_*``
+     - north
+     - M5
+     - over the lane's width, split around the ring pins, bit order west
+       to east
+   * - ``ring_in_*``, ``ring_out_*``, ``ring_clk``
+     - north
+     - M5
+     - centre, within 16 um; input and output bits interleaved so a
+       mirrored copy keeps the order
+   * - ``out_*``, ``credit_return``, ``sync_*``
+     - east
+     - M4
+     - mid-height, within 34.56 um
+   * - ``clk``, ``rst_n``, ``rst_early_n``, ``ring_rst_n``
+     - east
+     - M4
+     - middle of the east group
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - centre
+
+``ring_clk`` stands beside the ring pins because the ring stage and the
+shadow tables are its only loads. The tree of ``clk`` starts from the east
+edge at mid-height, next to the lane word and the credit return.
+
+Power grid
+~~~~~~~~~~
+
+The rails are on M1 and M2. M5 straps (0.12 um wide, 5.76 um pitch) cross
+the whole core, the RAMs included, and are the lane's supply pins, so the
+top can land on them from M6 at any point. The straps reach the RAMs' M4
+supply pins through V4. An M4 and M5 ring around the core closes the grid.
+
+Full-width M4 straps were tried first. pdngen could then not drop via
+stacks from the M2 rails to M5 in a band of about 1.4 um around each M4
+strap, and stopped with PDN-0179 (unconnected rail channels), so M4 is used
+in the ring only.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The lane routes on M1 to M5, and no track is defined above M5 in its
+database. M6 and M7 are left to the top, which runs the outer lanes' buses
+over the inner lanes.
+
+Scan
+~~~~
+
+After the floorplan every flip-flop is swapped to the ``SDFH`` cell of the
+same drive and flavor, with ``SE`` on ``scan_en``. The stages of the two
+synchronizers (commit request and acknowledge) are found by structure, a
+flip-flop whose D comes from a flip-flop of another clock and the flip-flop
+after it, and are left out. After global placement the chains are
+stitched by location: chains 0 to 2 take the ``clk`` flip-flops in three
+vertical bands of equal count from west to east, chain 3 takes every
+``ring_clk`` flip-flop. Inside a band a chain climbs the west half row by
+row and comes back down the east half, so both of its ends lie near the
+scan pins on the south edge. ``SDFHx1`` has only ``QN``, so every stage
+inverts.
+
+Strip
+-----
+
+The strip is built on the lane's abstract, written from the placed lane
+before its clock tree and routing (``make views-lane``), so every figure
+below is an estimate until the lane is routed. ``make floorplan-top``
+places the lanes, the register files, the tap cells and the pins. The
+top's power grid, placement and clock trunk are not built yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Lane (abstract)
+     - 136.944 x 138.24 um
+   * - Channel between neighbours
+     - 8.208 um
+   * - Top region
+     - 112.32 um wide, the lanes' height
+   * - Bands above and below the lanes
+     - 4.32 um each, for the top's port buffers and repeaters
+   * - Core
+     - 692.928 x 146.88 um, margins 0.864 um at the sides and 1.08 um at
+       the top and bottom
+   * - Die
+     - 694.656 x 149.04 um, 4.7 to 1
+
+The top region's width is set by its sixteen ``fakeregfile_128x64`` (8.36
+x 33.6 um), not by its logic. Each FIFO is two facing pairs of register
+files, one pair above the other, 21.04 um wide with a 4.32 um channel
+between the files of a pair. Four of them side by side with 4.32 um gaps
+fill 105.8 um. The merger and the output register keep the space under
+the FIFOs at the south centre. The region's own logic (about 1,040 um2
+after synthesis without buffers, 1,330 um2 with scan and 10% growth) and
+the register files (4,494 um2) fill only about 38% of it.
+
+- FIFOs 0 and 1 are placed from the region's west edge, FIFOs 2 and 3 from
+  its east edge, so the buses of lanes 1 and 2 land next to their FIFOs
+  and those of lanes 0 and 3 cross the inner lane on M6.
+- Each ``sK_axis_`` pin of the top is placed on M7 straight above the
+  matching pin of lane K, read from the placed lane instance, so the pixel
+  stream drops straight into the lane.
+- ``m_axis_*``, ``clk``, ``rst_n``, ``scan_en`` and the 34 scan pins share
+  100 um at the centre of the south edge on M7. ``ring_clk``,
+  ``ring_rst_n`` and ``ring_in_*`` are on the west edge and
+  ``ring_out_*`` on the east edge, on M6.
+- The top's reset fan-out registers for each lane must stand in the
+  channel beside that lane, because the lane's reset budget assumes it
+  (*Waxwing-CMP budgets*, section Lane ports).
+
+Checks
+------
+
+``make check-floorplan`` holds the placed lane to these targets: the
+partition utilization, no cell inside a RAM halo, RAM orientation toward
+the channel and no overlap, the edge and layer of every pin, no track and
+no supply pin above M5, and the four chains traced from ``scan_in`` to
+``scan_out`` on one clock each, with every scan flip-flop on a chain and no
+synchronizer stage on one. ``make test-check-floorplan`` plants one fault
+of each kind (``tests/cases/floorplan_faults.tcl``) and fails unless the
+check reports every one.

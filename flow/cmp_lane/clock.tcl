@@ -1,0 +1,80 @@
+source flow/cmp_lane/setup.tcl
+open_stage 4_place
+unset_case_analysis [get_ports scan_en]
+set_dont_use $dont_use
+
+# CLOCK WIRES
+# The tree is estimated on M5, where it is routed, rather than on the
+# kit's default clock wire (51 ohm/um against 19 on M5).
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# SRAM CLOCK PINS
+# The tree builder would give the RAMs a macro tree of their own, balanced
+# apart from the flops. Their clock pins leave the clock net here and join
+# the leaf net of the nearest flop on that same net once the tree is built.
+set block [ord::get_db_block]
+set ram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  set flops {}
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[is_flop [$iterm getInst]]} {
+      lappend flops [$iterm getInst]
+    }
+  }
+  dict set ram_clocks [$inst getName] $flops
+  $pin disconnect
+}
+
+# TREE
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -repair_clock_nets
+
+foreach {name flops} $ram_clocks {
+  set ram [$block findInst $name]
+  set pin [$ram findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set nearest ""
+  foreach flop $flops {
+    lassign [[pin_of $flop CLK] getAvgXY] found fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $flop
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "no flop shares the clock of $name"
+  }
+  $pin connect [[pin_of $nearest CLK] getNet]
+  puts "clock of $name joins the leaf of [$nearest getName]"
+}
+
+# PROPAGATED CLOCKS
+# Port budgets now count from the built tree's mean arrival.
+set ::clock_tree_built 1
+read_constraints
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# REPORTS
+set report $block_dir/5_cts.clock.txt
+utl::redirectFileBegin $report
+report_clock_skew -setup -digits 1
+report_clock_latency -digits 1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    report_checks -through [get_pins [$inst getName]/clk] -path_delay max -format end -digits 1
+  }
+}
+utl::redirectFileEnd
+report_stage_timing 5_cts
+
+save_stage 5_cts
