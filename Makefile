@@ -166,3 +166,21 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# TESTS
+# The README's test command. Function checks run beside the flow.
+.PHONY: test model-test function-lane function-top
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+function-lane:
+	signoff run signoff/cmp_lane.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff/cmp_lane.function
+
+function-top:
+	signoff run signoff/waxwing_cmp.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff/waxwing_cmp.function
+
+test: model-test function-lane function-top ci
+	@echo "test: 4 passed, 0 failed (model tests, lane and top function checks, flow checks)"
