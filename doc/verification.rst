@@ -38,7 +38,7 @@ the files repeat exactly. It takes about 25 seconds.
 Runs
 ----
 
-The twelve runs together take about 2.5 seconds of simulation on one core
+The twelve runs together take about 2.6 seconds of simulation on one core
 with the RTL of this revision.
 
 .. list-table::
@@ -128,15 +128,23 @@ with the RTL of this revision.
        third reset
      - R8, S3, C1, C6, C7
    * - ``reset_ring``
-     - Frames of two light blocks and five tables with density thresholds
-       150, 120, 90, 60 and 30. Three trials with the sources paused at a
-       frame end: ``ring_rst_n`` for 8 ring cycles falls 1 to 12 ring
-       cycles after a lane's commit word arrives, a different offset in
-       each lane. A fourth trial in traffic at 2, 9, 14 and 22 ring cycles,
-       and a ring reset with nothing pending. A ring word is sent in the
-       first ring cycle after each reset.
-     - whole old or whole new tables after every trial; status and shadow
-       reads after the resets
+     - Frames of two light blocks and eight tables. Three trials with the
+       sources paused at a frame end: ``ring_rst_n`` for 8 ring cycles
+       reaches the lanes 0 to 12 ring cycles (all but 10) after a lane's
+       commit word arrives, a different offset in each lane, so one commit
+       arrives in the first ring cycle of the reset. Three trials with each
+       source held on the last beat of a block, so the commit waits for the
+       block boundary. The beat is released at an offset of -4 to 7
+       ``clk`` cycles, where 0 ends the block at the first ``clk`` edge
+       after the ring reset reaches the lanes, and lane 0 has offsets -1,
+       0 and 1. A trial in traffic at 2, 9, 14 and 22 ring cycles, and a
+       ring reset with nothing pending. A ring word is sent in the first
+       ring cycle after each reset, and every shadow register of every lane
+       is read back at the end.
+     - whole old or whole new tables after every trial (the block after
+       each held beat codes differently under every table, defaults
+       included); status reads; every shadow register at its default after
+       a ring reset
      - R7
    * - ``reset_both``
      - 64 cycles of random inputs on every port before the first reset of
@@ -165,7 +173,10 @@ with the RTL of this revision.
      - 12 dense blocks per lane whose last read word (plane 0 or 1, word 7)
        holds 100 to 128 ones, with counts that change from block to block,
        so the next block is written into the released side while the header
-       of the current one is still to be built.
+       of the current one is still to be built. Four all-zero blocks sit
+       between them, and two open the second frame. The SRAMs of an all-zero
+       block's side last read one of the dense words, so stale read data
+       taken as a coded word would send codes.
      - input stalls
      - S2
 
@@ -314,6 +325,86 @@ the intended checker:
 
 A missing case file and a missing ``+period_ns`` also fail the run.
 
+The stimuli added against surviving mutants fail under those mutants in
+the sign-off's own mutant builds, each with an output mismatch:
+``reset_ring`` under top-level mutant 11 (lane 0 at cycle 5318, the block
+after the first held beat) and ``sides`` under top-level mutant 29 (lane 2
+at cycle 1393, the block after the first all-zero block). The read-back of
+the shadow registers in ``reset_ring`` was run on a copy of the RTL outside
+the repository in which the ring-reset default threshold of segment 10 was
+0xFBFF, and failed on the ring words of that register.
+
+Coverage and mutants
+--------------------
+
+The sign-off configurations of both levels run the twelve runs for line
+and branch coverage and for mutants. The lane is measured where it stands
+in the top. Results of this revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants caught, all logic
+     - Mutants caught, control logic
+   * - ``cmp_lane``
+     - 100%
+     - 100%
+     - 29 of 30
+     - 20 of 20
+   * - ``waxwing_cmp``
+     - 100%
+     - 100%
+     - 30 of 30
+     - 19 of 20
+
+Mutants that survived an earlier revision of the bench and what answers
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Mutant
+     - Change
+     - Answer
+   * - top 11
+     - ``ring_reset_delay[1]`` of lane 0 stuck at 0, so the shadow is
+       cleared in the first ring cycle of a ring reset instead of the third
+     - Caught by ``reset_ring``. The held-beat trials make the copy land
+       in the two ``clk`` cycles after the reset reaches the lane, in
+       which the main side still sees the request. The mutant copies the
+       default tables there, which neither outcome allows.
+   * - top 29
+     - ``head_empty`` of the lane 2 coder stuck at 0, so the empty token
+       of an all-zero block is coded from stale read data
+     - Caught by ``sides``, whose all-zero blocks follow words of 100 or
+       more ones. Before, all-zero blocks came only in ``zeros``, whose
+       SRAMs are never read, so the stale data held no ones.
+   * - top 106
+     - bit 7 of the rank counter of extraction lane 3 stuck at 0
+     - Survives. The rank of lane 3 starts at 3 and gains 4 a cycle while
+       more than 4 ones of the head word remain. A word holds at most 128
+       ones, so the rank stops at 127 and the head is reloaded, and bit 7
+       is never set. A copy of the RTL outside the repository with an
+       assertion on this bit passed all twelve runs, in which ``dense`` and
+       ``sides`` bring the rank to 127. No test can reach it.
+   * - lane 20
+     - default threshold of active segment 10 after ``rst_n`` is 0xFBFF
+       instead of 0xFFFF
+     - Survives. After ``rst_n`` every active segment has the same base,
+       step and code, so the segment that a pixel selects does not change
+       its code, and the first copy overwrites the threshold with the
+       shadow's. The sign-off's proof found the mutant equivalent in one
+       run and ran out of time in the next. A copy of the RTL with this
+       change passed all twelve runs. No test can reach it.
+
+Mutant 104 of the lane (the packer's header bit count loaded on every
+chunk, not only the last) was proved equivalent by the sign-off and
+replaced in the draw.
+
 Known gaps
 ----------
 
@@ -325,8 +416,13 @@ Known gaps
 - Whether the ``stats`` run codes two single-plane blocks back to back is
   read from the log (an input stall at block ``n`` means blocks ``n-1``
   and ``n-2`` were both held), not asserted.
-- The ring reset is not applied in the very ring cycle in which a commit
-  word arrives, and the phase between the two clocks is fixed by the bench.
+- The phase between the two clocks is fixed by the bench. The held-beat
+  trials of ``reset_ring`` place their release cycles from that phase and
+  from the lane latency of this revision, in which the copy lands one
+  ``clk`` edge after the held beat is taken. Offsets up to 1 give the new
+  tables and 2 and above the old, as the log shows. If that latency moves by more than one
+  cycle, lane 0's offsets leave the two-cycle window and the runs still
+  pass, since both outcomes are allowed.
 - A lane whose source never sends the target frame (open review item C4) is
   not tested, since the design then waits by specification.
 - Scan is not exercised (``scan_en`` is 0).

@@ -550,18 +550,25 @@ def build_dense(seed):
 def build_sides(seed):
     run = Run('sides', seed)
     rng = run.rng
+    # All-zero blocks sit among the dense ones, one of them opening the second frame. Their
+    # side's SRAMs last read a word of 100 or more ones, so a coder that takes the stale read
+    # data of an all-zero block as a coded word sends codes.
+    zero_before = {4: 1, 6: 2, 9: 1}
     for lane in range(LANES):
-        pixels = []
+        frames = [[], []]
         for index in range(12):
+            frame = frames[int(index >= 6)]
+            for _ in range(zero_before.get(index, 0)):
+                frame.append(default_pixels(rng, [0] * PIXELS_PER_BLOCK))
             heavy = 0 if index % 3 else 1
             planes = {plane: rng.sample(range(PIXELS_PER_BLOCK), rng.randint(60, 150)) for plane in range(heavy + 1, PLANES)}
             planes[heavy] = word_positions(rng, 7, rng.randint(100, 128)) + word_positions(rng, 0, rng.randint(0, 20))
             if len(planes[heavy]) > DEFAULT_THRESHOLD:
                 planes[heavy] = planes[heavy][:DEFAULT_THRESHOLD]
-            pixels.append(default_pixels(rng, codes_from_planes(planes)))
-        run.beats[lane] = frame_beats(pixels, 90)
+            frame.append(default_pixels(rng, codes_from_planes(planes)))
+        run.beats[lane] = frame_beats(frames[0], 90) + frame_beats(frames[1], 91)
         run.single(lane, run.beats[lane])
-    return finish_run(run, 12 * 600 + 3000, COVER_INPUTS)
+    return finish_run(run, 16 * 600 + 3000, COVER_INPUTS)
 
 
 def build_backpressure(seed):
@@ -850,7 +857,7 @@ class RingPlan:
         for start, end in self.commits[lane]:
             if arrival <= start:
                 continue
-            if any(start < first <= arrival for first, _ in self.resets):
+            if any(start <= first <= arrival for first, _ in self.resets):
                 continue
             if arrival <= start + PENDING_MIN:
                 return 'yes'
@@ -1389,6 +1396,13 @@ def trial_frame(rng, number, new, others, middle, count):
     return frame_beats(blocks, number)
 
 
+def tables_apart(pixels, tables):
+    """Every pair of tables codes some pixel of the block differently."""
+    codes = [tuple(requantize(pixel, table) for pixel in pixels) for table in tables]
+    if len(set(codes)) != len(codes):
+        raise ValueError('a block does not tell its tables apart')
+
+
 def build_reset_ring(seed):
     run = Run('reset_ring', seed)
     rng = run.rng
@@ -1396,10 +1410,10 @@ def build_reset_ring(seed):
 
     # tables share segment 0's step so that one pixel value codes to 1 under all of them; the
     # density thresholds fall from table to table
-    bases = [10, 12, 14, 16, 11]
-    thresholds = [150, 120, 90, 60, 30]
+    bases = [10, 12, 14, 16, 11, 13, 15, 9]
+    thresholds = [150, 120, 90, 60, 30, 110, 80, 140]
     sets = []
-    for index in range(5):
+    for index in range(len(bases)):
         table = photon_table(rng, bases[index], 4)
         sets.append((table, thresholds[index]))
     middle = 34
@@ -1408,7 +1422,7 @@ def build_reset_ring(seed):
             raise ValueError('the middle pixel does not code to 1')
     all_tables = [DEFAULT_TABLE] + [table for table, _ in sets]
 
-    frame_count = 24
+    frame_count = 32
     frames = [[] for _ in range(LANES)]
     numbers = [10 + index for index in range(frame_count)]
 
@@ -1424,9 +1438,9 @@ def build_reset_ring(seed):
 
     # three trials with the sources paused at a frame end: ring reset a few ring cycles after
     # each lane's commit arrives, a different offset in every lane
-    gates = []
+    gates = [[] for _ in range(LANES)]
     trial_frames = {}
-    offsets = [[1, 2, 3, 4], [5, 6, 7, 8], [9, 10, 11, 12]]
+    offsets = [[0, 1, 2, 3], [4, 5, 6, 7], [8, 9, 11, 12]]
     for trial in range(len(offsets)):
         cycle = max(cycle, 0)
         for lane in range(LANES):
@@ -1437,13 +1451,13 @@ def build_reset_ring(seed):
         pause_clk = run.clocks.clk_cycle_at(run.clocks.ring_ns(first_send)) - 40
         frame = 0
         for index in range(frame_count):
-            low, high = block_entry(2 * index, gates)
+            low, high = block_entry(2 * index, gates[0])
             if high + 8 <= pause_clk:
                 frame = index
         resume = run.clocks.clk_cycle_at(run.clocks.ring_ns(reset + RING_RESET_MIN + 3 + 20))
         beat = 2 * frame * BEATS_PER_BLOCK
-        gates.append((beat, resume))
         for lane in range(LANES):
+            gates[lane].append((beat, resume))
             run.event(GATE, lane << 20 | beat, resume)
             arrival, copied = ring.send(sends[lane], OP_COMMIT, lane, 0, 0, may_be_lost=True, pending_max=PENDING_IDLE)
             commits[lane].append(([2 * frame], run.tag(*sets[trial + 1]), True))
@@ -1454,10 +1468,47 @@ def build_reset_ring(seed):
         ring.send(after + 2, OP_READ, 2, 4 * 3 + 1, 0)
         cycle = after + 3
 
-    # a third trial in traffic, then a ring reset with nothing pending
+    # Three trials with each source held on the last beat of a block, so the commit waits for
+    # the block boundary. The held beat is released at a different clk offset from the ring
+    # reset in every lane and trial. A copy in the two clk cycles after the reset reaches the
+    # lane, while the main side still sees the request, must take the whole new tables.
+    held_offsets = [[0, -3, 2, 5], [1, -2, 3, 6], [-1, 4, -4, 7]]
+    window_blocks = [[] for _ in range(LANES)]
+    for trial, lane_offsets in enumerate(held_offsets):
+        new_set = sets[5 + trial]
+        for lane in range(LANES):
+            cycle = ring.write_table(cycle, lane, *new_set)
+        reset = cycle + 24
+        first_in = reset + 1 + RING_RESET_STAGES
+        arrival = first_in - 4
+        arrival_clk = run.clocks.clk_cycle_at(run.clocks.ring_ns(arrival))
+        first_edge = run.clocks.clk_cycle_at(run.clocks.ring_ns(first_in))
+        for lane in range(LANES):
+            block = max(index for index in range(2 * frame_count)
+                        if block_entry(index, gates[lane])[1] + BEATS_PER_BLOCK + 10 <= arrival_clk)
+            beat = block * BEATS_PER_BLOCK + BEATS_PER_BLOCK - 1
+            release = first_edge - 1 + lane_offsets[lane]
+            gates[lane].append((beat, release))
+            run.event(GATE, lane << 20 | beat, release)
+            ring.send(arrival - lane, OP_COMMIT, lane, 0, 0, may_be_lost=True, pending_max=PENDING_IDLE)
+            commits[lane].append(([block + 1], run.tag(*new_set), True))
+            window_blocks[lane].append(block + 1)
+        after = ring.ring_reset(reset)
+        ring.send(after, OP_READ, trial, STATUS_ADDR, 0)
+        ring.send(after + 1, OP_READ, 3 - trial, 4 * 7 + 1, 0)
+        cycle = after + 2
+
+    # a trial in traffic, then a ring reset with nothing pending; the reset is placed so that
+    # a block boundary falls about 30 clk cycles before it reaches the lanes
     for lane in range(LANES):
         cycle = ring.write_table(cycle, lane, *sets[4])
     reset = cycle + 30
+    while True:
+        first_edge = run.clocks.clk_cycle_at(run.clocks.ring_ns(reset + 1 + RING_RESET_STAGES))
+        boundaries = [block_entry(block, gates[1])[0] + BEATS_PER_BLOCK for block in range(2 * frame_count)]
+        if any(25 <= first_edge - boundary <= 35 for boundary in boundaries):
+            break
+        reset += 1
     for lane in range(LANES):
         send = reset + 3 - [2, 9, 14, 22][lane] - lane
         arrival, copied = ring.send(send, OP_COMMIT, lane, 0, 0, may_be_lost=True)
@@ -1465,8 +1516,8 @@ def build_reset_ring(seed):
         seen = run.clocks.clk_cycle_at(run.clocks.ring_ns(arrival)) + 2
         candidates = []
         for block in range(2 * frame_count):
-            low, high = block_entry(block, gates)
-            previous_low = block_entry(block - 1, gates)[0] if block else -10 ** 9
+            low, high = block_entry(block, gates[lane])
+            previous_low = block_entry(block - 1, gates[lane])[0] if block else -10 ** 9
             if high > seen and previous_low <= clear:
                 candidates.append(block)
         commits[lane].append((candidates, run.tag(*sets[4]), True))
@@ -1477,6 +1528,13 @@ def build_reset_ring(seed):
     after = ring.ring_reset(plain)
     ring.send(after, OP_WRITE, 1, 4 * 2, 0x1234)
     ring.send(after + 1, OP_READ, 1, 4 * 2, 0)
+
+    # every shadow register of every lane read back at its default
+    cycle = after + 2
+    for lane in range(LANES):
+        for address in [address for address in range(64) if address % 4 != 3] + [THRESHOLD_ADDR]:
+            ring.send(cycle, OP_READ, lane, address, 0)
+            cycle += 1
     last_ring = ring.finish()
 
     # frames: the one after each pause tells the outcome apart
@@ -1490,7 +1548,11 @@ def build_reset_ring(seed):
                 count = (new[1] + lowest) // 2 - 10
                 frames[lane].append(trial_frame(rng, number, new, others, middle, count))
             else:
-                frames[lane].append(frame_beats(photon_pixels(rng, all_tables, 2), number))
+                blocks = photon_pixels(rng, all_tables, 2)
+                for block in range(2):
+                    if 2 * index + block in window_blocks[lane]:
+                        tables_apart(blocks[block], all_tables)
+                frames[lane].append(frame_beats(blocks, number))
         run.beats[lane] = sum(frames[lane], [])
         plan = PlanBuilder(run, lane, frames[lane])
         for candidates, tag, open_outcome in commits[lane]:
