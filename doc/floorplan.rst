@@ -14,7 +14,7 @@ Lane partition
 Size
 ~~~~
 
-The lane's size follows from its first synthesis (``runs/synthesis.rst``)
+The lane's size follows from its synthesis (run record *Synthesis*)
 and the partition utilization of 52%, counted as cells, taps and macros
 over the core, as the placement check counts it.
 
@@ -47,7 +47,7 @@ um grid in y (rows and M4 tracks), with margins of 0.864 um at the sides and
 1.08 um at the top and bottom for the supply ring. The die is 136.944 x
 138.24 um.
 
-The placed lane has a utilization of 49.1% (run record *Lane placement*),
+The placed lane has a utilization of 49.7% (run record *Lane placement*),
 so the floorplan check accepts 46% to 52% at placement: the remaining
 growth from the clock tree and hold repair must not take the lane past
 52%.

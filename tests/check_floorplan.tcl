@@ -207,7 +207,29 @@ proc next_stage {net out_net} {
   return ""
 }
 
+# The port behind a net, through buffers only.
+proc buffered_port {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq ""} {
+      return ""
+    }
+    set net [[pin_of $buffer A] getNet]
+  }
+}
+
 set chain_flops {}
+set off_enable {}
 foreach {chain clock} $scan_chains {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
@@ -227,13 +249,17 @@ foreach {chain clock} $scan_chains {
     if {[clock_port $next] ne $clock} {
       fail scan_chain "[$next getName] in chain $chain is clocked by [clock_port $next], not $clock"
     }
-    if {[[pin_of $next SE] getNet] ne $scan_enable} {
-      fail scan_chain "SE of [$next getName] is not on scan_en"
+    if {[buffered_port [[pin_of $next SE] getNet]] ne "scan_en"} {
+      lappend off_enable [$next getName]
     }
     set net [[pin_of $next QN] getNet]
     incr length
   }
   puts "scan chain $chain on $clock: $length flops"
+}
+
+if {[llength $off_enable]} {
+  fail scan_chain "SE of [llength $off_enable] chain flops is not driven from scan_en, among them [lrange $off_enable 0 2]"
 }
 
 set synchronizers [synchronizer_flops {}]

@@ -1,6 +1,5 @@
 source flow/cmp_lane/setup.tcl
 open_stage 4_place
-unset_case_analysis [get_ports scan_en]
 set_dont_use $dont_use
 
 # CLOCK WIRES
@@ -56,7 +55,6 @@ foreach {name flops} $ram_clocks {
 # Port budgets now count from the built tree's mean arrival.
 set ::clock_tree_built 1
 read_constraints
-unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
