@@ -184,3 +184,10 @@ function-top:
 
 test: model-test function-lane function-top ci
 	@echo "test: 4 passed, 0 failed (model tests, lane and top function checks, flow checks)"
+
+# PICTURES
+picture-lane: $(LANE)/4_place.odb
+	echo 'read_db $(LANE)/4_place.odb; write_def $(LANE)/4_place.def' > $(LANE)/picture.tcl
+	$(OPENROAD) $(LANE)/picture.tcl
+	$(PYTHON_EXE) flow/picture.py $(LANE)/4_place.def runs/lane_placement.png 480 \
+	  $(KIT)/lef/fakeram7_128x64.lef

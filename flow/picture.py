@@ -1,0 +1,24 @@
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+# LAYOUT PICTURE
+# Usage: picture.py DEF PNG SIZE [MACRO_LEF ...]
+kit = os.environ['FLOW_HOME'] + '/platforms/asap7/lef'
+def_file, png_file, size = sys.argv[1], sys.argv[2], int(sys.argv[3])
+
+options = db.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = [f'{kit}/asap7_tech_1x_201209.lef'] + [f'{kit}/asap7sc7p5t_28_{flavor}_1x_220121a.lef' for flavor in ('R', 'L', 'SL')] + sys.argv[4:]
+config.macro_resolution_mode = 1
+config.produce_cell_outlines = True
+
+view = lay.LayoutView()
+view.set_config('background-color', '#ffffff')
+view.set_config('grid-visible', 'false')
+view.load_layout(def_file, options, True)
+view.max_hier()
+view.zoom_fit()
+view.save_image(png_file, size, size)
