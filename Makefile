@@ -79,36 +79,36 @@ pdn-lane: $(LANE)/2_pdn.odb
 global-lane: $(LANE)/3_global.odb
 place-lane: $(LANE)/4_place.odb
 
-$(LANE)/1_floorplan.stamp: FORCE
+$(LANE)/1_floorplan.stamp: $(LANE)/synth.v FORCE
 	@$(STAMP) $@ $(LANE)/synth.v flow/cmp_lane/floorplan.tcl $(LANE_SETUP) constraints/cmp_lane_func.sdc
 $(LANE)/1_floorplan.odb: $(LANE)/synth.v $(LANE)/1_floorplan.stamp
 	$(LANE_RUN) -log $(LANE)/1_floorplan.log flow/cmp_lane/floorplan.tcl
 
-$(LANE)/2_pdn.stamp: FORCE
+$(LANE)/2_pdn.stamp: $(LANE)/1_floorplan.odb FORCE
 	@$(STAMP) $@ $(LANE)/1_floorplan.odb flow/cmp_lane/pdn.tcl $(LANE_SETUP)
 $(LANE)/2_pdn.odb: $(LANE)/1_floorplan.odb $(LANE)/2_pdn.stamp
 	$(LANE_RUN) -log $(LANE)/2_pdn.log flow/cmp_lane/pdn.tcl
 
-$(LANE)/3_global.stamp: FORCE
+$(LANE)/3_global.stamp: $(LANE)/2_pdn.odb FORCE
 	@$(STAMP) $@ $(LANE)/2_pdn.odb flow/cmp_lane/global.tcl $(LANE_SETUP) constraints/cmp_lane_func.sdc
 $(LANE)/3_global.odb: $(LANE)/2_pdn.odb $(LANE)/3_global.stamp
 	$(LANE_RUN) -log $(LANE)/3_global.log flow/cmp_lane/global.tcl
 
-$(LANE)/4_place.stamp: FORCE
+$(LANE)/4_place.stamp: $(LANE)/3_global.odb FORCE
 	@$(STAMP) $@ $(LANE)/3_global.odb flow/cmp_lane/place.tcl $(LANE_SETUP) constraints/cmp_lane_func.sdc
 $(LANE)/4_place.odb: $(LANE)/3_global.odb $(LANE)/4_place.stamp
 	$(LANE_RUN) -log $(LANE)/4_place.log flow/cmp_lane/place.tcl
 
 clock-lane: $(LANE)/5_cts.odb
 
-$(LANE)/5_cts.stamp: FORCE
+$(LANE)/5_cts.stamp: $(LANE)/4_place.odb FORCE
 	@$(STAMP) $@ $(LANE)/4_place.odb flow/cmp_lane/clock.tcl $(LANE_SETUP) constraints/cmp_lane_func.sdc
 $(LANE)/5_cts.odb: $(LANE)/4_place.odb $(LANE)/5_cts.stamp
 	$(LANE_RUN) -log $(LANE)/5_cts.log flow/cmp_lane/clock.tcl
 
 views-lane: $(LANE)/views/cmp_lane.lef
 
-$(LANE)/views.stamp: FORCE
+$(LANE)/views.stamp: $(LANE)/4_place.odb FORCE
 	@$(STAMP) $@ $(LANE)/4_place.odb flow/cmp_lane/views.tcl $(LANE_SETUP) constraints/cmp_lane_func.sdc
 $(LANE)/views/cmp_lane.lef: $(LANE)/4_place.odb $(LANE)/views.stamp
 	for corner in ss tt ff; do \
@@ -131,7 +131,7 @@ TOP_RUN = BLOCK_DIR=$(TOP) LANE_VIEWS=$(LANE)/views $(OPENROAD)
 
 floorplan-top: $(TOP)/1_floorplan.odb
 
-$(TOP)/1_floorplan.stamp: FORCE
+$(TOP)/1_floorplan.stamp: $(TOP)/synth.v $(LANE)/views/cmp_lane.lef FORCE
 	@$(STAMP) $@ $(TOP)/synth.v $(LANE)/views/cmp_lane.lef \
 	  flow/waxwing_cmp/floorplan.tcl $(TOP_SETUP) constraints/waxwing_cmp_func.sdc
 $(TOP)/1_floorplan.odb: $(TOP)/synth.v $(LANE)/views/cmp_lane.lef $(TOP)/1_floorplan.stamp

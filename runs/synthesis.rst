@@ -108,6 +108,21 @@ wires, the coder missed 941 ps by 152 ps on a path of 22 gates from
 ``x1_data`` to ``x2_position`` (a prefix count built of XOR and MAJ cells),
 and the requantizer met it by only 50 ps.
 
+Coder width
+-----------
+
+``ONES_PER_CYCLE`` stays at 4. The count of 54,450 is far above the
+26,000 of the plan at any coder width, because the requantizer, the coder's
+read-ahead buffer and the output queues dominate, not the extractor. The
+width is bounded from below by throughput: a block of ``N`` coded ones
+holds its side for ``80 + floor((N - 1) / ONES_PER_CYCLE)`` cycles, so at
+191 ones a width of 3 takes 143 cycles and 2 takes 175, against the 128
+cycles in which the next block arrives. Both would stall the input on the
+blocks of the workload run, whose goal is no stall at all. A width of 5 or
+6 only adds cells. Synthesis at widths other than 4 was not run; the lane's
+back-end units were simulated at 2, 3 and 6 only in unit benches outside
+the repository.
+
 Top
 ---
 
