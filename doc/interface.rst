@@ -164,6 +164,10 @@ the same ring ports and these:
      - in
      - 1
      - drop the held beat and synchronize again
+
+``sync_go`` and ``sync_drop`` are one-cycle pulses. After either, the top
+makes no new decision for four cycles, so the lane must lower
+``sync_hold`` within three.
    * - ``scan_en``
      - in
      - 1

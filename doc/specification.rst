@@ -320,6 +320,14 @@ out of the chains, so no chain ends on a synchronizer stage and the top's
 chain holds no ``ring_clk`` flip-flop. In the ``shift`` mode both clocks run
 at 10 ns with ``scan_en`` = 1.
 
+Port budgets
+------------
+
+The top's port budgets are those of the targets (350 ps on the lane
+inputs, 420 ps on the output, 1.8 ns on the ring). The lane's own budgets
+follow from them and from the floorplan, and are derived in
+*Waxwing-CMP budgets*.
+
 Clock-domain crossings
 ----------------------
 
