@@ -428,3 +428,152 @@ Known gaps
 - Scan is not exercised (``scan_en`` is 0).
 - ``zeros`` is the longest run (about 18,000 cycles), because the FIFO count
   of 128 blocks needs 128 input blocks per lane.
+
+Own checks
+----------
+
+Two short simulations in Icarus (``iverilog -g2012``) cover what the
+sign-off does not: unknown values at the control outputs after reset, and
+the scan chains of the placed lane. Each bench prints ``BENCH PASS`` only
+when every check held, and its make target fails otherwise, also when the
+simulator cannot build or run the bench. Neither runs in CI.
+
+Four-state check
+~~~~~~~~~~~~~~~~
+
+``make xcheck`` simulates ``waxwing_cmp`` from its RTL with the models in
+``sim/`` under ``tests/xcheck_tb.sv``, which sees only the ports. Every
+variable starts at X. Both resets are low from time 0 for their minimum
+lengths, every input is held at a known value, and inputs change on the
+falling edge of their clock. Each lane then sends one frame of three
+blocks (small pixels, full-range pixels and a nearly empty block), with a
+gap on about one beat in eight, while ``m_axis_tready`` is low about one
+cycle in four. The ring carries a write and a commit to lane 0, a status
+read of lane 2 and a no-operation word.
+
+The control outputs are every output except ``m_axis_tdata`` and
+``ring_out_data``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Checked at every falling edge from
+   * - ``sK_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tuser``, ``scan_out``
+     - ``clk`` edge 5. The first edge samples ``rst_n`` low, and the logic
+       is in reset after the two synchronizer and two fan-out stages.
+   * - ``ring_out_valid``
+     - ``ring_clk`` edge 3, after the two synchronizer stages.
+
+A bit that is X or Z fails the run. The run also fails unless all 12
+blocks and all 4 ring words have come out within 3000 ``clk`` cycles, so
+a design that stalls cannot pass.
+
+``make test-xcheck`` builds the same bench with ``rtl/reset_sync.sv``
+replaced by ``tests/cases/xcheck_fault.sv``, whose last fan-out output never
+asserts, so the FIFOs, the merger and the frame synchronization are never
+reset. The target passes only if the check fails and reports
+``m_axis_tlast``. We also ran the bench once with the check starting at
+``clk`` edge 4 instead of 5. It failed on ``m_axis_tlast`` and
+``m_axis_tuser`` in cycle 4, so the start follows the reset path exactly.
+The same trial for ``ring_out_valid`` at ``ring_clk`` edge 2 passed, so the
+ring start has one edge of margin.
+
+Scan shift
+~~~~~~~~~~
+
+``make scan-shift-lane`` writes the netlist of the placed lane
+(``4_place.odb``) with OpenROAD to ``build/flow/cmp_lane/4_place.v`` and
+simulates it under ``tests/scan_shift_tb.sv`` with ``scan_en`` = 1, all
+other inputs at 0, and ``clk`` and ``ring_clk`` at 10 ns, in phase. The
+cells are the kit's Verilog models, read from the platform. These models
+exist for RVT only, so a copy of the netlist in the build directory names
+every LVT and SLVT cell by its RVT twin, which has the same function. The
+clock gate is the kit's ``ICGx1`` model and the SRAM the project's own model
+in ``sim/``. No other cell model was needed.
+
+Each chain gets its own pattern, runs of 1 to 32 equal bits, driven on
+``scan_in`` at the falling edge while ``scan_out`` is sampled. A chain's
+length is the smallest delay at which 384 output bits in a row equal the
+pattern, true or inverted. The run fails when
+
+- a chain shows no such delay;
+- a chain's output is inverted while its length is even, or the reverse
+  (every ``SDFHx1`` stage has only ``QN``, so each one inverts);
+- the four lengths do not add up to the number of ``SDFH`` cells in the
+  netlist.
+
+Results on the placed lane of this revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Output
+   * - 0
+     - ``clk``
+     - 2829
+     - inverted
+   * - 1
+     - ``clk``
+     - 2829
+     - inverted
+   * - 2
+     - ``clk``
+     - 2830
+     - true
+   * - 3
+     - ``ring_clk``
+     - 782
+     - true
+
+The four chains hold all 9270 scan flops, as the stitching reported.
+
+``make test-scan-shift-lane`` applies ``tests/cases/scan_chain_skip.tcl``
+to the database before the netlist is written. It moves the ``SI`` pin of
+the 100th flop of chain 1 to the output of the 98th, so the 99th drops out
+of the chain. Chain 1 then shifts correctly with 2828 flops and the
+polarity follows its length, so only the count shows the fault::
+
+   FAIL chains hold 9269 flops, the netlist has 9270 scan flops
+
+Results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Time
+   * - ``make xcheck``
+     - pass, 718 ``clk`` and 167 ``ring_clk`` cycles checked
+     - 6 s
+   * - ``make test-xcheck``
+     - the check fails as intended, on ``m_axis_tlast`` and
+       ``m_axis_tuser`` from cycle 5, with no block out
+     - 12 s
+   * - ``make scan-shift-lane``
+     - pass, 9270 flops in 4 chains
+     - 4 min
+   * - ``make test-scan-shift-lane``
+     - the check fails as intended, 9269 flops in the chains
+     - 4 min
+
+What these checks do not cover:
+
+- The four-state check starts every variable at X and never drives an
+  input to X. It runs one reset of each domain, at time 0. Resets in
+  traffic, one domain alone and other start states are left to the bench
+  and to the sign-off's gate-level runs. X on the data buses is not
+  checked, and neither is ``scan_en`` = 1.
+- The scan check runs on the placed lane before the clock tree, with
+  zero-delay models, so it shows connectivity and order but no timing.
+  Hold on the shift paths is a matter for static timing. With zero delays
+  a race at a clock gate could only make a chain look shorter, which fails
+  the count, never hide a fault.
+- Capture and the top's chain (``scan_out[16]``, tied low until the top is
+  placed) are not simulated. Of the chain faults, only the skipped flop was
+  planted. An open chain, which would fail the first rule, was not.

@@ -1,0 +1,39 @@
+# Planted fault for the scan shift check, applied to the placed lane before
+# its netlist is written. The SI pin of the 100th flop of chain 1 is moved
+# to the output of the 98th, so the 99th drops out of the chain.
+set block [ord::get_db_block]
+
+# Next scan flop on a chain net, through buffers and inverters.
+proc next_flop {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $inst
+    }
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set flop [next_flop [[$inst findITerm Y] getNet]]
+      if {$flop ne ""} {
+        return $flop
+      }
+    }
+  }
+  return ""
+}
+
+set net [[$block findBTerm "scan_in\[1\]"] getNet]
+set outputs {}
+for {set position 1} {$position <= 100} {incr position} {
+  set flop [next_flop $net]
+  if {$flop eq ""} {
+    error "chain 1 ends before flop $position"
+  }
+  set net [[$flop findITerm QN] getNet]
+  lappend outputs $net
+}
+
+set scan_input [$flop findITerm SI]
+$scan_input disconnect
+$scan_input connect [lindex $outputs 97]
+puts "chain 1: SI of [$flop getName] moved to [[lindex $outputs 97] getName]"
