@@ -29,6 +29,8 @@ help:
 	@echo "make place-lane            detailed placement and the timing report"
 	@echo "make clock-lane            lane clock tree (trial)"
 	@echo "make views-lane            lane abstract and timing views from placement (estimates)"
+	@echo "make grt-lane              lane global route, stops on overflow (trial)"
+	@echo "make route-lane            lane detailed route, fill and extracted timing (trial, not yet completed)"
 	@echo "make synth-top             top synthesis, the lane as a black box"
 	@echo "make floorplan-top         strip floorplan on the lane abstract (estimate)"
 	@echo "make check-floorplan       floorplan and scan targets on the placed lane"
@@ -102,7 +104,8 @@ $(LANE)/4_place.odb: $(LANE)/3_global.odb $(LANE)/4_place.stamp
 clock-lane: $(LANE)/5_cts.odb
 
 $(LANE)/5_cts.stamp: $(LANE)/4_place.odb FORCE
-	@$(STAMP) $@ $(LANE)/4_place.odb flow/cmp_lane/clock.tcl $(LANE_SETUP) constraints/cmp_lane_func.sdc
+	@$(STAMP) $@ $(LANE)/4_place.odb flow/cmp_lane/clock.tcl flow/cmp_lane/corners.tcl $(LANE_SETUP) \
+	  constraints/cmp_lane_func.sdc constraints/cmp_lane_shift.sdc
 $(LANE)/5_cts.odb: $(LANE)/4_place.odb $(LANE)/5_cts.stamp
 	$(LANE_RUN) -log $(LANE)/5_cts.log flow/cmp_lane/clock.tcl
 
@@ -114,6 +117,22 @@ $(LANE)/views/cmp_lane.lef: $(LANE)/4_place.odb $(LANE)/views.stamp
 	for corner in ss tt ff; do \
 	  CORNER=$$corner $(LANE_RUN) -log $(LANE)/views_$$corner.log flow/cmp_lane/views.tcl || exit 1; \
 	done
+
+# LANE ROUTING
+.PHONY: grt-lane route-lane
+
+grt-lane: $(LANE)/6_grt.odb
+route-lane: $(LANE)/7_route.odb
+
+$(LANE)/6_grt.stamp: $(LANE)/5_cts.odb FORCE
+	@$(STAMP) $@ $(LANE)/5_cts.odb flow/cmp_lane/grt.tcl flow/cmp_lane/corners.tcl $(LANE_SETUP) constraints/cmp_lane_func.sdc
+$(LANE)/6_grt.odb: $(LANE)/5_cts.odb $(LANE)/6_grt.stamp
+	$(LANE_RUN) -log $(LANE)/6_grt.log flow/cmp_lane/grt.tcl
+
+$(LANE)/7_route.stamp: $(LANE)/6_grt.odb FORCE
+	@$(STAMP) $@ $(LANE)/6_grt.odb flow/cmp_lane/route.tcl flow/cmp_lane/corners.tcl $(LANE_SETUP) constraints/cmp_lane_func.sdc
+$(LANE)/7_route.odb: $(LANE)/6_grt.odb $(LANE)/7_route.stamp
+	$(LANE_RUN) -log $(LANE)/7_route.log flow/cmp_lane/route.tcl
 
 # TOP FLOW
 synth-top: $(TOP)/synth.v
@@ -182,8 +201,8 @@ function-top:
 	signoff run signoff/waxwing_cmp.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/waxwing_cmp.function
 
-test: model-test function-lane function-top ci
-	@echo "test: 4 passed, 0 failed (model tests, lane and top function checks, flow checks)"
+test: model-test function-lane function-top ci xcheck test-xcheck
+	@echo "test: 6 passed, 0 failed (model tests, lane and top function checks, flow checks, four-state check and its planted fault)"
 
 # PICTURES
 picture-lane: $(LANE)/4_place.odb
@@ -191,3 +210,89 @@ picture-lane: $(LANE)/4_place.odb
 	$(OPENROAD) $(LANE)/picture.tcl
 	$(PYTHON_EXE) flow/picture.py $(LANE)/4_place.def runs/lane_placement.png 480 \
 	  $(KIT)/lef/fakeram7_128x64.lef
+
+# OWN CHECKS
+# Both simulations run in Icarus. Each bench prints BENCH PASS only when
+# every check held.
+.PHONY: xcheck test-xcheck scan-shift-lane test-scan-shift-lane
+
+SIMS := $(BUILD)/sims
+IVERILOG := iverilog -g2012
+
+XCHECK_RTL ?= rtl/cmp_pkg.sv $(filter-out rtl/cmp_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard sim/*.sv)
+XCHECK_NAME ?= xcheck
+
+xcheck:
+	@mkdir -p $(SIMS)
+	$(IVERILOG) -o $(SIMS)/$(XCHECK_NAME).vvp -s xcheck_tb $(XCHECK_RTL) tests/xcheck_tb.sv \
+	  2> $(SIMS)/$(XCHECK_NAME).build.log || { cat $(SIMS)/$(XCHECK_NAME).build.log; exit 1; }
+	vvp -n $(SIMS)/$(XCHECK_NAME).vvp > $(SIMS)/$(XCHECK_NAME).log || { cat $(SIMS)/$(XCHECK_NAME).log; exit 1; }
+	@grep -v 'finish called' $(SIMS)/$(XCHECK_NAME).log
+	@grep -qx "BENCH PASS" $(SIMS)/$(XCHECK_NAME).log
+
+test-xcheck:
+	@rm -f $(SIMS)/xcheck_fault.log
+	@if $(MAKE) --no-print-directory xcheck XCHECK_NAME=xcheck_fault \
+	  XCHECK_RTL="$(subst rtl/reset_sync.sv,tests/cases/xcheck_fault.sv,$(XCHECK_RTL))"; then \
+	  echo "xcheck passed a design whose top logic is never reset"; exit 1; fi
+	@grep -q "^FAIL m_axis_tlast is x" $(SIMS)/xcheck_fault.log || \
+	  { echo "xcheck did not report the unreset m_axis_tlast"; exit 1; }
+	@echo "xcheck failed on tests/cases/xcheck_fault.sv"
+
+# The kit's cell models are RVT only. LVT and SLVT cells are read as their
+# RVT twins, which have the same function.
+KIT_MODELS := $(addprefix $(KIT)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+	asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+	asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+SCAN_NAME ?= scan_shift
+SCAN_NETLIST ?= $(LANE)/4_place.v
+SCAN_EDITS ?=
+
+scan-shift-lane: $(LANE)/4_place.odb
+	@mkdir -p $(SIMS)
+	BLOCK_DIR=$(LANE) NETLIST=$(SCAN_NETLIST) $(if $(SCAN_EDITS),NETLIST_EDITS=$(SCAN_EDITS)) \
+	  $(OPENROAD) -log $(SIMS)/$(SCAN_NAME).netlist.log tests/scan_netlist.tcl
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(SCAN_NETLIST) > $(SIMS)/$(SCAN_NAME).v
+	$(IVERILOG) -o $(SIMS)/$(SCAN_NAME).vvp -s scan_shift_tb tests/scan_shift_tb.sv $(SIMS)/$(SCAN_NAME).v \
+	  $(KIT_MODELS) sim/fakeram7_128x64.sv \
+	  2> $(SIMS)/$(SCAN_NAME).build.log || { cat $(SIMS)/$(SCAN_NAME).build.log; exit 1; }
+	vvp -n $(SIMS)/$(SCAN_NAME).vvp +scan_flops=$$(grep -c '^ SDFH' $(SIMS)/$(SCAN_NAME).v) \
+	  > $(SIMS)/$(SCAN_NAME).log || { cat $(SIMS)/$(SCAN_NAME).log; exit 1; }
+	@grep -v 'finish called' $(SIMS)/$(SCAN_NAME).log
+	@grep -q "^BENCH PASS" $(SIMS)/$(SCAN_NAME).log
+
+test-scan-shift-lane: $(LANE)/4_place.odb
+	@rm -f $(SIMS)/scan_shift_fault.log
+	@if $(MAKE) --no-print-directory scan-shift-lane SCAN_NAME=scan_shift_fault \
+	  SCAN_NETLIST=$(LANE)/4_place_scan_fault.v SCAN_EDITS=tests/cases/scan_chain_skip.tcl; then \
+	  echo "scan-shift-lane passed a netlist whose chain 1 skips a flop"; exit 1; fi
+	@grep -q "^FAIL chains hold" $(SIMS)/scan_shift_fault.log || \
+	  { echo "scan-shift-lane did not report the flop missing from the chains"; exit 1; }
+	@echo "scan-shift-lane failed on tests/cases/scan_chain_skip.tcl"
+
+# TOP POWER GRID AND PLACEMENT
+# These stages run on the lane's views from placement, so their figures
+# are estimates until the lane is routed.
+.PHONY: pdn-top global-top place-top drop-top
+
+pdn-top: $(TOP)/2_pdn.odb
+global-top: $(TOP)/3_global.odb
+place-top: $(TOP)/4_place.odb
+
+$(TOP)/2_pdn.stamp: $(TOP)/1_floorplan.odb FORCE
+	@$(STAMP) $@ $(TOP)/1_floorplan.odb flow/waxwing_cmp/pdn.tcl $(TOP_SETUP)
+$(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb $(TOP)/2_pdn.stamp
+	$(TOP_RUN) -log $(TOP)/2_pdn.log flow/waxwing_cmp/pdn.tcl
+
+$(TOP)/3_global.stamp: $(TOP)/2_pdn.odb FORCE
+	@$(STAMP) $@ $(TOP)/2_pdn.odb flow/waxwing_cmp/global.tcl $(TOP_SETUP) constraints/waxwing_cmp_func.sdc
+$(TOP)/3_global.odb: $(TOP)/2_pdn.odb $(TOP)/3_global.stamp
+	$(TOP_RUN) -log $(TOP)/3_global.log flow/waxwing_cmp/global.tcl
+
+$(TOP)/4_place.stamp: $(TOP)/3_global.odb FORCE
+	@$(STAMP) $@ $(TOP)/3_global.odb flow/waxwing_cmp/place.tcl $(TOP_SETUP) constraints/waxwing_cmp_func.sdc
+$(TOP)/4_place.odb: $(TOP)/3_global.odb $(TOP)/4_place.stamp
+	$(TOP_RUN) -log $(TOP)/4_place.log flow/waxwing_cmp/place.tcl
+
+drop-top: $(TOP)/4_place.odb
+	$(TOP_RUN) -log $(TOP)/4_place.drop.log flow/waxwing_cmp/drop.tcl

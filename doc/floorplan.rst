@@ -164,8 +164,10 @@ Strip
 The strip is built on the lane's abstract, written from the placed lane
 before its clock tree and routing (``make views-lane``), so every figure
 below is an estimate until the lane is routed. ``make floorplan-top``
-places the lanes, the register files, the tap cells and the pins. The
-top's power grid, placement and clock trunk are not built yet.
+places the lanes, the register files, the tap cells and the pins.
+``make place-top`` adds a first power grid and placement of the top's own
+cells (run record *Top placement*). The clock trunk is not built yet, and
+the grid pitches are not yet derived here.
 
 .. list-table::
    :header-rows: 1

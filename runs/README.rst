@@ -90,6 +90,64 @@ stage.
      -
      - strip 694.656 x 149.04 um
      - *Waxwing-CMP floorplan*
+   * - cts-1
+     - lane
+     - clock tree, setup and hold repair
+     - -8.0
+     - -134.4
+     - 0.6 (FF)
+     -
+     -
+     - 52% of 18,400 um2
+     - *Lane clock tree and routing*
+   * - grt-1
+     - lane
+     - global route and repair
+     - -7.6
+     - -40.6
+     - 9.6 (FF)
+     - 0
+     -
+     - 53% of 18,400 um2
+     - *Lane clock tree and routing*
+   * - route-1
+     - lane
+     - detailed route, stopped in its second iteration
+     -
+     -
+     -
+     - 0
+     - 20,962 after the first iteration
+     - 53% of 18,400 um2
+     - *Lane clock tree and routing*
+   * - place-top-1
+     - top
+     - detailed placement, lane views from placement (estimate)
+     - -3,630.3
+     - -1,953,524
+     -
+     -
+     -
+     - 31.0% of the top region's 18,909 um2
+     - *Top placement*
+   * - place-top-2
+     - top
+     - detailed placement, lane's clock insertion set to 0 (estimate)
+     - -1.8
+     - -1.8
+     -
+     -
+     -
+     - 31.0% of the top region's 18,909 um2
+     - *Top placement*
 
 The placement runs come from the RTL of commit 32c0762 and the flow as
 committed in f0996f2. Run place-4 is what ``make place-lane`` rebuilds.
+Runs cts-1, grt-1 and route-1 start from the database of run place-4. Their clocks
+are propagated, and their hold column is read at FF with the same derates.
+
+Runs place-top-1 and place-top-2 read the lane's views of run place-4.
+Run place-top-1 is what ``make place-top`` rebuilds. Its slack is set by
+the lane view's clock insertion of 3.7 ns, which is not a real figure.
+Run place-top-2 repeats the placement stage on a copy of that view with
+the insertion set to 0, as a diagnosis, and no target builds it.

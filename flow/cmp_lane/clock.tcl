@@ -1,4 +1,5 @@
 source flow/cmp_lane/setup.tcl
+source flow/cmp_lane/corners.tcl
 open_stage 4_place
 set_dont_use $dont_use
 
@@ -28,8 +29,10 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
+# With the fast corner loaded the tree builder finds no layout for its
+# dummy load cell (CTS-0118), so leaves are balanced without dummy loads.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 foreach {name flops} $ram_clocks {
   set ram [$block findInst $name]
@@ -57,22 +60,35 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# TIMING REPAIR
+# The fast corner needs hold margin at the SRAM inputs, and flat timing of
+# the strip reads a block's hold a few picoseconds worse than the block alone.
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+
+# SHIFT HOLD
+# Shift mode holds scan_en at 1, which times paths that the function SDC
+# turns off. Its SDC is read over the function one for a second hold
+# repair, and the function constraints are read again afterwards.
+set sdc_files {constraints/cmp_lane_shift.sdc}
+read_constraints
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 10
+set sdc_files {constraints/cmp_lane_func.sdc}
+read_constraints
+set_propagated_clock [all_clocks]
+
+# LEGALIZATION
 detailed_placement
 check_placement -verbose
 global_connect
 check_supplies
+estimate_parasitics -placement
 
 # REPORTS
-set report $block_dir/5_cts.clock.txt
-utl::redirectFileBegin $report
-report_clock_skew -setup -digits 1
-report_clock_latency -digits 1
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    report_checks -through [get_pins [$inst getName]/clk] -path_delay max -format end -digits 1
-  }
-}
-utl::redirectFileEnd
 report_stage_timing 5_cts
+report_corners 5_cts
+report_clock_tree 5_cts
 
 save_stage 5_cts

@@ -36,3 +36,55 @@ set south_pin_span 100.0
 
 # SCAN
 set scan_chains {16 clk}
+
+# POWER GRID
+# The cut pitches keep V6 and V8 arrays inside the kit's spacing rules.
+set m5_pitch 5.76
+set m6_pitch 8.64
+set m7_pitch 10.8
+set mesh_width 1.6
+set mesh_spacing 2.0
+set mesh_pitch 21.6
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+
+# PLACEMENT
+set place_density 0.60
+set scan_band_height 5.4
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQNx1* *_SL}
+
+# CHECKS
+# OpenSTA lists a flop whose only arrival comes from an unclocked port as
+# unconstrained, even where set_max_delay bounds it. The two reset
+# synchronizers' first stages are such flops. An endpoint that check_setup
+# lists therefore passes only when a max_delay path reaches it, and any
+# other finding of check_setup stops the flow as before.
+proc check_top_constraints {} {
+  set report $::block_dir/check_setup.txt
+  utl::redirectFileBegin $report
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  utl::redirectFileEnd
+  set failed 0
+  foreach line [split [read_text $report] "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Warning: There are \d+ unconstrained endpoints\.$} $line]} continue
+    if {[regexp {^\s+(\S+)$} $line -> pin]} {
+      set paths [find_timing_paths -to [get_pins $pin] -path_delay max]
+      if {[llength $paths] && [get_property [lindex $paths 0] slack] ne "INF"} {
+        puts "bounded by set_max_delay only: $pin"
+        continue
+      }
+    }
+    puts $line
+    incr failed
+  }
+  if {$failed} {
+    error "check_setup is not clean, see $report"
+  }
+}
+
+# STATIC DROP
+# A lane's power is taken from report_power on the placed lane at SS with
+# the default activity (79.2 mW, before its clock tree), rounded up.
+set lane_power_mw 80
+set supply_voltage 0.7

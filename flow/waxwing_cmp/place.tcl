@@ -1,0 +1,69 @@
+source flow/waxwing_cmp/setup.tcl
+open_stage 3_global
+set_dont_use $dont_use
+set_routing_layers -signal M2-M7
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+estimate_parasitics -placement
+
+# PORT BUFFERS AND REPAIR
+# As in the lane, scan_en is freed for the electrical repair alone, so its
+# fan-out to the top's SE pins and the four lanes gets buffered.
+buffer_ports -inputs -outputs
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+global_connect
+check_supplies
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+
+# TIMING
+estimate_parasitics -placement
+report_stage_timing 4_place
+check_top_constraints
+
+# RESET FAN-OUT
+# The lane's reset budgets assume the register behind each lane's reset
+# pins stands next to that lane's east edge.
+set report $block_dir/4_place.reset.txt
+set stream [open $report w]
+foreach lane [get_cells -filter "ref_name == cmp_lane"] {
+  set name [get_full_name $lane]
+  foreach pin {rst_n rst_early_n} {
+    set iterm [[ord::get_db_block] findITerm $name/$pin]
+    set box [$iterm getBBox]
+    lassign [net_source [$iterm getNet]] kind driver
+    if {$kind ne "inst"} {
+      error "$name/$pin is driven by no register"
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)) / double($dbu)}]
+    puts $stream [format "%-18s %-30s %8.1f um" $name/$pin [$driver getName] $distance]
+  }
+}
+close $stream
+puts [read_text $report]
+
+# TOP REGION
+# Utilization between lanes 1 and 2, channels included, counted as the
+# placement check counts it: cells, taps and macros over the core area.
+set west [[[ord::get_db_block] findInst u_lane1] getBBox]
+set east [[[ord::get_db_block] findInst u_lane2] getBBox]
+set core [[ord::get_db_block] getCoreArea]
+set used 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set box [$inst getBBox]
+  set width [expr {min([$box xMax], [$east xMin]) - max([$box xMin], [$west xMax])}]
+  if {$width > 0} {
+    set used [expr {$used + double($width) * [$box getDY]}]
+  }
+}
+set area [expr {double([$east xMin] - [$west xMax]) * ([$core yMax] - [$core yMin])}]
+puts [format "top region utilization: %.1f%% of %.0f um2" [expr {100 * $used / $area}] [expr {$area / $dbu / $dbu}]]
+
+save_stage 4_place

@@ -79,9 +79,11 @@ and is needed for `make test`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: model tests, the function checks of both levels (bench, coverage, mutants), the lane flow through placement with its floorplan and flow checks, and the early sign-off runs |
+| `make test` | The test command: model tests, the function checks of both levels (bench, coverage, mutants), the lane flow through placement with its floorplan and flow checks, the early sign-off runs, and the four-state check |
 | `make place-lane` | Lane synthesis, floorplan, power grid, placement and scan |
-| `make synth-top floorplan-top` | Top synthesis and floorplan |
+| `make clock-lane grt-lane` | Lane clock tree and global route (trials) |
+| `make synth-top floorplan-top place-top` | Top synthesis, floorplan, power grid and placement (trial) |
+| `make scan-shift-lane` | Scan shift simulation through the placed lane's chains |
 | `make picture-lane` | The layout picture above |
 | `make help` | Every target |
 
