@@ -11,8 +11,10 @@ onto one 256-bit stream to the DMA engine. It is implemented on ASAP7 at
 four times, and the top `waxwing_cmp`.
 
 The design is **not signed off**. The RTL, the testbench and the lane's
-placement are in place. The lane has not been routed, and the top has a
-floorplan only. Every open item stands in `signoff/pending`.
+placement are in place, and the lane has a clock tree and global routes as
+a trial. Detailed routing of the lane has not completed, and the top has a
+trial power grid and placement only. Every open item stands in
+`signoff/pending`.
 
 ![Placed lane](runs/lane_placement.png)
 
@@ -22,23 +24,23 @@ north edge and for the lane words on the east edge.
 
 ## Targets and results
 
-Figures come from commit 026f409 unless the run names another.
+Figures come from commit 01c6593 and the runs named in the table (*Runs*, in runs/). Figures from the clock tree and global route rest on estimated parasitics and the SRAMs' typical-only model, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | -5.1 ps, lane at placement, ideal clocks | place-4 |
-| Hold at FF, 8 ps uncertainty | WNS >= 0 | not run | |
+| Main clock at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | lane -5.1 ps at placement (ideal clocks), -7.6 ps after global route (estimate) | place-4, grt-1 |
+| Hold at FF, 8 ps uncertainty | WNS >= 0 | lane +9.6 ps after global route (estimate) | grt-1 |
 | Input stalls in the workload | 0 | 0 | bench `workload` |
 | Pixels per cycle, four lanes | >= 31.6 | 32.00 | bench `workload` |
-| Skew, flat, SRAM pins included | <= 100 ps | 98 ps at the lane alone, clock-tree trial (`make clock-lane`) | *Lane placement* |
-| Insertion delay | <= 595 ps | 240 to 338 ps at the lane alone, same trial | *Lane placement* |
+| Skew, flat, SRAM pins included | <= 100 ps | lane alone 101.7 ps at SS after global route, SRAM pins the latest sinks; flat not measured | grt-1 |
+| Insertion delay | <= 595 ps | lane alone 243.5 to 345.2 ps at SS; top trunk not built | grt-1 |
 | Partition utilization | 52% | 49.7% (lane, placement) | place-4 |
 | Channels between partitions | <= 10 um | 8 um planned, not measured | floorplan-top-1 |
 | Strip shape | about 5:1 | 694.7 x 149.0 um, 4.7:1 (estimate from lane views) | floorplan-top-1 |
 | Cells | 26,000 a lane, 11,000 top | 54,450 a lane, 7,851 top | synth-1, synth-top-1 |
 | SLVT share | <= 25% of cells | 0% (none used yet) | place-4 |
-| Hold buffers | < 10% of cell area | no hold repair yet | |
-| Static IR drop | 1% lane, 2% top | not run | |
+| Hold buffers | < 10% of cell area | lane 3.1% after global route (3,549 buffers) | grt-1 |
+| Static IR drop | 1% lane, 2% top | top trial 5.54% VDD, 11.02% VSS on assumed power; lane not run | place-top-1 |
 | Coverage, lines and branches | >= 90% | 100% and 100% at both levels | `make test` |
 | Mutants caught | 26 of 30, 14 of 20 | lane 29/30 and 20/20, top 30/30 and 19/20 | `make test` |
 
