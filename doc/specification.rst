@@ -90,8 +90,10 @@ while the target is kept, until all four hold the target number. All four
 lanes then start on that beat in the same cycle. After the start,
 ``tuser[0]`` is not read again until the next ``rst_n``. The rule needs no
 comparison of frame numbers modulo 256, so it neither hangs nor cycles
-while the sources keep streaming. A source that never sends a start of
-frame holds the other lanes until it does.
+while the sources keep streaming. It relies on the sources being less than
+one frame apart when the reset ends; with sources two frames apart a
+lane can keep dropping a frame that the others never reach. A source that
+never sends a start of frame holds the other lanes until it does.
 
 A frame of the full detector is 131,072 beats per lane (1024 blocks). When
 ``tlast`` arrives on a beat other than the last of a block, the block is
