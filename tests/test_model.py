@@ -28,7 +28,7 @@ from model import (  # noqa: E402
 CASES = ROOT / 'tests' / 'cases'
 
 
-# HELPERS
+# COMMON ROUTINES
 
 def stream_word(stream):
     return sum(1 << index for index, bit in enumerate(stream) if bit == '1')
