@@ -83,6 +83,15 @@ set_max_delay -ignore_clock_latency 941 -from [get_cells u_config.acknowledge] -
 # Asynchronous crossing: hold is not defined between the main and ring clocks.
 set_false_path -hold -from [get_cells u_config.acknowledge] -to [get_pins u_config.u_acknowledge_sync.meta/D]
 
+# STATUS
+# Status bits 1 to 3 are clk levels into a two-flop synchronizer each on
+# ring_clk, bounded as the commit handshake.
+set status [get_cells {u_input.sync_mode u_input.block_active u_config.tables_default}]
+set status_sync [get_pins {u_config.u_waiting_sync.meta/D u_config.u_block_active_sync.meta/D u_config.u_tables_default_sync.meta/D}]
+set_max_delay -ignore_clock_latency 941 -from $status -to $status_sync
+# Asynchronous crossing: hold is not defined between the main and ring clocks.
+set_false_path -hold -from $status -to $status_sync
+
 # SHADOW TO ACTIVE TABLES
 # The shadow is frozen from the request until the acknowledge falls, and
 # the active tables load it only while the synchronized request is high,

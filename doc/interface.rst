@@ -164,10 +164,6 @@ the same ring ports and these:
      - in
      - 1
      - drop the held beat and synchronize again
-
-``sync_go`` and ``sync_drop`` are one-cycle pulses. After either, the top
-makes no new decision for four cycles, so the lane must lower
-``sync_hold`` within three.
    * - ``scan_en``
      - in
      - 1
@@ -176,6 +172,10 @@ makes no new decision for four cycles, so the lane must lower
      - in, out
      - 4
      - chains 0 to 2 on ``clk``, chain 3 on ``ring_clk``
+
+``sync_go`` and ``sync_drop`` are one-cycle pulses. After either, the top
+makes no new decision for four cycles, so the lane must lower
+``sync_hold`` within three.
 
 Output stream
 -------------
@@ -293,7 +293,20 @@ effect and read 0, and the word is still marked done.
      - 9:0
    * - 0x41
      - status (read only)
-     - 0: commit pending
+     - 0: commit pending, 1: waiting for frame synchronization,
+       2: block in progress, 3: active tables at their defaults
+
+Status bits 1 to 3 come from the main domain through two-stage
+synchronizers, so a read shows them two to three ``ring_clk`` cycles late.
+
+- Bit 1 is set from ``rst_n`` until the top starts the lane on its held
+  start-of-frame beat (``sync_go``). A lane whose source has stopped holds
+  it, and so does every lane that waits for that one.
+- Bit 2 is set from the cycle after the first beat of a block enters the
+  requantizer until the cycle after its last beat does. A source that stops
+  in mid-block holds it, and a commit then stays pending.
+- Bit 3 is set by ``rst_n`` and cleared by the copy of a commit. While it
+  is set the lane codes with the default tables, whatever the shadow holds.
 
 Commit protocol
 ~~~~~~~~~~~~~~~

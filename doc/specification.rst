@@ -57,7 +57,9 @@ Every control flip-flop has a synchronous reset, because the ASAP7 scan
 flip-flops have no asynchronous reset. Data registers that a valid bit
 qualifies have none. Each reset port enters a two-stage synchronizer
 in its own clock at the top. The main reset then passes two registered
-fan-out stages, so all lanes and the top leave reset in the same cycle. The
+fan-out stages, so all lanes and the top leave reset in the same cycle.
+Every lane and the top have their own register in each stage, so that
+it can be placed beside the logic that it resets. The
 first fan-out stage (``rst_early_n`` at the lane) clears the registered
 ready and valid outputs one cycle ahead of the logic, so no stream transfer
 is accepted in any cycle in which the logic behind it is in reset.
@@ -352,6 +354,10 @@ Clock-domain crossings
      - ``ring_clk``
      - commit acknowledge
      - two-stage synchronizer
+   * - ``clk``
+     - ``ring_clk``
+     - status bits 1 to 3
+     - a two-stage synchronizer for each bit
    * - port
      - ``clk``
      - ``rst_n``

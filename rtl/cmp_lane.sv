@@ -54,6 +54,8 @@ module cmp_lane
   logic [7:0]   beat_frame;
   logic         block_boundary;
   logic         block_start;
+  logic         block_active;
+  logic         sync_waiting;
 
   lane_input u_input (
     .clk            (clk),
@@ -68,6 +70,7 @@ module cmp_lane
     .sync_frame     (sync_frame),
     .sync_go        (sync_go),
     .sync_drop      (sync_drop),
+    .sync_waiting   (sync_waiting),
     .slot_return    (slot_return),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
@@ -78,7 +81,8 @@ module cmp_lane
     .beat_eof       (beat_eof),
     .beat_frame     (beat_frame),
     .block_boundary (block_boundary),
-    .block_start    (block_start)
+    .block_start    (block_start),
+    .block_active   (block_active)
   );
 
   // CONFIGURATION
@@ -98,6 +102,8 @@ module cmp_lane
     .ring_out_data    (ring_out_data),
     .block_boundary   (block_boundary),
     .block_start      (block_start),
+    .block_active     (block_active),
+    .sync_waiting     (sync_waiting),
     .active_table     (active_table),
     .active_threshold (active_threshold),
     .new_tables       (new_tables)

@@ -14,9 +14,11 @@ module lane_config
   output logic                           ring_out_valid,
   output logic [31:0]                    ring_out_data,
 
-  // copy window from the input
+  // copy window and status from the input
   input  logic                           block_boundary,
   input  logic                           block_start,
+  input  logic                           block_active,
+  input  logic                           sync_waiting,
 
   // active configuration
   output logic [SEGMENTS*ENTRY_BITS-1:0] active_table,   // segment s in [46s+45:46s]
@@ -196,6 +198,33 @@ module lane_config
     end
   end
 
+  // STATUS
+  // Every synchronizer takes a clk register with no logic in between, so no
+  // glitch can be captured. The bits cross apart, and one read may show
+  // them from different clk cycles.
+  logic sync_waiting_ring;
+  logic block_active_ring;
+  logic tables_default;
+  logic tables_default_ring;
+
+  sync_2ff u_waiting_sync (
+    .clk (ring_clk),
+    .d   (sync_waiting),
+    .q   (sync_waiting_ring)
+  );
+
+  sync_2ff u_block_active_sync (
+    .clk (ring_clk),
+    .d   (block_active),
+    .q   (block_active_ring)
+  );
+
+  sync_2ff u_tables_default_sync (
+    .clk (ring_clk),
+    .d   (tables_default),
+    .q   (tables_default_ring)
+  );
+
   // READ BACK
   logic [3:0]  read_segment;
   logic [15:0] read_data;
@@ -214,7 +243,7 @@ module lane_config
     end else if (word_address == ADDRESS_THRESHOLD) begin
       read_data = {6'd0, shadow_density};
     end else if (word_address == ADDRESS_STATUS) begin
-      read_data = {15'd0, pending};
+      read_data = {12'd0, tables_default_ring, block_active_ring, sync_waiting_ring, pending};
     end
   end
 
@@ -253,6 +282,14 @@ module lane_config
       acknowledge <= 1'b1;
     end else if (!request_main) begin
       acknowledge <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tables_default <= 1'b1;
+    end else if (copy) begin
+      tables_default <= 1'b0;
     end
   end
 

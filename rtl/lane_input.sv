@@ -18,6 +18,7 @@ module lane_input
   output logic [7:0]   sync_frame,
   input  logic         sync_go,
   input  logic         sync_drop,
+  output logic         sync_waiting,    // from rst_n until sync_go
 
   // space in the transpose, eight beats a pulse
   input  logic         slot_return,
@@ -34,7 +35,8 @@ module lane_input
 
   // table copy window
   output logic         block_boundary,  // a table copy may land at the end of this cycle
-  output logic         block_start
+  output logic         block_start,
+  output logic         block_active     // first beat of a block issued, last not yet
 );
 
   localparam int CREDITS = 16;   // beats held by the transpose
@@ -87,6 +89,7 @@ module lane_input
 
   assign sync_hold = sync_mode && head_valid;
   assign sync_frame = head_frame;
+  assign sync_waiting = sync_mode;
 
   always_comb begin
     head_valid_next = head_valid;
@@ -163,8 +166,10 @@ module lane_input
     if (!rst_n) begin
       beat_count <= 7'd0;
       sof_pending <= 1'b1;
+      block_active <= 1'b0;
     end else if (beat_valid) begin
       beat_count <= beat_count + 7'd1;
+      block_active <= !beat_last;
       if (beat_last) begin
         sof_pending <= beat_eof;
       end else if (beat_first) begin

@@ -19,11 +19,22 @@ module reset_sync #(
 
   // FAN-OUT
   // Each output has its own register in both stages, so the flow can place
-  // it beside the logic that it resets.
+  // it beside the logic that it resets. Synthesis merges equal registers
+  // unless their process carries keep, and it still merges the bits of one
+  // process, so every output gets a process of its own.
   if (FANOUT) begin : g_fanout
-    always_ff @(posedge clk) begin
-      rst_early_out_n <= {OUTPUTS{rst_sync_n}};
-      rst_out_n <= rst_early_out_n;
+    for (genvar index = 0; index < OUTPUTS; index++) begin : g_output
+      logic early_n;
+      logic late_n;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        early_n <= rst_sync_n;
+        late_n <= early_n;
+      end
+
+      assign rst_early_out_n[index] = early_n;
+      assign rst_out_n[index] = late_n;
     end
   end else begin : g_direct
     assign rst_early_out_n = {OUTPUTS{rst_sync_n}};

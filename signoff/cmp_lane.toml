@@ -117,6 +117,11 @@ from = ["u_config.acknowledge"]
 reason = "commit acknowledge from clk back into the ring domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_input.sync_mode", "u_input.block_active", "u_config.tables_default"]
+reason = "status bits 1 to 3, clk levels into the ring domain through a two-flop synchronizer each"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_config.g_shadow*", "u_config.shadow_density*"]
 reason = "shadow tables, frozen while the request is high and loaded into the active tables under the synchronized request"
