@@ -2,6 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT := $(FLOW_HOME)/platforms/asap7
 BUILD := build/flow
 THREADS := 4
+ROUTE_THREADS := 8
 
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 YOSYS := yosys -q
@@ -16,7 +17,7 @@ TOP_RTL ?= $(shell jq -r '.files[]' designs/waxwing_cmp.json)
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
-.PHONY: help synth-lane floorplan-lane pdn-lane global-lane place-lane clock-lane views-lane \
+.PHONY: help synth-lane floorplan-lane pdn-lane global-lane place-lane clock-lane views-place-lane \
 	synth-top floorplan-top check-floorplan test-check-floorplan test-flow-checks \
 	early-lane early-top \
 	ci clean FORCE
@@ -28,15 +29,19 @@ help:
 	@echo "make global-lane           global placement and scan stitching"
 	@echo "make place-lane            detailed placement and the timing report"
 	@echo "make clock-lane            lane clock tree (trial)"
-	@echo "make views-lane            lane abstract and timing views from placement (estimates)"
+	@echo "make views-place-lane      lane abstract and timing views from placement (estimates, for the early top check)"
 	@echo "make grt-lane              lane global route, stops on overflow (trial)"
-	@echo "make route-lane            lane detailed route, fill and extracted timing (trial, not yet completed)"
+	@echo "make route-lane            lane detailed route, fill and extracted timing"
 	@echo "make synth-top             top synthesis, the lane as a black box"
 	@echo "make floorplan-top         strip floorplan on the lane abstract (estimate)"
 	@echo "make check-floorplan       floorplan and scan targets on the placed lane"
 	@echo "make test-check-floorplan  the same check must fail on tests/cases/floorplan_faults.tcl"
 	@echo "make test-flow-checks      the flow's own stops must fail on planted faults"
 	@echo "make early-lane early-top  signoff --early on the placed lane and the top netlist"
+	@echo "make final-lane            lane final database, DEF, netlist, SPEF and SDC"
+	@echo "make views-lane-final      lane abstract, netlist, SPEF and Liberty per corner from the routed lane"
+	@echo "make gds-lane gds-top      GDS of each level"
+	@echo "make test-gds              the GDS writer must fail on tests/cases/gds_hole.def"
 	@echo "make ci                    everything CI runs from an empty build/"
 	@echo "make clean                 removes $(BUILD)"
 
@@ -109,14 +114,17 @@ $(LANE)/5_cts.stamp: $(LANE)/4_place.odb FORCE
 $(LANE)/5_cts.odb: $(LANE)/4_place.odb $(LANE)/5_cts.stamp
 	$(LANE_RUN) -log $(LANE)/5_cts.log flow/cmp_lane/clock.tcl
 
-views-lane: $(LANE)/views/cmp_lane.lef
+views-place-lane: $(LANE)/views_place/cmp_lane.lef
 
-$(LANE)/views.stamp: $(LANE)/4_place.odb FORCE
-	@$(STAMP) $@ $(LANE)/4_place.odb flow/cmp_lane/views.tcl $(LANE_SETUP) constraints/cmp_lane_func.sdc
-$(LANE)/views/cmp_lane.lef: $(LANE)/4_place.odb $(LANE)/views.stamp
+$(LANE)/views_place.stamp: $(LANE)/4_place.odb FORCE
+	@$(STAMP) $@ $(LANE)/4_place.odb flow/cmp_lane/views_place.tcl $(LANE_SETUP) constraints/cmp_lane_func.sdc
+$(LANE)/views_place/cmp_lane.lef: $(LANE)/4_place.odb $(LANE)/views_place.stamp
 	for corner in ss tt ff; do \
-	  CORNER=$$corner $(LANE_RUN) -log $(LANE)/views_$$corner.log flow/cmp_lane/views.tcl || exit 1; \
+	  CORNER=$$corner $(LANE_RUN) -log $(LANE)/views_place_$$corner.log flow/cmp_lane/views_place.tcl || exit 1; \
 	done
+
+# The top's floorplan and later stages read the views of the routed lane.
+$(LANE)/views/cmp_lane.lef: $(LANE)/views/cmp_lane_ff.lib
 
 # LANE ROUTING
 .PHONY: grt-lane route-lane
@@ -132,7 +140,7 @@ $(LANE)/6_grt.odb: $(LANE)/5_cts.odb $(LANE)/6_grt.stamp
 $(LANE)/7_route.stamp: $(LANE)/6_grt.odb FORCE
 	@$(STAMP) $@ $(LANE)/6_grt.odb flow/cmp_lane/route.tcl flow/cmp_lane/corners.tcl $(LANE_SETUP) constraints/cmp_lane_func.sdc
 $(LANE)/7_route.odb: $(LANE)/6_grt.odb $(LANE)/7_route.stamp
-	$(LANE_RUN) -log $(LANE)/7_route.log flow/cmp_lane/route.tcl
+	BLOCK_DIR=$(LANE) openroad -exit -no_splash -threads $(ROUTE_THREADS) -log $(LANE)/7_route.log flow/cmp_lane/route.tcl
 
 # TOP FLOW
 synth-top: $(TOP)/synth.v
@@ -175,16 +183,18 @@ test-flow-checks: $(LANE)/4_place.odb
 early-lane: $(LANE)/4_place.odb
 	signoff run signoff/cmp_lane.toml -j $(THREADS) --early $(LANE)/4_place.odb --out $(BUILD)/signoff/cmp_lane.early
 
-early-top: $(TOP)/synth.v $(LANE)/views/cmp_lane.lef
-	signoff run signoff/waxwing_cmp.toml -j $(THREADS) -D lane_views=$(LANE)/views \
+early-top: $(TOP)/synth.v $(LANE)/views_place/cmp_lane.lef
+	signoff run signoff/waxwing_cmp.toml -j $(THREADS) -D lane_views=$(LANE)/views_place \
 	  --early $(TOP)/synth.v --out $(BUILD)/signoff/waxwing_cmp.early
 
-ci: place-lane synth-top check-floorplan test-check-floorplan test-flow-checks early-lane early-top
+ci: place-lane synth-top check-floorplan test-check-floorplan test-flow-checks early-lane early-top test-gds
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include flow/handoff.mk
 
 # TESTS
 # The README's test command. Function checks run beside the flow.

@@ -7,8 +7,15 @@ set_dont_use $dont_use
 
 # LAYERS
 # The lane routes on M2 to M5. M1 carries the cell pins and rails only.
+# Half of M2 and 40% of M3 are held back for pin access, so that global
+# route moves long wires up to M4 and M5. With 25% on every layer the
+# detailed router met 20,962 violations in its first pass, mostly
+# end-of-line markers on M2.
 set_routing_layers -signal M2-M5 -clock M4-M5
-set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.1
 
 # GLOBAL ROUTE
 # Congestion is allowed here so that the database and the map are kept
