@@ -38,6 +38,7 @@ help:
 	@echo "make test-check-floorplan  the same check must fail on tests/cases/floorplan_faults.tcl"
 	@echo "make test-flow-checks      the flow's own stops must fail on planted faults"
 	@echo "make early-lane early-top  signoff --early on the placed lane and the top netlist"
+	@echo "make eco-lane              repair and reroute on the routed lane"
 	@echo "make final-lane            lane final database, DEF, netlist, SPEF and SDC"
 	@echo "make views-lane-final      lane abstract, netlist, SPEF and Liberty per corner from the routed lane"
 	@echo "make gds-lane gds-top      GDS of each level"
@@ -127,7 +128,7 @@ $(LANE)/views_place/cmp_lane.lef: $(LANE)/4_place.odb $(LANE)/views_place.stamp
 $(LANE)/views/cmp_lane.lef: $(LANE)/views/cmp_lane_ff.lib
 
 # LANE ROUTING
-.PHONY: grt-lane route-lane
+.PHONY: grt-lane route-lane eco-lane
 
 grt-lane: $(LANE)/6_grt.odb
 route-lane: $(LANE)/7_route.odb
@@ -141,6 +142,16 @@ $(LANE)/7_route.stamp: $(LANE)/6_grt.odb FORCE
 	@$(STAMP) $@ $(LANE)/6_grt.odb flow/cmp_lane/route.tcl flow/cmp_lane/corners.tcl $(LANE_SETUP) constraints/cmp_lane_func.sdc
 $(LANE)/7_route.odb: $(LANE)/6_grt.odb $(LANE)/7_route.stamp
 	BLOCK_DIR=$(LANE) openroad -exit -no_splash -threads $(ROUTE_THREADS) -log $(LANE)/7_route.log flow/cmp_lane/route.tcl
+
+# The ECO stage repairs what extraction shows on the routed lane and
+# routes the touched nets again.
+eco-lane: $(LANE)/8_eco.odb
+
+$(LANE)/8_eco.stamp: $(LANE)/7_route.odb FORCE
+	@$(STAMP) $@ $(LANE)/7_route.odb $(LANE)/7_route.spef flow/cmp_lane/eco.tcl flow/cmp_lane/corners.tcl \
+	  $(LANE_SETUP) constraints/cmp_lane_func.sdc
+$(LANE)/8_eco.odb: $(LANE)/7_route.odb $(LANE)/8_eco.stamp
+	BLOCK_DIR=$(LANE) openroad -exit -no_splash -threads $(ROUTE_THREADS) -log $(LANE)/8_eco.log flow/cmp_lane/eco.tcl
 
 # TOP FLOW
 synth-top: $(TOP)/synth.v

@@ -1,0 +1,94 @@
+source flow/cmp_lane/setup.tcl
+source flow/cmp_lane/corners.tcl
+set ::clock_tree_built 1
+open_stage 7_route
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+foreach corner $corners {
+  read_spef -corner $corner $block_dir/7_route.spef
+}
+report_corners 8_eco_before
+
+# CELLS BEFORE REPAIR
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# REPAIR
+# Only the cells that repair adds or resizes may move. The rest are locked
+# for the legalization and set back to placed afterwards.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# NETS TO REROUTE
+# The router keeps a net's wires unless they are destroyed, so every net
+# on a new, resized or moved cell is routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set changed 1
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    set changed [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]}]
+  }
+  if {!$changed} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+puts "eco: [dict size $touched] nets to reroute"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+# DETAILED ROUTE AND FILL
+detailed_route -output_drc $block_dir/8_eco.drc.rpt -verbose 1
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+check_supplies
+
+save_stage 8_eco
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $block_dir/8_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $block_dir/8_eco.spef
+}
+report_stage_timing 8_eco
+report_corners 8_eco
+report_clock_tree 8_eco
+
+# ROUTING VIOLATIONS
+# Markers left by the router do not stop the flow, because sign-off judges
+# the routing and the GDS. Their count is printed for the run record.
+set markers [regexp -all -line {^violation type} [read_text $block_dir/8_eco.drc.rpt]]
+puts "8_eco: $markers routing violations, see $block_dir/8_eco.drc.rpt"
