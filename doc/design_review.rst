@@ -206,9 +206,10 @@ way.
        and a source that stops in mid-block keeps a commit pending, with
        no register that shows either.
      - medium
-     - Not fixed in this revision. The status register shows only the
-       pending commit. Listed as an open item.
-     - none yet
+     - Status bit 1 shows a lane waiting for frame synchronization and
+       bit 2 a block in progress. Each is a ``clk`` register read through
+       its own two-stage synchronizer on ``ring_clk``.
+     - ``zeros`` (status sequence)
    * - C5
      - A copy "at once" with no block in progress, in the cycle in which a
        first beat enters the requantizer: that beat reads the old table
@@ -228,6 +229,7 @@ way.
      - After ``rst_n`` alone the active tables are the defaults while a ring
        read still shows the committed shadow with no commit pending.
      - low
-     - Not fixed. The interface states that ``rst_n`` returns the active
-       tables to their defaults and a new commit is needed.
-     - none
+     - Status bit 3 is set by ``rst_n`` and cleared by the copy of a
+       commit, so a ring read shows that the defaults are active whatever
+       the shadow holds.
+     - ``zeros`` (status sequence)

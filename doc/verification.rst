@@ -12,7 +12,10 @@ bench sees only its ports. The lane partition is tested where it stands, as
 
 Each run reads one folder of ``tests/cases/``, written by
 ``tests/gen_cases.py`` from the model in ``model/``. The bench itself holds
-no test data and no model.
+no test data and no model. The one exception is the status sequence that
+``zeros`` runs after its case has passed. It reads no folder and makes its
+own all-zero frames, because it checks the status register and not the
+output stream.
 
 Running the bench
 -----------------
@@ -38,8 +41,9 @@ the files repeat exactly. It takes about 25 seconds.
 Runs
 ----
 
-The twelve runs together take about 2.6 seconds of simulation on one core
-with the RTL of this revision.
+The twelve runs together take about 3.5 seconds of simulation on one core
+with the RTL of this revision, ``zeros`` with its status sequence about
+0.8 s.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +86,19 @@ with the RTL of this revision.
        from cycle 50 to 17050, so every FIFO fills with 128 complete
        two-word blocks and the lanes stall. The merger then sends 512
        one-beat blocks back to back.
-     - input and output stalls
+
+       Once this case has passed, the status sequence follows with no case
+       folder. Both resets are asserted together, and the sources send
+       all-zero frames of four blocks. Lanes 0 to 2 start while lane 3's
+       source is idle, then lane 3 starts. Lane 1's source stops after 64
+       beats of a block and a commit is sent to lane 1. Once the commit has
+       read as pending for 48 ring cycles, the source finishes the block,
+       pauses at the block boundary and resumes. All sources then stop,
+       ``rst_n`` alone is asserted for 24 cycles with the ring running, and
+       the sources start a new frame.
+     - input and output stalls. In the status sequence, status reads of
+       every lane (see below) and ``new_tables`` on exactly one block of
+       lane 1 and on none of the other lanes.
      - R4
    * - ``largest``
      - The density threshold register is written to 1023 and committed in
@@ -249,7 +265,75 @@ cycles after it (16 with the sources paused) find it done. Read data follows
 the register map and the shadow that the generator keeps. Two fields are not
 checked, because the interface leaves them open: ``pending`` on the
 accepted commit word itself, and ``done`` on a no-operation word. Words that
-are inside the ring when its logic is reset may be lost.
+are inside the ring when its logic is reset may be lost. Status reads in the
+case files check bit 0 and bits 15:4 only. Bits 3:1 cross from the main
+domain, so in the case runs their value depends on the phase of the two
+clocks, and they are checked in the status sequence instead.
+
+Status register. In the status sequence of ``zeros`` the bench reads
+address 0x41 of one lane in every ring cycle, in lane order, so each lane
+is read every four ring cycles. The status bits cross from the main domain, so the bench waits for
+a state to appear. A read sent at or after the ring cycle of the cause
+must show it within 24 ring cycles, and a state that must stay is read for
+48 ring cycles (24 after the main reset). Bit 0 is commit pending, bit 1
+waiting for frame synchronization, bit 2 block in progress and bit 3
+tables at their defaults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Cause
+     - Lanes
+     - Bits 3:0
+     - Seen after (ring cycles)
+   * - both resets at time 0, sources idle
+     - all
+     - 1010
+     - 6 to 9, then held
+   * - lanes 0 to 2 hold their start beats, lane 3 idle
+     - all
+     - x01x, held
+     -
+   * - lane 3 starts
+     - all
+     - xx0x
+     - 6 to 9
+   * - blocks in progress
+     - all
+     - x1xx
+     - 10
+   * - lane 1 stopped in mid-block
+     - 1
+     - x1xx
+     - 8
+   * - commit word back from the ring
+     - 1
+     - 1101, held
+     - 7 (bit 0)
+   * - lane 1's block finished
+     - 1
+     - 0000, held
+     - 5 (bit 2), 6 (bit 3), 9 (bit 0)
+   * - lane 1 streaming after the commit
+     - 1
+     - 0x0x, held
+     -
+   * - other lanes streaming
+     - 0, 2, 3
+     - 1x0x, held
+     -
+   * - ``rst_n`` alone ends, sources idle
+     - all
+     - 1010
+     - 5 to 8, then held
+   * - sources start a new frame
+     - all
+     - xx0x
+     - 5 to 8
+
+The figures are those of this revision. The bench prints one line for
+each row with the ring cycles of each lane.
 
 Run. Every run has a watchdog in ``clk`` cycles. A run ends when all input
 beats are taken, every lane has completed its expected stream, every ring
@@ -265,6 +349,15 @@ interfaces", with one hit per stall. Verilator records cover properties only
 with ``--coverage-user``, so the bench counts the same sequences itself and
 prints ``COVER`` lines. A run whose plan relies on a stall fails when its
 cover is not hit (see the table above).
+
+In the status sequence the read words that leave the ring are covered in
+the same way for every lane: bits 3:1 at 101 (``status_waiting``), bit 1 clear
+(``status_started``), bits 2 and 0 set (``status_held``), bit 3 clear
+(``status_loaded``) and bit 3 set after it was seen clear
+(``status_defaults_again``). The bench prints the counts as ``COVER
+status`` lines. The sequence fails unless every lane hits the first two and
+lane 1 hits all five, and also if lane 0, 2 or 3 reads bit 3 clear, since
+no commit reaches them.
 
 Case files
 ----------
@@ -325,6 +418,76 @@ the intended checker:
 
 A missing case file and a missing ``+period_ns`` also fail the run.
 
+The status sequence was first built as a run of its own against copies of
+the RTL outside the repository, each with one fault, and failed with these
+first messages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - RTL
+     - First message
+   * - before the status bits 1 to 3 existed (they read 0)
+     - ``after the first reset: lane 0 status reads 0000 24 ring cycles
+       on, expected 1010 under mask 1111``
+   * - bit 1 stuck at 1
+     - ``after the late source starts: lane 0 status reads 1110 24 ring
+       cycles on, expected 0000 under mask 0010``
+   * - bit 2 stuck at 0
+     - ``blocks in progress: lane 0 status reads 1000 24 ring cycles on,
+       expected 0100 under mask 0100``
+   * - bit 3 not cleared by the copy
+     - ``tables copied: lane 1 status reads 1000 24 ring cycles on,
+       expected 0000 under mask 1000``
+   * - bit 3 set only while ``ring_rst_n`` is also low
+     - ``after the main reset alone: lane 1 status reads 0010 24 ring
+       cycles on, expected 1010 under mask 1111``
+   * - copy made without waiting for the block boundary
+     - ``commit sent: lane 1 status reads 0100 24 ring cycles on, expected
+       0001 under mask 0001``
+
+Once the sequence had moved into ``zeros``, all twelve runs were run on
+copies of the RTL outside the repository with one fault each. Every fault
+failed exactly the runs below, and every other run passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - RTL
+     - Runs that fail
+     - First message
+   * - status bit 2 reads 0
+     - ``zeros``
+     - ``blocks in progress: lane 0 status reads 1000 24 ring cycles on,
+       expected 0100 under mask 0100``, after ``case zeros passed at
+       cycle 18213``
+   * - status bit 0 reads 0
+     - ``zeros``, ``largest``, ``ring``
+     - in ``zeros``, ``commit sent: lane 1 status reads 1100 24 ring cycles
+       on, expected 0001 under mask 0001``
+   * - status bit 4 reads 1
+     - ``largest``, ``ring``, ``reset_main``, ``reset_ring``,
+       ``reset_both``
+     - in ``ring``, ``ring word 210 left as 2341001d, expected 23410001
+       under mask fffffff1``
+   * - one header bit flipped whenever the header queue is empty
+     - all twelve
+     - in ``zeros``, an output mismatch at cycle 17051, and the status
+       sequence does not start
+   * - ``head_empty`` of every coder stuck at 0
+     - ``sides``
+     - output mismatch, lane 0 at cycle 1391
+   * - ``ring_reset_delay[1]`` of every lane stuck at 0
+     - ``reset_ring``
+     - output mismatch, lane 0 at cycle 5318
+
+With the case files written before status bits 3:1 were masked, ``largest``,
+``ring``, ``reset_main``, ``reset_ring`` and ``reset_both`` failed on the
+correct RTL (for example ``ring word 210 left as 2341000d, expected
+23410001 under mask ffffffff``).
+
 The stimuli added against surviving mutants fail under those mutants in
 the sign-off's own mutant builds, each with an output mismatch:
 ``reset_ring`` under top-level mutant 11 (lane 0 at cycle 5318, the block
@@ -338,8 +501,9 @@ Coverage and mutants
 --------------------
 
 The sign-off configurations of both levels run the twelve runs for line
-and branch coverage and for mutants. The lane is measured where it stands
-in the top. Results of this revision:
+and branch coverage and for mutants, the status sequence of ``zeros``
+included. The lane is measured where it stands in the top. Results of this
+revision:
 
 .. list-table::
    :header-rows: 1
@@ -426,15 +590,23 @@ Known gaps
 - A lane whose source never sends the target frame (open review item C4) is
   not tested, since the design then waits by specification.
 - Scan is not exercised (``scan_en`` is 0).
-- ``zeros`` is the longest run (about 18,000 cycles), because the FIFO count
-  of 128 blocks needs 128 input blocks per lane.
+- The status sequence checks only the 0x41 reads and the ``new_tables``
+  flag. Its output blocks are all-zero and are not compared with the model.
+  It does not reset the ring alone, stop a lane in frame synchronization
+  after the start, or read the status during a reset. The reset and
+  stream checks of the case runs are off while it runs.
+- In the case runs, status bits 3:1 are not checked, as described under
+  Ring above. The status sequence reads them at one phase of the two clocks.
+- ``zeros`` is the longest run (about 20,300 cycles, of which the status
+  sequence takes about 2,100), because the FIFO count of 128 blocks needs
+  128 input blocks per lane.
 
 Own checks
 ----------
 
 Two short simulations in Icarus (``iverilog -g2012``) cover what the
 sign-off does not: unknown values at the control outputs after reset, and
-the scan chains of the placed lane. Each bench prints ``BENCH PASS`` only
+the scan chains of both levels. Each bench prints ``BENCH PASS`` only
 when every check held, and its make target fails otherwise, also when the
 simulator cannot build or run the bench. Neither runs in CI.
 
@@ -483,28 +655,64 @@ ring start has one edge of margin.
 Scan shift
 ~~~~~~~~~~
 
-``make scan-shift-lane`` writes the netlist of the placed lane
-(``4_place.odb``) with OpenROAD to ``build/flow/cmp_lane/4_place.v`` and
-simulates it under ``tests/scan_shift_tb.sv`` with ``scan_en`` = 1, all
-other inputs at 0, and ``clk`` and ``ring_clk`` at 10 ns, in phase. The
-cells are the kit's Verilog models, read from the platform. These models
-exist for RVT only, so a copy of the netlist in the build directory names
-every LVT and SLVT cell by its RVT twin, which has the same function. The
-clock gate is the kit's ``ICGx1`` model and the SRAM the project's own model
-in ``sim/``. No other cell model was needed.
+Both levels are shifted with ``scan_en`` = 1, every other input at 0, and
+``clk`` and ``ring_clk`` at 10 ns, in phase. The cells are the kit's
+Verilog models, read from the platform. These models exist for RVT only,
+so a copy of each netlist in ``build/flow/sims`` names every LVT and SLVT
+cell by its RVT twin, which has the same function. The clock gate is the
+kit's ``ICGx1`` model, and the SRAM and register file are the project's own
+models in ``sim/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Netlist
+     - Bench
+   * - ``make scan-shift-lane``
+     - ``build/flow/cmp_lane/6_final.v``, as the lane's final stage wrote it
+     - ``tests/scan_shift_tb.sv``
+   * - ``make scan-shift-top``
+     - written from ``build/flow/waxwing_cmp/6_final.odb``
+     - ``tests/scan_shift_top_tb.sv``, with ``tests/cmp_lane_scan_stub.sv``
+       for the lanes
+
+``SCAN_STAGE=4_place`` runs both targets on the placed databases instead.
+``tests/scan_netlist.tcl`` writes every netlist that the flow does not,
+and like the final stage it leaves out the cells that have no signal pin
+(taps and fillers).
 
 Each chain gets its own pattern, runs of 1 to 32 equal bits, driven on
 ``scan_in`` at the falling edge while ``scan_out`` is sampled. A chain's
 length is the smallest delay at which 384 output bits in a row equal the
-pattern, true or inverted. The run fails when
+pattern, true or inverted.
 
-- a chain shows no such delay;
-- a chain's output is inverted while its length is even, or the reverse
-  (every ``SDFHx1`` stage has only ``QN``, so each one inverts);
-- the four lengths do not add up to the number of ``SDFH`` cells in the
-  netlist.
+In the top netlist the four lanes are instances of the hardened
+``cmp_lane``. The top bench replaces them by the stand-in module in
+``tests/cmp_lane_scan_stub.sv``, in which chain ``j`` of lane ``K`` is
+``4K+j+1`` plain flops that shift only while the lane's ``scan_en`` is
+high. Top chain ``c`` (0 to 15) therefore crosses the top's own buffers
+from ``scan_in[c]`` to the lane pin and back to ``scan_out[c]``, and must
+show exactly ``c+1`` flops with a true output. The lane's own chains are
+covered by the lane run.
 
-Results on the placed lane of this revision:
+A run fails when
+
+- a chain shows no such delay within the bench's limit (11,616 cycles in
+  the lane, 3,616 at the top);
+- the output of a chain of ``SDFH`` cells is inverted while its length is
+  even, or the reverse (every ``SDFHx1`` stage has only ``QN``, so each one
+  inverts);
+- the lane's four lengths do not add up to the number of ``SDFH`` cells in
+  its netlist;
+- top chain 16 does not hold exactly the number of ``SDFH`` cells in the
+  top netlist;
+- a top chain from 0 to 15 is not ``c+1`` flops long or is inverted.
+
+We have not run either target on a final netlist yet, because neither
+level had reached its final stage. The lane run below read a netlist that
+``tests/scan_netlist.tcl`` wrote from the placed lane, in place of
+``6_final.v``, and the top run read the placed top (``SCAN_STAGE=4_place``).
 
 .. list-table::
    :header-rows: 1
@@ -513,32 +721,67 @@ Results on the placed lane of this revision:
      - Clock
      - Flops
      - Output
-   * - 0
-     - ``clk``
-     - 2829
-     - inverted
-   * - 1
-     - ``clk``
-     - 2829
-     - inverted
-   * - 2
+   * - lane 0
      - ``clk``
      - 2830
      - true
-   * - 3
+   * - lane 1
+     - ``clk``
+     - 2830
+     - true
+   * - lane 2
+     - ``clk``
+     - 2830
+     - true
+   * - lane 3
      - ``ring_clk``
      - 782
      - true
+   * - top 0 to 15
+     - ``clk``, ``ring_clk`` for 3, 7, 11, 15
+     - 1 to 16, each ``c+1``
+     - true
+   * - top 16
+     - ``clk``
+     - 2323
+     - inverted
 
-The four chains hold all 9270 scan flops, as the stitching reported.
+The lane's chains hold all 9272 of its scan flops, and chain 16 all 2323
+of the top's. The top's four synchronizer stages are plain ``DFFHQN``
+cells and stay out of the chain.
 
-``make test-scan-shift-lane`` applies ``tests/cases/scan_chain_skip.tcl``
-to the database before the netlist is written. It moves the ``SI`` pin of
-the 100th flop of chain 1 to the output of the 98th, so the 99th drops out
-of the chain. Chain 1 then shifts correctly with 2828 flops and the
-polarity follows its length, so only the count shows the fault::
+The fault tests apply a case from ``tests/cases/`` to the database before
+its netlist is written, and pass only if the run fails with the named line:
 
-   FAIL chains hold 9269 flops, the netlist has 9270 scan flops
+.. list-table::
+   :header-rows: 1
+
+   * - Target and case
+     - Fault
+     - Line required
+   * - ``make test-scan-shift-lane``, ``scan_chain_skip.tcl``
+     - ``SI`` of the 100th flop of lane chain 1 moved to the output of the
+       98th, so the 99th drops out
+     - ``FAIL chains hold``
+   * - ``make test-scan-shift-top``, ``scan_top_skip.tcl``
+     - the same on top chain 16
+     - ``FAIL chain 16 holds``
+   * - ``make test-scan-shift-top``, ``scan_top_lane_swap.tcl``
+     - nets on ``scan_out[0]`` and ``scan_out[1]`` of ``u_lane2`` swapped
+     - ``FAIL chain 8: pattern not seen``
+   * - ``make test-scan-shift-top``, ``scan_top_lane_order.tcl``
+     - ``u_lane1`` and ``u_lane2`` trade the nets on ``scan_in[0]`` and
+       ``scan_out[0]``
+     - ``FAIL chain 4: 9 flops``
+
+A skipped flop leaves a chain that shifts correctly with one flop less
+and the matching polarity, so only the count shows it::
+
+   FAIL chains hold 9271 flops, the netlist has 9272 scan flops
+   FAIL chain 16 holds 2322 flops, the netlist has 2323 scan flops
+
+The swapped outputs failed chains 8 and 9 (pattern not seen), and the
+traded lanes gave chain 4 nine flops and chain 8 five.
 
 Results:
 
@@ -556,11 +799,17 @@ Results:
        ``m_axis_tuser`` from cycle 5, with no block out
      - 12 s
    * - ``make scan-shift-lane``
-     - pass, 9270 flops in 4 chains
+     - pass, 9272 flops in 4 chains (placed lane)
      - 4 min
    * - ``make test-scan-shift-lane``
-     - the check fails as intended, 9269 flops in the chains
+     - the check fails as intended, 9271 flops in the chains
      - 4 min
+   * - ``make scan-shift-top``
+     - pass, 2323 flops on chain 16 and 16 lane chains (placed top)
+     - 40 s
+   * - ``make test-scan-shift-top``
+     - the check fails as intended on all three cases
+     - 2 min
 
 What these checks do not cover:
 
@@ -569,11 +818,19 @@ What these checks do not cover:
   traffic, one domain alone and other start states are left to the bench
   and to the sign-off's gate-level runs. X on the data buses is not
   checked, and neither is ``scan_en`` = 1.
-- The scan check runs on the placed lane before the clock tree, with
-  zero-delay models, so it shows connectivity and order but no timing.
-  Hold on the shift paths is a matter for static timing. With zero delays
-  a race at a clock gate could only make a chain look shorter, which fails
-  the count, never hide a fault.
-- Capture and the top's chain (``scan_out[16]``, tied low until the top is
-  placed) are not simulated. Of the chain faults, only the skipped flop was
-  planted. An open chain, which would fail the first rule, was not.
+- The scan runs use zero-delay models, so they show connectivity and order
+  but no timing. Hold on the shift paths is a matter for static timing.
+  With zero delays a race at a clock gate could only make a chain look
+  shorter, which fails the count, never hide a fault.
+- Neither scan target has run on a final netlist yet. The top's final
+  database has no make rule so far, so ``make scan-shift-top`` without
+  ``SCAN_STAGE=4_place`` stops for want of it.
+- Capture (``scan_en`` = 0 between shifts) is not simulated, and no test
+  patterns are generated.
+- Chains that all pass cannot share a flop, so the count shows that every
+  ``SDFH`` cell is on exactly one chain. It would not show a synchronizer's
+  plain flop wired into a chain in place of a scan flop, because that flop
+  inverts too. No structural trace of the chains is run.
+- The top run checks the top's wiring to the lane pins, not the lanes.
+  The stand-in's hold while ``scan_en`` is low was not tested by a planted
+  fault.

@@ -164,6 +164,9 @@ module waxwing_cmp_tb;
   int cover_required = 0;
   longint window_start = -1;
   longint window_end = -1;
+  bit status_follows = 1'b0;             // zeros goes on to the status sequence once its case has passed
+  bit case_passed = 1'b0;
+  bit status_run = 1'b0;                 // the status sequence drives the ports itself
 
   // REPORTING
   task automatic finish_run(input bit pass);
@@ -911,6 +914,11 @@ module waxwing_cmp_tb;
       end
     end
     $display("output beats %0d, ring words cleared by a ring reset %0d", output_beats, ring_lost);
+    if (status_follows) begin
+      $display("case %s passed at cycle %0d, the status sequence follows", test_name, cycle);
+      case_passed = 1'b1;
+      return;
+    end
     $display("FIGURE cycles %0d", cycle);
     finish_run(1'b1);
   endtask
@@ -961,11 +969,17 @@ module waxwing_cmp_tb;
     end
     for (int index = 0; index < EVENT_DEPTH; index++)
       event_done[index] = 1'b0;
+    status_follows = test_name == "zeros";
     clocks_on = 1'b1;
+
+    if (status_follows) begin
+      wait (case_passed);
+      run_status();
+    end
   end
 
   always @(posedge clk) begin
-    if (!finished) begin
+    if (!finished && !case_passed) begin
       sample_main_reset();
       run_main_events();
       check_reset_rules();
@@ -1000,7 +1014,7 @@ module waxwing_cmp_tb;
 
   always @(posedge ring_clk) begin
     bit sample;
-    if (!finished) begin
+    if (!finished && !case_passed) begin
       sample = ring_rst_n;
       ring_samples = {ring_samples[3:0], sample};
       if (ring_started)
@@ -1090,5 +1104,433 @@ module waxwing_cmp_tb;
         count++;
     return count;
   endfunction
+
+  // STATUS SEQUENCE
+  // The zeros run goes on to this sequence once its case has passed. Its sources send all-zero
+  // frames, and only the status reads and the new_tables flags are checked.
+  localparam int STATUS_FRAME_BEATS = 512;     // four blocks
+  localparam int STATUS_LAG = 24;              // ring cycles for a status bit to follow its cause
+  localparam int STATUS_HOLD = 48;             // ring cycles over which a held state is read
+  localparam int STATUS_WATCHDOG = 40000;      // clk cycles
+  localparam int SOURCE_WAIT = 4000;           // clk cycles
+  localparam int LATE_LANE = 3;
+  localparam int STOPPED_LANE = 1;
+  localparam int NO_LIMIT = 32'h7FFF_FFFF;
+  localparam logic [7:0] STATUS_ADDRESS = 8'h41;
+  localparam logic [1:0] OP_READ = 2'd0;
+  localparam logic [1:0] OP_COMMIT = 2'd2;
+
+  // status covers
+  localparam int COVER_WAITING = 0;            // bits 3:1 are 101, as after rst_n
+  localparam int COVER_STARTED = 1;            // bit 1 clear
+  localparam int COVER_HELD = 2;               // bits 2 and 0 set
+  localparam int COVER_LOADED = 3;             // bit 3 clear
+  localparam int COVER_DEFAULTS_AGAIN = 4;     // bit 3 set after it was seen clear
+  localparam int STATUS_COVERS = 5;
+
+  longint status_cycle = 0;
+  longint status_ring_cycle = 0;
+  bit status_polling = 1'b0;
+  int poll_lane = 0;
+  logic [31:0] command_word;
+  bit command_waiting = 1'b0;
+  logic [31:0] sent_word [$];
+  longint sent_cycle [$];
+  logic [3:0] status_value [LANES];
+  longint status_sent [LANES];                 // ring cycle in which the last status read was sent
+  int status_reads [LANES];
+  int commits_back = 0;
+  bit tables_loaded_seen [LANES];
+  int status_hits [STATUS_COVERS][LANES];
+  int source_beat [LANES];                     // beats taken since the source restarted
+  int source_limit [LANES];                    // the source offers beats below this index only
+  int source_frame [LANES];                    // frame number of beat 0
+  logic [MAIN_RESET_STAGES:0] status_reset_samples = '1;
+  int output_block_beat = 0;
+  int output_blocks [LANES];
+  int new_table_blocks [LANES];
+
+  function automatic string status_text(input logic [LANES - 1:0] lanes, input logic [3:0] care, input logic [3:0] value);
+    return $sformatf("lanes %04b status %04b under mask %04b", lanes, value, care);
+  endfunction
+
+  task automatic count_status_covers(input int lane, input logic [3:0] value);
+    if (value[3:1] == 3'b101)
+      status_hits[COVER_WAITING][lane]++;
+    if (!value[1])
+      status_hits[COVER_STARTED][lane]++;
+    if (value[2] && value[0])
+      status_hits[COVER_HELD][lane]++;
+    if (!value[3]) begin
+      status_hits[COVER_LOADED][lane]++;
+      tables_loaded_seen[lane] = 1'b1;
+    end
+    else if (tables_loaded_seen[lane])
+      status_hits[COVER_DEFAULTS_AGAIN][lane]++;
+  endtask
+
+  // sources, output headers and watchdog
+  always @(posedge clk) begin
+    if (status_run && !finished) begin
+      status_cycle++;
+      if (status_cycle > longint'(STATUS_WATCHDOG)) begin
+        fail($sformatf("watchdog: the status sequence did not finish in %0d cycles", STATUS_WATCHDOG));
+        finish_run(1'b0);
+      end
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (s_tvalid[lane] && s_tready[lane])
+          source_beat[lane]++;
+        if (s_tvalid[lane] && !s_tready[lane])
+          continue;
+        s_tvalid[lane] <= source_beat[lane] < source_limit[lane];
+        s_tdata[lane] <= '0;
+        s_tuser[lane] <= {8'(source_frame[lane] + source_beat[lane] / STATUS_FRAME_BEATS),
+                          source_beat[lane] % STATUS_FRAME_BEATS == 0};
+        s_tlast[lane] <= source_beat[lane] % STATUS_FRAME_BEATS == STATUS_FRAME_BEATS - 1;
+      end
+
+      status_reset_samples = {status_reset_samples[MAIN_RESET_STAGES - 1:0], rst_n};
+      if (!status_reset_samples[MAIN_RESET_STAGES])
+        output_block_beat = 0;
+      else if (m_tvalid && m_tready) begin
+        if (output_block_beat == 0) begin
+          output_blocks[int'(m_tuser)]++;
+          if (m_tdata[9])
+            new_table_blocks[int'(m_tuser)]++;
+        end
+        output_block_beat = m_tlast ? 0 : output_block_beat + 1;
+      end
+    end
+  end
+
+  // status reads and commands on the ring
+  always @(posedge ring_clk) begin
+    logic [31:0] word;
+    logic [31:0] sent;
+    longint sent_time;
+    int lane;
+    if (status_run && !finished) begin
+      status_ring_cycle++;
+
+      if (ring_out_valid) begin
+        word = ring_out_data;
+        if (sent_word.size() == 0)
+          fail($sformatf("ring word %08h left the ring with no word outstanding", word));
+        else begin
+          sent = sent_word.pop_front();
+          sent_time = sent_cycle.pop_front();
+          lane = int'(sent[29:27]);
+          if (word[31:30] != sent[31:30] || word[29:27] != 3'(sent[29:27] - 3'd4) || word[23:16] != sent[23:16] || !word[24])
+            fail($sformatf("ring word %08h left as %08h", sent, word));
+          else if (word[31:30] == OP_READ) begin
+            status_value[lane] = word[3:0];
+            status_sent[lane] = sent_time;
+            status_reads[lane]++;
+            count_status_covers(lane, word[3:0]);
+          end
+          else begin
+            commits_back++;
+            if (word[26])
+              fail($sformatf("the commit to lane %0d was dropped (word %08h)", lane, word));
+          end
+        end
+      end
+
+      if (command_waiting || status_polling) begin
+        if (command_waiting)
+          word = command_word;
+        else begin
+          word = {OP_READ, 3'(poll_lane), 3'b000, STATUS_ADDRESS, 16'h0000};
+          poll_lane = (poll_lane + 1) % LANES;
+        end
+        command_waiting = 1'b0;
+        ring_in_valid <= 1'b1;
+        ring_in_data <= word;
+        sent_word.push_back(word);
+        sent_cycle.push_back(status_ring_cycle);
+      end
+      else begin
+        ring_in_valid <= 1'b0;
+        ring_in_data <= '0;
+      end
+    end
+  end
+
+  // Reads each lane in the mask until a read sent at or after ring cycle since shows the value.
+  task automatic wait_status(input logic [LANES - 1:0] lanes, input logic [3:0] care, input logic [3:0] value,
+                             input longint since, input string what);
+    logic [LANES - 1:0] reached;
+    string took;
+    reached = '0;
+    took = "";
+    while ((reached & lanes) != lanes) begin
+      @(negedge ring_clk);
+      if (finished)
+        return;
+      for (int lane = 0; lane < LANES; lane++)
+        if (lanes[lane] && !reached[lane] && status_sent[lane] >= since && (status_value[lane] & care) == (value & care)) begin
+          reached[lane] = 1'b1;
+          took = $sformatf("%s lane %0d %0d", took, lane, status_ring_cycle - since);
+        end
+      if ((reached & lanes) != lanes && status_ring_cycle - since >= longint'(STATUS_LAG)) begin
+        for (int lane = 0; lane < LANES; lane++)
+          if (lanes[lane] && !reached[lane])
+            fail($sformatf("%s: lane %0d status reads %04b %0d ring cycles on, expected %04b under mask %04b",
+                           what, lane, status_value[lane], STATUS_LAG, value, care));
+        finish_run(1'b0);
+        return;
+      end
+    end
+    $display("status %s: %s, ring cycles%s", what, status_text(lanes, care, value), took);
+  endtask
+
+  // Every read of the lanes in the mask for the next length ring cycles must show the value.
+  task automatic hold_status(input logic [LANES - 1:0] lanes, input logic [3:0] care, input logic [3:0] value,
+                             input int length, input string what);
+    longint start;
+    int last_reads [LANES];
+    int seen [LANES];
+    start = status_ring_cycle;
+    for (int lane = 0; lane < LANES; lane++) begin
+      last_reads[lane] = status_reads[lane];
+      seen[lane] = 0;
+    end
+    while (status_ring_cycle - start < longint'(length)) begin
+      @(negedge ring_clk);
+      if (finished)
+        return;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!lanes[lane] || status_reads[lane] == last_reads[lane])
+          continue;
+        last_reads[lane] = status_reads[lane];
+        seen[lane]++;
+        if ((status_value[lane] & care) != (value & care))
+          fail($sformatf("%s: lane %0d status reads %04b, expected %04b under mask %04b",
+                         what, lane, status_value[lane], value, care));
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes[lane] && seen[lane] < length / LANES - 2)
+        fail($sformatf("%s: only %0d status reads of lane %0d came back in %0d ring cycles", what, seen[lane], lane, length));
+    $display("status %s: %s held for %0d ring cycles", what, status_text(lanes, care, value), length);
+  endtask
+
+  task automatic wait_source(input int lane, input string what);
+    longint start;
+    start = status_cycle;
+    while (source_beat[lane] < source_limit[lane]) begin
+      @(negedge clk);
+      if (finished)
+        return;
+      if (status_cycle - start > longint'(SOURCE_WAIT)) begin
+        fail($sformatf("%s: lane %0d took beat %0d of %0d in %0d cycles", what, lane, source_beat[lane], source_limit[lane], SOURCE_WAIT));
+        finish_run(1'b0);
+        return;
+      end
+    end
+  endtask
+
+  task automatic start_source(input int lane, input int frame);
+    source_frame[lane] = frame;
+    source_beat[lane] = 0;
+    source_limit[lane] = NO_LIMIT;
+  endtask
+
+  task automatic run_status();
+    longint mark;
+    logic [LANES - 1:0] stopped;
+    logic [LANES - 1:0] others;
+
+    $display("status sequence: status register reads on all-zero frames");
+    stopped = LANES'(1) << STOPPED_LANE;
+    others = ~stopped;
+    for (int lane = 0; lane < LANES; lane++) begin
+      source_beat[lane] = 0;
+      source_limit[lane] = 0;
+      source_frame[lane] = 0;
+      status_value[lane] = '0;
+      status_sent[lane] = -1;
+      status_reads[lane] = 0;
+      tables_loaded_seen[lane] = 1'b0;
+      output_blocks[lane] = 0;
+      new_table_blocks[lane] = 0;
+      for (int index = 0; index < STATUS_COVERS; index++)
+        status_hits[index][lane] = 0;
+    end
+
+    // both resets, every source idle
+    @(posedge clk);
+    rst_n <= 1'b0;
+    ring_hold_n <= 1'b0;
+    both_hold_n <= 1'b1;
+    m_tready <= 1'b1;
+    ring_in_valid <= 1'b0;
+    ring_in_data <= '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      s_tdata[lane] <= '0;
+      s_tvalid[lane] <= 1'b0;
+      s_tlast[lane] <= 1'b0;
+      s_tuser[lane] <= '0;
+    end
+    status_run = 1'b1;
+    fork
+      begin
+        repeat (INITIAL_MAIN_RESET) @(posedge clk);
+        rst_n <= 1'b1;
+      end
+      begin
+        repeat (INITIAL_RING_RESET) @(posedge ring_clk);
+        ring_hold_n <= 1'b1;
+      end
+    join
+    repeat (RING_RESET_STAGES) @(posedge ring_clk);
+    status_polling = 1'b1;
+
+    // after rst_n, sources idle
+    mark = status_ring_cycle;
+    wait_status('1, 4'b1111, 4'b1010, mark, "after the first reset");
+    hold_status('1, 4'b1111, 4'b1010, STATUS_HOLD, "with every source idle");
+
+    // three sources start, the late lane holds the others
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != LATE_LANE)
+        start_source(lane, 20);
+    hold_status('1, 4'b0110, 4'b0010, STATUS_HOLD, "while the late source has sent nothing");
+
+    // late source starts
+    mark = status_ring_cycle;
+    start_source(LATE_LANE, 20);
+    wait_status('1, 4'b0010, 4'b0000, mark, "after the late source starts");
+    wait_status('1, 4'b0100, 4'b0100, mark, "blocks in progress");
+
+    // source stopped in mid-block, commit held
+    source_limit[STOPPED_LANE] = (source_beat[STOPPED_LANE] / 128 + 1) * 128 + 64;
+    wait_source(STOPPED_LANE, "stop in mid-block");
+    mark = status_ring_cycle;
+    wait_status(stopped, 4'b0100, 4'b0100, mark, "source stopped in mid-block");
+    command_word = {OP_COMMIT, 3'(STOPPED_LANE), 3'b000, 8'h00, 16'h0000};
+    command_waiting = 1'b1;
+    while (commits_back == 0) begin
+      @(negedge ring_clk);
+      if (finished)
+        return;
+      if (status_ring_cycle - mark > longint'(STATUS_LAG)) begin
+        fail("the commit word did not come back from the ring");
+        finish_run(1'b0);
+        return;
+      end
+    end
+    mark = status_ring_cycle;
+    wait_status(stopped, 4'b0001, 4'b0001, mark, "commit sent");
+    hold_status(stopped, 4'b1111, 4'b1101, STATUS_HOLD, "commit waiting for the block");
+
+    // block finished, copy made
+    source_limit[STOPPED_LANE] = (source_beat[STOPPED_LANE] / 128 + 1) * 128;
+    wait_source(STOPPED_LANE, "finish the block");
+    mark = status_ring_cycle;
+    $display("lane %0d source finished its block at cycle %0d, ring cycle %0d", STOPPED_LANE, status_cycle, mark);
+    wait_status(stopped, 4'b0100, 4'b0000, mark, "block finished");
+    wait_status(stopped, 4'b1000, 4'b0000, mark, "tables copied");
+    wait_status(stopped, 4'b0001, 4'b0000, mark, "commit done");
+    hold_status(stopped, 4'b1111, 4'b0000, STATUS_HOLD, "source paused at a block boundary");
+
+    // first block under the new tables
+    source_limit[STOPPED_LANE] = NO_LIMIT;
+    mark = status_cycle;
+    while (new_table_blocks[STOPPED_LANE] == 0) begin
+      @(negedge clk);
+      if (finished)
+        return;
+      if (status_cycle - mark > longint'(SOURCE_WAIT)) begin
+        fail($sformatf("lane %0d sent no block with new_tables in %0d cycles after the commit", STOPPED_LANE, SOURCE_WAIT));
+        finish_run(1'b0);
+        return;
+      end
+    end
+    $display("lane %0d sent its first block under the new tables %0d cycles after its source resumed", STOPPED_LANE, status_cycle - mark);
+    hold_status(stopped, 4'b1010, 4'b0000, STATUS_HOLD, "streaming after the commit");
+    hold_status(others, 4'b1010, 4'b1000, STATUS_HOLD, "streaming on default tables");
+
+    // sources stopped, then a main reset alone
+    for (int lane = 0; lane < LANES; lane++)
+      source_limit[lane] = source_beat[lane];
+    mark = status_cycle;
+    while (s_tvalid[0] || s_tvalid[1] || s_tvalid[2] || s_tvalid[3]) begin
+      @(negedge clk);
+      if (status_cycle - mark > longint'(SOURCE_WAIT)) begin
+        fail("a source beat was not taken before the main reset");
+        finish_run(1'b0);
+        return;
+      end
+    end
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (MAIN_RESET_MIN) @(posedge clk);
+    rst_n <= 1'b1;
+    @(negedge ring_clk);
+    mark = status_ring_cycle;
+    $display("main reset alone for %0d cycles ended at cycle %0d, ring cycle %0d", MAIN_RESET_MIN, status_cycle, mark);
+    wait_status('1, 4'b1111, 4'b1010, mark, "after the main reset alone");
+    hold_status('1, 4'b1111, 4'b1010, STATUS_HOLD / 2, "with every source idle after the main reset");
+
+    // sources start again on a new frame
+    mark = status_ring_cycle;
+    for (int lane = 0; lane < LANES; lane++)
+      start_source(lane, 40);
+    wait_status('1, 4'b0010, 4'b0000, mark, "after the sources start again");
+
+    // drain the ring and judge
+    status_polling = 1'b0;
+    mark = status_ring_cycle;
+    while (sent_word.size() > 0) begin
+      @(negedge ring_clk);
+      if (status_ring_cycle - mark > longint'(STATUS_LAG)) begin
+        fail("status reads did not come back from the ring");
+        finish_run(1'b0);
+        return;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("COVER status lane %0d: waiting %0d started %0d held %0d loaded %0d defaults_again %0d, output blocks %0d, new_tables %0d",
+               lane, status_hits[COVER_WAITING][lane], status_hits[COVER_STARTED][lane], status_hits[COVER_HELD][lane],
+               status_hits[COVER_LOADED][lane], status_hits[COVER_DEFAULTS_AGAIN][lane], output_blocks[lane], new_table_blocks[lane]);
+      if (status_hits[COVER_WAITING][lane] == 0 || status_hits[COVER_STARTED][lane] == 0)
+        fail($sformatf("lane %0d never read as waiting or as started", lane));
+      if (lane == STOPPED_LANE) begin
+        if (status_hits[COVER_HELD][lane] == 0 || status_hits[COVER_LOADED][lane] == 0 || status_hits[COVER_DEFAULTS_AGAIN][lane] == 0)
+          fail($sformatf("lane %0d missed a status cover", lane));
+        if (new_table_blocks[lane] != 1)
+          fail($sformatf("lane %0d sent %0d blocks with new_tables after one commit", lane, new_table_blocks[lane]));
+      end
+      else begin
+        if (status_hits[COVER_LOADED][lane] != 0)
+          fail($sformatf("lane %0d read bit 3 clear without a commit", lane));
+        if (new_table_blocks[lane] != 0)
+          fail($sformatf("lane %0d sent a block with new_tables without a commit", lane));
+      end
+    end
+    $display("status sequence cycles %0d", status_cycle);
+    $display("FIGURE cycles %0d", cycle + status_cycle);
+    finish_run(1'b1);
+  endtask
+
+  // STATUS COVERS
+  // The same states as status_hits, on the read words that leave the ring.
+  wire status_out = ring_out_valid && ring_out_data[31:30] == OP_READ && ring_out_data[23:16] == STATUS_ADDRESS;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : status_covers
+    wire lane_out = status_out && ring_out_data[29:27] == 3'(lane + 4);
+    status_waiting: cover property (@(posedge ring_clk) disable iff (!status_run)
+      lane_out && ring_out_data[3:1] == 3'b101);
+    status_started: cover property (@(posedge ring_clk) disable iff (!status_run)
+      lane_out && !ring_out_data[1]);
+    status_held: cover property (@(posedge ring_clk) disable iff (!status_run)
+      lane_out && ring_out_data[2] && ring_out_data[0]);
+    status_loaded: cover property (@(posedge ring_clk) disable iff (!status_run)
+      lane_out && !ring_out_data[3]);
+    status_defaults_again: cover property (@(posedge ring_clk) disable iff (!status_run)
+      lane_out && ring_out_data[3] && tables_loaded_seen[lane]);
+  end
 
 endmodule

@@ -70,6 +70,7 @@ OP_COMMIT = 2
 OP_NOP = 3
 THRESHOLD_ADDR = 0x40
 STATUS_ADDR = 0x41
+STATUS_CROSSING = 0xE       # status bits 3:1 cross from clk, so their value depends on the clock phase
 DROPPED = 1 << 26
 PENDING = 1 << 25
 DONE = 1 << 24
@@ -914,6 +915,7 @@ class RingPlan:
                 value |= DONE
                 if address == STATUS_ADDR:
                     value = value & ~0xFFFF | int(state == 'yes')
+                    care &= ~STATUS_CROSSING
                     if state == 'maybe':
                         care &= ~1
                 else:

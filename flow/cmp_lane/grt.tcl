@@ -26,10 +26,11 @@ global_route -congestion_report_file $congestion -allow_congestion -verbose
 
 # TIMING REPAIR
 # Wire delays from the global routes exceed the placement estimates, so
-# setup and hold are repaired again, and the moved nets rerouted.
+# setup and hold are repaired again. The repaired lane is then routed again
+# in full, because the incremental global route stopped on GRT-0229 (an
+# edge usage of 65535) here.
 estimate_parasitics -global_routing
 report_corners 6_grt_before_repair
-global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 10
@@ -37,7 +38,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 check_supplies
-global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+global_route -congestion_report_file $congestion -allow_congestion
 
 # REPORTS
 estimate_parasitics -global_routing
