@@ -235,7 +235,7 @@ picture-lane: $(LANE)/4_place.odb
 # OWN CHECKS
 # Both simulations run in Icarus. Each bench prints BENCH PASS only when
 # every check held.
-.PHONY: xcheck test-xcheck scan-shift-lane test-scan-shift-lane
+.PHONY: xcheck test-xcheck
 
 SIMS := $(BUILD)/sims
 IVERILOG := iverilog -g2012
@@ -260,36 +260,7 @@ test-xcheck:
 	  { echo "xcheck did not report the unreset m_axis_tlast"; exit 1; }
 	@echo "xcheck failed on tests/cases/xcheck_fault.sv"
 
-# The kit's cell models are RVT only. LVT and SLVT cells are read as their
-# RVT twins, which have the same function.
-KIT_MODELS := $(addprefix $(KIT)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
-	asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
-	asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
-SCAN_NAME ?= scan_shift
-SCAN_NETLIST ?= $(LANE)/4_place.v
-SCAN_EDITS ?=
-
-scan-shift-lane: $(LANE)/4_place.odb
-	@mkdir -p $(SIMS)
-	BLOCK_DIR=$(LANE) NETLIST=$(SCAN_NETLIST) $(if $(SCAN_EDITS),NETLIST_EDITS=$(SCAN_EDITS)) \
-	  $(OPENROAD) -log $(SIMS)/$(SCAN_NAME).netlist.log tests/scan_netlist.tcl
-	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(SCAN_NETLIST) > $(SIMS)/$(SCAN_NAME).v
-	$(IVERILOG) -o $(SIMS)/$(SCAN_NAME).vvp -s scan_shift_tb tests/scan_shift_tb.sv $(SIMS)/$(SCAN_NAME).v \
-	  $(KIT_MODELS) sim/fakeram7_128x64.sv \
-	  2> $(SIMS)/$(SCAN_NAME).build.log || { cat $(SIMS)/$(SCAN_NAME).build.log; exit 1; }
-	vvp -n $(SIMS)/$(SCAN_NAME).vvp +scan_flops=$$(grep -c '^ SDFH' $(SIMS)/$(SCAN_NAME).v) \
-	  > $(SIMS)/$(SCAN_NAME).log || { cat $(SIMS)/$(SCAN_NAME).log; exit 1; }
-	@grep -v 'finish called' $(SIMS)/$(SCAN_NAME).log
-	@grep -q "^BENCH PASS" $(SIMS)/$(SCAN_NAME).log
-
-test-scan-shift-lane: $(LANE)/4_place.odb
-	@rm -f $(SIMS)/scan_shift_fault.log
-	@if $(MAKE) --no-print-directory scan-shift-lane SCAN_NAME=scan_shift_fault \
-	  SCAN_NETLIST=$(LANE)/4_place_scan_fault.v SCAN_EDITS=tests/cases/scan_chain_skip.tcl; then \
-	  echo "scan-shift-lane passed a netlist whose chain 1 skips a flop"; exit 1; fi
-	@grep -q "^FAIL chains hold" $(SIMS)/scan_shift_fault.log || \
-	  { echo "scan-shift-lane did not report the flop missing from the chains"; exit 1; }
-	@echo "scan-shift-lane failed on tests/cases/scan_chain_skip.tcl"
+include tests/scan.mk
 
 # TOP POWER GRID AND PLACEMENT
 # These stages run on the lane's views from placement, so their figures
@@ -317,3 +288,31 @@ $(TOP)/4_place.odb: $(TOP)/3_global.odb $(TOP)/4_place.stamp
 
 drop-top: $(TOP)/4_place.odb
 	$(TOP_RUN) -log $(TOP)/4_place.drop.log flow/waxwing_cmp/drop.tcl
+
+# SIGN-OFF
+# From an empty build folder: both levels to GDS, the sign-off command on
+# each, and the project's own checks. A failing step does not stop the
+# ones after it. The top's run reads the lane's report for its levels
+# check, so the lane runs first. --record renews runs/signoff.csv.
+.PHONY: signoff signoff-lane signoff-top
+
+SIGNOFF_STEPS := signoff-lane signoff-top flat-timing clock-report partition-checks \
+	scan-shift-lane scan-shift-top xcheck
+
+signoff-lane: $(LANE)/6_final.gds $(LANE)/views/cmp_lane_ff.lib
+	signoff run signoff/cmp_lane.toml -j $(THREADS) --record --out build/signoff/cmp_lane \
+	  > $(BUILD)/signoff-lane.log 2>&1; status=$$?; tail -1 $(BUILD)/signoff-lane.log; exit $$status
+
+signoff-top: $(TOP)/6_final.gds $(LANE)/views/cmp_lane_ff.lib
+	signoff run signoff/waxwing_cmp.toml -j $(THREADS) --record --out build/signoff/waxwing_cmp \
+	  > $(BUILD)/signoff-top.log 2>&1; status=$$?; tail -1 $(BUILD)/signoff-top.log; exit $$status
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	echo "lane: $$(tail -1 $(BUILD)/signoff-lane.log 2>/dev/null)"; \
+	echo "top: $$(tail -1 $(BUILD)/signoff-top.log 2>/dev/null)"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"

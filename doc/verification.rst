@@ -806,7 +806,7 @@ Results:
      - 4 min
    * - ``make scan-shift-top``
      - pass, 2323 flops on chain 16 and 16 lane chains (placed top)
-     - 40 s
+     - 22 s
    * - ``make test-scan-shift-top``
      - the check fails as intended on all three cases
      - 2 min

@@ -1,4 +1,4 @@
-// Scan shift through every chain of the placed lane netlist.
+// Scan shift through every chain of the lane netlist.
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
