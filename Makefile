@@ -261,6 +261,7 @@ test-xcheck:
 	@echo "xcheck failed on tests/cases/xcheck_fault.sv"
 
 include tests/scan.mk
+include tests/checks.mk
 
 # TOP POWER GRID AND PLACEMENT
 # These stages run on the lane's views from placement, so their figures

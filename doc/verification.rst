@@ -834,3 +834,223 @@ What these checks do not cover:
 - The top run checks the top's wiring to the lane pins, not the lanes.
   The stand-in's hold while ``scan_en`` is low was not tested by a planted
   fault.
+
+Flat timing, clock report and partition targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off times each level on its own, the top against the lane's
+Liberty view, so paths inside a lane never meet the top's clock tree
+there. Three scripts cover the targets that it does not measure. Each one
+prints a table of measured figures against their limits and ends on a
+single line, ``PASS`` or ``FAIL`` with the reason, and exits non-zero on
+``FAIL``. A missing input file, a warning while a netlist, SPEF or SDC is
+read, an unexpected report line or a tool error is a ``FAIL`` too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Reads
+   * - ``make flat-timing``
+     - ``tests/flat_timing.tcl`` (``sta``), one session for each mode
+       (``func``, ``shift``) and corner (``ss``, ``ff``)
+     - ``FLAT_LANE_NETLIST``, ``FLAT_LANE_SPEF``, ``FLAT_TOP_NETLIST``,
+       ``FLAT_TOP_SPEF``, the SDCs of the mode in ``constraints/``
+   * - ``make clock-report``
+     - ``tests/clock_report.tcl`` (``sta``), ``func`` at ``ss`` and ``ff``
+     - the same
+   * - ``make partition-checks``
+     - ``tests/partition_checks.tcl`` (``openroad``, databases only)
+     - ``PARTITION_LANE_DB``, ``PARTITION_TOP_DB``
+
+The make variables default to the final files of both levels
+(``6_final.v``, ``6_final.spef`` and ``6_final.odb`` under
+``build/flow/cmp_lane`` and ``build/flow/waxwing_cmp``). The logs go to
+``build/flow/checks``. The rules are in ``tests/checks.mk``, and each
+session runs on two threads (``CHECK_THREADS``).
+
+Flat design
+^^^^^^^^^^^
+
+Both scripts that time the strip load it the same way
+(``tests/flat_design.tcl``):
+
+- the kit's Liberty of the corner for the RVT, LVT and SLVT cells, read
+  through ``flow/lib/kit.tcl``, and the Liberty of both SRAMs;
+- the lane netlist and the top netlist, linked as ``waxwing_cmp``, with
+  ``u_lane0`` to ``u_lane3`` as copies of ``cmp_lane``;
+- the top's SPEF, and the lane's SPEF under each copy
+  (``read_spef -path u_laneK``);
+- the top's SDC of the mode with propagated clocks, so port budgets count
+  from the tree's mean arrival as in the sign-off.
+
+The top's SDC sees a lane only at its ports, so the exceptions inside the
+lane (the commit handshake and the shadow-to-active copy) are read from
+the lane's SDC of the same mode under each copy. Clocks, derates, loads and
+port delays of that file belong to the lane's boundary and are left out.
+Any other command in it stops the run, so a new kind of constraint in the
+lane's SDC is never dropped without notice. The top's SPEF is read again
+after the SDC because a port load set after the parasitics is timed wrongly
+until the nets are annotated again. Every driver except a tie cell must
+then be annotated, with all of its loads.
+
+Flat timing judges the worst setup and hold slack of each session against
+0 and prints the total negative slack and the worst endpoint beside them.
+
+Clock report
+^^^^^^^^^^^^
+
+A sink is every register clock pin on ``clk`` and every clock pin of the 32
+SRAMs (16 ``fakeram7_128x64`` in the lanes, 16 ``fakeregfile_128x64`` at
+the top, both ``rclk`` and ``wclk``). The SRAM pins are added one by one
+because OpenSTA counts only the register file's read clock as a register
+clock. A sink's arrival is the late arrival of the rising edge from the
+``clk`` port, derated and on extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Limit at SS
+   * - skew
+     - latest minus earliest sink arrival over both levels
+     - 100 ps
+   * - insertion
+     - latest sink arrival
+     - 595 ps
+
+The report also lists the arrival at each lane's tap (the first cells
+behind ``u_laneK/clk``, since a hierarchical pin has no arrival of its
+own), the first and last sink inside each lane, every SRAM clock pin, and
+the earliest and latest sink by name. The limits bind at SS. The FF
+session prints the same figures for information.
+
+Neither the lane's nor the top's SDCs set ``set_max_transition
+-clock_path`` (``grep -rn set_max_transition constraints/`` finds
+nothing), so no clock-path slew script of our own is needed. The
+sign-off's clock check still holds every clock pin's slew to the kit's
+limit.
+
+Partition targets
+^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Measured as
+     - Limit
+   * - ``partition_utilization`` lane
+     - cells, taps and macros over the core, as the floorplan check counts
+       them; fill and decap cells left out
+     - 52%
+   * - ``partition_utilization`` top region
+     - the same between ``u_lane1`` and ``u_lane2``, channels included, as
+       the top's placement counts it
+     - reported only
+   * - ``hold_buffer_area`` per level
+     - area of the instances named ``hold<N>``, the name OpenROAD's hold
+       repair gives its buffers, over the area of all logic cells
+     - under 10%
+   * - ``slvt_share``
+     - SLVT cells (``*_ASAP7_75t_SL``) over logic cells, judged over the
+       four lanes and the top together and reported per level
+     - 25%
+   * - ``channel_width``
+     - gap between neighbouring outlines from west to east, where the top
+       region is the span of its 16 register files
+     - 10 um
+
+Logic cells are every instance that is not a macro, a tap, an end cap, a
+fill or a decap cell.
+
+Fault tests
+^^^^^^^^^^^
+
+Each target has a test that must see its check fail on a planted fault
+and name it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Planted fault
+     - Required
+   * - ``make test-flat-timing``
+     - the lane's SPEF missing, then ``tests/cases/flat_timing_fault.sdc``
+       (the function SDC with 5 ns more setup and hold uncertainty on
+       ``clk``) at ``func`` and ``ss``
+     - ``FAIL LANE_SPEF: ... does not exist``, then a ``FAIL`` line with a
+       negative setup WNS and a negative hold WNS
+   * - ``make test-clock-report``
+     - ``tests/cases/clock_report_fault.sdc``: 5 ns of source latency on
+       ``clk``, and every cell of ``u_lane2`` derated by 2.0 on the late
+       side
+     - ``FAIL`` on skew and insertion, and the latest sink inside
+       ``u_lane2``
+   * - ``make test-partition-checks``
+     - ``tests/cases/partition_faults.tcl``, edits in memory: two more
+       SRAMs in the lane, a fifth of the lane's cells renamed as hold
+       buffers, every third lane cell swapped to SLVT, ``u_lane3`` moved 3
+       um east
+     - each of the four named in the ``FAIL`` line
+
+Results so far
+^^^^^^^^^^^^^^
+
+The final databases do not exist yet. The scripts were run on the lane
+after its clock tree and global route, and on the top after placement,
+which has no clock tree. Netlists and SPEF for flat timing were written
+from those databases with ``estimate_parasitics``, so these figures are
+estimates and show only that the scripts run. The estimated SPEF leaves
+the tie cells' nets and 1,339 loads without parasitics, which the scripts
+reject, so that gate was bypassed for these runs only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Databases
+     - Result
+   * - partition checks
+     - lane ``5_cts.odb``, top ``4_place.odb``
+     - FAIL: lane utilization 52.2%, channels beside the top region 12.528
+       and 11.944 um. Hold buffers 2.50% of the lane's cell area (2,775),
+       no SLVT cells, channels between lanes 8.208 um, top region 31.0%
+   * - flat timing, ``func`` at ``ss``
+     - lane ``6_grt.odb``, top ``4_place.odb``, estimated SPEF
+     - FAIL: setup -8,570 ps, hold -8,224 ps, from the top's unbuffered
+       clock net
+   * - clock report at ``ss``
+     - the same
+     - FAIL: skew 7,016 ps, insertion 8,769 ps, from the same net
+   * - ``make test-partition-checks``
+     - lane ``5_cts.odb``, top ``4_place.odb``
+     - the check fails on all four planted faults
+   * - flat timing on ``tests/cases/flat_timing_fault.sdc``
+     - as flat timing
+     - FAIL: setup -13,570 ps, hold -13,224 ps, exactly 5 ns below the
+       run without the fault
+   * - flat timing without the lane's SPEF
+     - none
+     - FAIL: ``LANE_SPEF`` does not exist
+   * - clock report on ``tests/cases/clock_report_fault.sdc``
+     - as the clock report
+     - FAIL: insertion 13,769 ps, 5 ns above the run without the fault.
+       The latest sink stays at the top, because the top's unbuffered
+       clock net outweighs the slowed lane, so the test's last condition
+       is not yet met on these databases
+
+What these checks do not cover:
+
+- Flat timing judges setup and hold only. Recovery, removal, pulse width,
+  slew and capacitance are left to the sign-off at each level.
+- OpenSTA warns that ``clk`` and ``ring_clk`` have no common period while
+  it times the flat design. The scripts do not judge that warning yet.
+- Hold buffers are found by their name. A buffer that hold repair did not
+  name ``hold<N>``, or one renamed by a later step, is not counted.
+- The top region has no outline in the database. Its span is taken from
+  its register files, which puts the channels beside it at 12.5 and 11.9
+  um, against 8.2 um if the region is taken as the floorplan's 112.32 um.

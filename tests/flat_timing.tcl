@@ -1,0 +1,41 @@
+source tests/flat_design.tcl
+
+if {[catch {
+  set mode $::env(MODE)
+  set corner $::env(CORNER)
+  read_flat_design $corner
+
+  set rows {}
+  set failures {}
+  foreach {check side} {setup max hold min} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+    if {$worst eq "" || ![string is double $worst] || abs($worst) > 1e9} {
+      error "no $check path is timed at $mode $corner"
+    }
+    set endpoint ""
+    set paths [find_timing_paths -path_delay $side -group_path_count 1]
+    if {[llength $paths]} {
+      set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
+    }
+    set result [expr {$worst >= 0 ? "pass" : "FAIL"}]
+    lappend rows [list $check $mode $corner [format %.1f $worst] [format %.1f $total] ">= 0" $result $endpoint]
+    if {$worst < 0} {
+      lappend failures [format "%s WNS %.1f ps at %s %s (%s)" $check $worst $mode $corner $endpoint]
+    }
+  }
+} message]} {
+  puts "FAIL $message"
+  exit 1
+}
+
+# REPORT
+puts [format "%-6s %-6s %-6s %10s %12s %6s %-6s %s" check mode corner "WNS (ps)" "TNS (ps)" limit result "worst endpoint"]
+foreach row $rows {
+  puts [format "%-6s %-6s %-6s %10s %12s %6s %-6s %s" {*}$row]
+}
+if {[llength $failures]} {
+  puts "FAIL [join $failures {; }]"
+  exit 1
+}
+puts PASS
