@@ -9,6 +9,23 @@ foreach corner $corners {
 }
 report_corners 8_eco_before
 
+# NOTHING TO REPAIR
+# A clean routed lane passes through unchanged, because the router would
+# otherwise spend its pin access and first pass on it again.
+set setup [sta::worst_slack_scene [sta::find_scene ss] max]
+set hold [sta::worst_slack_scene [sta::find_scene ff] min]
+set markers [regexp -all -line {^violation type} [read_text $block_dir/7_route.drc.rpt]]
+if {$setup >= 0 && $hold >= 0 && !$markers} {
+  puts "eco: setup and hold met and no routing violations, nothing to repair"
+  save_stage 8_eco
+  file copy -force $block_dir/7_route.spef $block_dir/8_eco.spef
+  file copy -force $block_dir/7_route.drc.rpt $block_dir/8_eco.drc.rpt
+  report_stage_timing 8_eco
+  report_corners 8_eco
+  report_clock_tree 8_eco
+  exit
+}
+
 # CELLS BEFORE REPAIR
 set block [ord::get_db_block]
 set before {}
