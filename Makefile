@@ -165,14 +165,16 @@ $(TOP)/synth.v: $(TOP)/synth.stamp $(SYNTH_LIBS)
 	$(YOSYS) -l $(TOP)/synth.log -c flow/synth.tcl
 
 TOP_SETUP := flow/waxwing_cmp/setup.tcl $(FLOW_LIB)
-TOP_RUN = BLOCK_DIR=$(TOP) LANE_VIEWS=$(LANE)/views $(OPENROAD)
+# The top reads the views of the routed lane.
+TOP_VIEWS := $(LANE)/views
+TOP_RUN = BLOCK_DIR=$(TOP) LANE_VIEWS=$(TOP_VIEWS) $(OPENROAD)
 
 floorplan-top: $(TOP)/1_floorplan.odb
 
-$(TOP)/1_floorplan.stamp: $(TOP)/synth.v $(LANE)/views/cmp_lane.lef FORCE
-	@$(STAMP) $@ $(TOP)/synth.v $(LANE)/views/cmp_lane.lef \
+$(TOP)/1_floorplan.stamp: $(TOP)/synth.v $(TOP_VIEWS)/cmp_lane.lef FORCE
+	@$(STAMP) $@ $(TOP)/synth.v $(TOP_VIEWS)/cmp_lane.lef \
 	  flow/waxwing_cmp/floorplan.tcl $(TOP_SETUP) constraints/waxwing_cmp_func.sdc
-$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(LANE)/views/cmp_lane.lef $(TOP)/1_floorplan.stamp
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TOP_VIEWS)/cmp_lane.lef $(TOP)/1_floorplan.stamp
 	$(TOP_RUN) -log $(TOP)/1_floorplan.log flow/waxwing_cmp/floorplan.tcl
 
 # CHECKS
@@ -260,6 +262,7 @@ test-xcheck:
 	  { echo "xcheck did not report the unreset m_axis_tlast"; exit 1; }
 	@echo "xcheck failed on tests/cases/xcheck_fault.sv"
 
+include flow/waxwing_cmp/stages.mk
 include tests/scan.mk
 include tests/checks.mk
 

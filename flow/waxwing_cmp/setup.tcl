@@ -6,7 +6,8 @@ source flow/lib/scan.tcl
 set block waxwing_cmp
 set block_dir $::env(BLOCK_DIR)
 set lane_views $::env(LANE_VIEWS)
-set block_views(cmp_lane) [dict create lef $lane_views/cmp_lane.lef ss $lane_views/cmp_lane_ss.lib]
+set block_views(cmp_lane) [dict create lef $lane_views/cmp_lane.lef ss $lane_views/cmp_lane_ss.lib \
+  tt $lane_views/cmp_lane_tt.lib ff $lane_views/cmp_lane_ff.lib]
 set macros {fakeram7_128x64 fakeregfile_128x64 cmp_lane}
 set corners {ss}
 set sdc_files {constraints/waxwing_cmp_func.sdc}
@@ -14,10 +15,12 @@ set sdc_files {constraints/waxwing_cmp_func.sdc}
 # FLOORPLAN
 # Strip from west to east: lane 0, lane 1, top region, lane 2, lane 3,
 # with channels between them. Bands above and below the lanes hold the
-# top's port buffers and repeaters.
+# top's port buffers and repeaters. The lanes stand on a multiple of
+# 2.16 um, so their east-edge M4 pins fall on the top's M4 tracks (at a
+# band of 4.32 they were half a track off and had no access point).
 set channel 8.208
 set top_region_width 112.32
-set band 4.32
+set band 3.24
 set margin_x 0.864
 set margin_y 1.08
 set top_layer M7
@@ -88,3 +91,224 @@ proc check_top_constraints {} {
 # the default activity (79.2 mW, before its clock tree), rounded up.
 set lane_power_mw 80
 set supply_voltage 0.7
+
+# CLOCK TREE
+# The trunk, the taps and the padding are placed by the clock stage. The
+# register tree below them is built by the tree builder.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_tap_buffer BUFx12_ASAP7_75t_L
+set clock_pad_buffer BUFx2_ASAP7_75t_L
+# The register files' clock pins are clocked this much ahead of the top's
+# registers at SS, because their inputs need 50 ps of hold, which repair
+# would otherwise meet with several buffers on each of 2,300 pins.
+set ram_clock_advance 30.0     ;# ps
+set insertion_limit 595.0       ;# ps, flat over both levels
+
+# SLOW AND FAST CORNERS
+# From the clock tree on, setup is judged at SS and hold at FF, each lane
+# by its view of that corner.
+set timing_corners {ss ff}
+
+proc report_corners {stage} {
+  set report $::block_dir/$stage.corners.txt
+  utl::redirectFileBegin $report
+  report_design_area
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    foreach check {max min} {
+      set worst [sta::worst_slack_scene $scene $check]
+      set total [sta::total_negative_slack_scene_cmd $scene $check]
+      puts [format "%s %s worst %s total %s" $corner $check \
+        [sta::format_time $worst 1] [sta::format_time $total 1]]
+    }
+  }
+  utl::redirectFileEnd
+  puts [read_text $report]
+}
+
+# CLOCK ARRIVALS
+# Arrival of the rising clock edge at a pin, at one corner, early (min) or
+# late (max), in ps.
+proc clock_arrival {pin corner side} {
+  sta::worst_slack_cmd max
+  if {![string match _*_p_Pin $pin]} {
+    set pin [get_pins $pin]
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> scene clock]} continue
+    if {$scene ne $corner} continue
+    set time [sta::time_sta_ui [$path arrival]]
+    if {$found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found)} {
+      set found $time
+    }
+  }
+  $paths finish
+  if {$found eq ""} {
+    error "no propagated clock reaches [get_full_name $pin] at $corner"
+  }
+  return $found
+}
+
+# The lane's own insertion from its clock pin, as its timing view gives it:
+# the earliest and latest register, rising edge, in ps.
+proc lane_insertion {pin corner} {
+  set text [read_text [macro_liberty cmp_lane $corner]]
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "the lane view at $corner has no pin $pin"
+  }
+  set end [string first "\n    pin(" $text [expr {$start + 1}]]
+  set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+  set insertion {}
+  foreach side {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $side]
+    if {![regexp $pattern $body -> value]} {
+      error "the lane view at $corner gives $pin no ${side}_clock_tree_path"
+    }
+    lappend insertion $value
+  }
+  return $insertion
+}
+
+# Insertion at every lane clock pin, with the lane's own insertion added,
+# at every register file clock pin and over the top's registers, for each
+# corner on its own.
+proc report_clock_insertion {stage} {
+  set report $::block_dir/$stage.clock.txt
+  set lines {}
+  foreach corner $::corners {
+    foreach clock {clk ring_clk} {
+      set flat {}
+      set lanes {}
+      foreach cell [get_cells -filter "ref_name == cmp_lane"] {
+        lappend lanes [get_full_name $cell]
+      }
+      foreach lane [lsort $lanes] {
+        set tap [clock_arrival $lane/$clock $corner max]
+        lassign [lane_insertion $clock $corner] first last
+        lappend lines [format "%s %-8s %-16s tap %6.1f  lane %6.1f to %6.1f  registers %6.1f to %6.1f" \
+          $corner $clock $lane/$clock $tap $first $last [expr {$tap + $first}] [expr {$tap + $last}]]
+        lappend flat [expr {$tap + $first}] [expr {$tap + $last}]
+      }
+      set arrivals {}
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $::macros} continue
+        set time [clock_arrival $pin $corner max]
+        lappend arrivals $time
+        lappend flat $time
+      }
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {$clock ne "clk" || [[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+        foreach name {wclk rclk} {
+          set pin [sta::find_pin [$inst getName]/$name]
+          set time [clock_arrival $pin $corner max]
+          lappend lines [format "%s %-8s %-44s %6.1f" $corner $clock [get_full_name $pin] $time]
+          lappend flat $time
+        }
+      }
+      if {[llength $arrivals]} {
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        lappend lines [format "%s %-8s top registers (%d)  %6.1f to %6.1f, mean %6.1f" $corner $clock \
+          [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+      }
+      set low [tcl::mathfunc::min {*}$flat]
+      set high [tcl::mathfunc::max {*}$flat]
+      lappend lines [format "%s %-8s flat insertion %6.1f to %6.1f, skew %6.1f" $corner $clock $low $high \
+        [expr {$high - $low}]]
+    }
+  }
+  set stream [open $report w]
+  puts $stream [join $lines \n]
+  close $stream
+  puts [read_text $report]
+}
+
+# CLOCK BUFFERS
+proc add_clock_buffer {name master input output x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc add_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Point just outside the lane edge nearest to one of its pins.
+proc beside_pin {lane pin offset} {
+  set box [$lane getBBox]
+  lassign [pin_centre [$lane findITerm $pin]] x y
+  set step [expr {int($offset * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set edges [list \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - 4 * $step}] $y] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - 4 * $step}]]]
+  return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+}
+
+# Pads a buffer's input with delay buffers placed beside it.
+proc pad_input {inst count} {
+  set pin [$inst findITerm A]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set number 0
+    while {[[ord::get_db_block] findInst [$inst getName]_pad$number] ne "NULL"} {
+      incr number
+    }
+    set name [$inst getName]_pad$number
+    set input [$pin getNet]
+    $pin disconnect
+    set net [add_clock_net $name]
+    add_clock_buffer $name $::clock_pad_buffer $input $net $x $y
+    $pin connect $net
+  }
+  estimate_parasitics -placement
+}
+
+# Delay of one pad buffer in front of a buffer, at SS.
+proc pad_delay {inst pin} {
+  set before [clock_arrival $pin ss max]
+  pad_input $inst 1
+  return [list [expr {[clock_arrival $pin ss max] - $before}] [clock_arrival $pin ss max]]
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival $pin ss max]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Pads a tree's root until the mean arrival over its pins is nearest to
+# the target.
+proc pad_tree {root pins target} {
+  set mean [mean_arrival $pins]
+  set before $mean
+  if {$mean < $target} {
+    pad_input $root 1
+    set mean [mean_arrival $pins]
+    set step [expr {$mean - $before}]
+    pad_input $root [expr {max(0, round(($target - $mean) / $step))}]
+    set mean [mean_arrival $pins]
+  }
+  puts [format "%s: mean %.1f ps before padding, %.1f ps after, target %.1f ps" \
+    [$root getName] $before $mean $target]
+}

@@ -1,0 +1,52 @@
+source flow/waxwing_cmp/setup.tcl
+set corners $timing_corners
+set ::clock_tree_built 1
+open_stage 5_cts
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+
+# LAYERS
+# The top routes signals on M2 to M7. The lanes block M1 to M5 only, so
+# the buses of lanes 0 and 3 and the clock trunk cross lanes 1 and 2 on M6
+# and M7.
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# GLOBAL ROUTE
+# Congestion is allowed here so that the database and the map are kept
+# for diagnosis. The stage fails afterwards if any overflow is left.
+set congestion $block_dir/6_grt.congestion.rpt
+file delete $congestion
+global_route -congestion_report_file $congestion -allow_congestion -verbose
+
+# TIMING REPAIR
+# Wire delays from the global routes exceed the placement estimates, so
+# setup and hold are repaired again, and the moved nets rerouted.
+estimate_parasitics -global_routing
+report_corners 6_grt_before_repair
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+
+# REPORTS
+estimate_parasitics -global_routing
+report_stage_timing 6_grt
+report_corners 6_grt
+report_clock_insertion 6_grt
+
+save_stage 6_grt
+
+set overflow 0
+if {[file exists $congestion]} {
+  set overflow [regexp -all -line {^violation type} [read_text $congestion]]
+}
+puts "global route overflow: $overflow congested tiles"
+if {$overflow} {
+  error "global route left $overflow congested tiles, see $congestion"
+}
