@@ -25,7 +25,7 @@ $(TOP)/6_grt.odb: $(TOP)/5_cts.odb $(TOP)/6_grt.stamp
 $(TOP)/7_route.stamp: $(TOP)/6_grt.odb FORCE
 	@$(STAMP) $@ $(TOP)/6_grt.odb flow/waxwing_cmp/route.tcl $(TOP_TREE_INPUTS)
 $(TOP)/7_route.odb: $(TOP)/6_grt.odb $(TOP)/7_route.stamp
-	$(TOP_RUN) -log $(TOP)/7_route.log flow/waxwing_cmp/route.tcl
+	BLOCK_DIR=$(TOP) LANE_VIEWS=$(TOP_VIEWS) openroad -exit -no_splash -threads $(ROUTE_THREADS) -log $(TOP)/7_route.log flow/waxwing_cmp/route.tcl
 
 # The GDS rule (gds-top) reads the DEF that this stage writes.
 $(TOP)/6_final.stamp: $(TOP)/7_route.odb FORCE
