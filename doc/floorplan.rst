@@ -161,13 +161,10 @@ inverts.
 Strip
 -----
 
-The strip is built on the lane's abstract, written from the placed lane
-before its clock tree and routing (``make views-lane``), so every figure
-below is an estimate until the lane is routed. ``make floorplan-top``
-places the lanes, the register files, the tap cells and the pins.
-``make place-top`` adds a first power grid and placement of the top's own
-cells (run record *Top placement*). The clock trunk is not built yet, and
-the grid pitches are not yet derived here.
+The strip is built on the abstract of the routed lane (``make
+views-lane-final``). ``make floorplan-top`` places the lanes, the register
+files, the tap cells and the pins, and the later stages add the power
+grid, placement, the clock trunk and routing (run record *Top to GDS*).
 
 .. list-table::
    :header-rows: 1
@@ -181,12 +178,17 @@ the grid pitches are not yet derived here.
    * - Top region
      - 112.32 um wide, the lanes' height
    * - Bands above and below the lanes
-     - 4.32 um each, for the top's port buffers and repeaters
+     - 3.24 um each, for the top's port buffers and repeaters
    * - Core
-     - 692.928 x 146.88 um, margins 0.864 um at the sides and 1.08 um at
+     - 692.928 x 144.72 um, margins 0.864 um at the sides and 1.08 um at
        the top and bottom
    * - Die
-     - 694.656 x 149.04 um, 4.7 to 1
+     - 694.656 x 146.88 um (102,031 um2), 4.7 to 1
+
+The lanes stand 4.32 um above the die's edge, a multiple of 2.16 um, so
+their M4 pins lie on the top's M4 tracks. With 4.32 um bands they stood
+at 5.4 um, half an M4 track off, and the router found no access point on
+some of the lanes' east-edge pins.
 
 The top region's width is set by its sixteen ``fakeregfile_128x64`` (8.36
 x 33.6 um), not by its logic. Each FIFO is two facing pairs of register

@@ -20,5 +20,20 @@ view.set_config('background-color', '#ffffff')
 view.set_config('grid-visible', 'false')
 view.load_layout(def_file, options, True)
 view.max_hier()
+
+# VISIBLE LAYERS
+# A routed block is shown by the layers named in PICTURE_LAYERS (for
+# example "M4 M5 OUTLINE"), since M1 and the cells' threshold layers
+# cover everything else.
+shown = os.environ.get('PICTURE_LAYERS', '').split()
+if shown:
+    layer = view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current()
+        properties.visible = properties.source.split('@')[0].split(' ')[0] in [
+            f'{view.cellview(0).layout().get_info(properties.layer_index()).name}'] and \
+            view.cellview(0).layout().get_info(properties.layer_index()).name in shown
+        view.set_layer_properties(layer, properties)
+        layer.next()
 view.zoom_fit()
 view.save_image(png_file, size, size)

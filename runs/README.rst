@@ -140,11 +140,107 @@ stage.
      -
      - 31.0% of the top region's 18,909 um2
      - *Top placement*
+   * - synth-2
+     - lane
+     - synthesis, status bits added
+     -
+     -
+     -
+     -
+     -
+     - 53,559 cells, 8,359 um2
+     - *Lane to GDS*
+   * - grt-2
+     - lane
+     - global route on cts-1 with 50/40/15/10% held back on M2 to M5
+     - -30.8
+     - -262.2
+     - 9.3 (FF)
+     - 0
+     -
+     - 53% of 18,400 um2
+     - *Lane to GDS*
+   * - route-2
+     - lane
+     - detailed route of grt-2, stopped in its second iteration
+     -
+     -
+     -
+     - 0
+     - 17,522 after the first iteration
+     - 53% of 18,400 um2
+     - *Lane to GDS*
+   * - place-5
+     - lane
+     - detailed placement
+     - -1.8
+     - -5.0
+     -
+     -
+     -
+     - 52% of 18,400 um2
+     - *Lane to GDS*
+   * - cts-2
+     - lane
+     - clock tree, setup and hold repair
+     - -8.9
+     - -159.9
+     - 2.9 (FF)
+     -
+     -
+     - 52% of 18,400 um2
+     - *Lane to GDS*
+   * - grt-3
+     - lane
+     - global route, stopped on GRT-0229 in the incremental repair
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - *Lane to GDS*
+   * - grt-4
+     - lane
+     - global route, repair, second global route
+     - -12.6
+     - -280.1
+     - 1.2 (FF)
+     - 0
+     -
+     - 52% of 18,400 um2
+     - *Lane to GDS*
+   * - route-3
+     - lane
+     - detailed route, extraction
+     - -17.9
+     - -106.7
+     - -0.5 (FF)
+     - 0
+     - 0
+     - 52% of 18,400 um2
+     - *Lane to GDS*
+   * - eco-1
+     - lane
+     - ECO on route-3, fill, extraction, GDS and views
+     - -10.6
+     - -33.1
+     - 4.7 (FF)
+     - 0
+     - 0
+     - 52.2% of 18,400 um2
+     - *Lane to GDS*
 
 The placement runs come from the RTL of commit 32c0762 and the flow as
 committed in f0996f2. Run place-4 is what ``make place-lane`` rebuilds.
 Runs cts-1, grt-1 and route-1 start from the database of run place-4. Their clocks
 are propagated, and their hold column is read at FF with the same derates.
+
+Runs grt-2 and route-2 are trials on the database of cts-1. Runs synth-2,
+place-5, cts-2, grt-4, route-3 and eco-1 come from the RTL of commit
+1508d8a and are what ``make gds-lane views-lane-final`` rebuilds. Run
+grt-3 stopped in the stage that grt-4 replaced. From route-3 on, timing uses the
+parasitics extracted from the routed lane.
 
 Runs place-top-1 and place-top-2 read the lane's views of run place-4.
 Run place-top-1 is what ``make place-top`` rebuilds. Its slack is set by
