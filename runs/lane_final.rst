@@ -221,10 +221,18 @@ tool's words:
   stage repairs timing only, not slew.
 - The flow loads the SS and FF corners only, so the tree was never
   repaired against the TT clock slew limit.
-- The check ``rtl`` compares the final netlist with the RTL. Its sibling
-  ``equiv``, which compares it with the synthesized netlist, passed, and
-  so did gate-level simulation, so the difference lies between the RTL
-  and our synthesis script. It was not diagnosed in this run.
+- The check ``rtl`` pairs the final netlist's registers with the RTL's
+  by name. Inside ``synth``, Yosys widened the requantizer's register
+  arrays (``Widening base width of memory u_requant.base1 in module
+  cmp_lane by factor 4``), so ``base1[1][0]`` of the netlist holds pixel
+  4 where the RTL's ``base1[1][0]`` is pixel 1, and it merged the coder's
+  equal position flops of the four slots. The requantizer alone,
+  synthesized by the same steps, matched its RTL in a side-by-side
+  simulation from a random state (380,345 compared bits, no mismatch),
+  and a copy with one register rewired failed it. Mapping the register
+  arrays to flops ahead of ``synth`` (``yosys proc`` and ``memory_map``)
+  kept the names in a trial on the requantizer alone. It has not been
+  run on the lane.
 
 The first whole run before this one failed only on rows of the pending
 list that no longer applied, and on the same four items.

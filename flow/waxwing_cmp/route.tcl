@@ -5,8 +5,12 @@ open_stage 6_grt
 set_propagated_clock [all_clocks]
 
 # DETAILED ROUTE
+# Eight passes at most. In two runs the router came down to 21 and 45
+# markers by the sixth pass and then held there through every later pass,
+# at one or two minutes each, so the remaining markers are left to the
+# sign-off DRC.
 set_routing_layers -signal M2-M7 -clock M2-M7
-detailed_route -output_drc $block_dir/7_route.drc.rpt -verbose 1
+detailed_route -output_drc $block_dir/7_route.drc.rpt -verbose 1 -droute_end_iter 8
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so this check can only
