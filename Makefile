@@ -1,4 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
+# Python with KLayout's module, for the GDS writer and the pictures.
+PYTHON_EXE ?= /opt/eda/bin/python3
 KIT := $(FLOW_HOME)/platforms/asap7
 BUILD := build/flow
 THREADS := 4
