@@ -229,8 +229,14 @@ proc report_clock_insertion {stage} {
 }
 
 # CLOCK BUFFERS
+# A buffer takes its net's name with _buffer added where that net exists,
+# because a netlist may not give a cell and a wire one name (the sign-off's
+# Yosys and Icarus both stop on it).
 proc add_clock_buffer {name master input output x y} {
   set block [ord::get_db_block]
+  if {[$block findNet $name] ne "NULL"} {
+    set name ${name}_buffer
+  }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -269,7 +275,7 @@ proc pad_input {inst count} {
   lassign [$inst getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
     set number 0
-    while {[[ord::get_db_block] findInst [$inst getName]_pad$number] ne "NULL"} {
+    while {[[ord::get_db_block] findNet [$inst getName]_pad$number] ne "NULL"} {
       incr number
     }
     set name [$inst getName]_pad$number

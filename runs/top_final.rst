@@ -1,0 +1,132 @@
+Top to GDS
+==========
+
+This is the first run of ``waxwing_cmp`` from synthesis to GDS, on the
+RTL of commit 1508d8a and the views of the routed lane (run eco-1). The
+stages are ``make gds-top``: synthesis, floorplan, power grid, placement,
+clock trunk and tree, global route, detailed route, fill, extraction and
+GDS. Every stage ran with 4 threads and detailed route with 8. Setup is
+read at SS and hold at FF, from the lane's Liberty views, which are one
+corner a session.
+
+Floorplan
+---------
+
+A first trial of the top's detailed route (run route-top-0, on the views
+that the lane's global route gave) stopped in pin access::
+
+    [ERROR DRT-0073] No access point for u_lane0/sync_frame[0]
+
+The lanes stood 5.4 um above the die's edge, which is 112.5 M4 pitches, so
+every east-edge M4 pin of a lane was half a track off the top's M4 grid.
+The bands above and below the lanes went from 4.32 to 3.24 um, which puts
+the lanes at 4.32 um and the strip at 694.656 x 146.88 um. The second
+trial (route-top-1) passed pin access, and its router went from 3,998
+violations to 45 in five passes and then stayed at 45. It was stopped
+there, and the final detailed route was limited to eight passes.
+
+Reset fan-out
+-------------
+
+Each lane now has its own pair of reset registers (RTL of commit
+1508d8a). After placement, the late reset registers stand 2.0 to 5.3 um
+from their lane's pin. The early registers of lanes 1 and 2 stand 7.3 and
+11.5 um from their pins, and those of lanes 0 and 3 about 150 um
+(``4_place.reset.txt``), because they also drive the top's own stream
+outputs at the south centre.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - Setup TNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Hold WNS at SS (ps)
+     - Overflow
+     - DRC
+   * - placement (ideal clocks)
+     - 4.5
+     - 0
+     -
+     -
+     -
+     -
+   * - clock tree and repair (2,252 hold buffers)
+     - -1.3
+     - -1.4
+     - 5.0
+     - 18.7
+     -
+     -
+   * - global route, before repair
+     - -66.8
+     - -15,247.7
+     - -161.0
+     - -122.0
+     - 0
+     -
+   * - global route, after repair (638 more hold buffers)
+     - -0.9
+     - -1.6
+     - 0.0
+     - 30.0
+     - 0
+     -
+   * - detailed route, extracted (route-top-3, eight passes)
+     - -35.0
+     - -36.4
+     - -35.7
+     - -8.2
+     - 0
+     - 21
+
+The final detailed route ran eight passes with 6 threads, from 4,163
+violations to 21::
+
+    [INFO DRT-0199]   Number of violations = 4163.
+    [INFO DRT-0199]   Number of violations = 432.
+    [INFO DRT-0199]   Number of violations = 25.
+    [INFO DRT-0199]   Number of violations = 21.
+
+All 21 are ``Rect Only`` markers on M5, on the clock trunk and the ring
+clock's east branch, where the trunk's non-default rule draws wires of a
+width that the kit's width table does not list. A run of the same stage
+with the stock limit of 64 passes (route-top-2) sat at 21 from its sixth
+pass to its eleventh and was stopped.
+
+Extraction took hold at FF to -35.7 ps (TNS -3,791.6 ps) and setup at SS
+to -35.0 ps. No ECO stage exists for the top yet, so these stand.
+
+Clock tree
+----------
+
+Insertion at SS after routing (``6_final.clock.txt``), lane insertion
+from the lane's SS view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Arrival (ps)
+   * - ``u_lane0`` to ``u_lane3`` taps
+     - 196.2, 185.6, 232.2, 267.3
+   * - Lane registers (tap plus 216.4 to 278.8)
+     - 401.9 to 546.1
+   * - Top registers (2,333)
+     - 418.1 to 613.8, mean 459.4
+   * - Flat, all ``clk`` sinks
+     - 344.6 to 613.8, skew 269.2
+   * - ``ring_clk`` taps
+     - 461.0 to 469.5
+
+The taps were padded to equal delay on placement parasitics with the
+trunk estimated on M5, and they came apart by 82 ps once routed. The top's
+own tree spreads 196 ps, because its registers reach from the channel of
+lanes 0 and 1 to that of lanes 2 and 3. Hold repair answered the skew with
+5,031 hold buffers, 19.1% of the top's cell area. A trunk padded on the
+routed parasitics, and the top's outlying registers hung on the nearest
+lane tap, are the next steps.

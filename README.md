@@ -10,87 +10,114 @@ onto one 256-bit stream to the DMA engine. It is implemented on ASAP7 at
 1.0625 GHz (941 ps) in two levels: the hardened lane `cmp_lane`, placed
 four times, and the top `waxwing_cmp`.
 
-The design is **not signed off**. The RTL, the testbench and the lane's
-placement are in place, and the lane has a clock tree and global routes as
-a trial. Detailed routing of the lane has not completed, and the top has a
-trial power grid and placement only. Every open item stands in
-`signoff/pending`.
+The design is **not signed off**. Both levels have been built from RTL to
+GDS. The lane's whole `signoff` run ends in SIGNOFF OPEN with 23 checks
+passed and four open (run signoff-1). The top's run could not read its
+netlist, because the top's clock stage gave some buffers the names of
+their nets, and the project's flat timing and clock report stop on the
+same names. The misses are listed below and in `signoff/pending`. The RTL
+is frozen at commit 1508d8a.
 
-![Placed lane](runs/lane_placement.png)
+![Routed lane, M4 and M5](runs/lane_final.png)
 
-The placed lane (run place-4): 136.9 x 138.2 um, the four plane-store
-SRAMs as two facing pairs in the middle, pins for the pixel input on the
-north edge and for the lane words on the east edge.
+The routed lane (run eco-1): 136.9 x 138.2 um, the four plane-store SRAMs
+as two facing pairs in the middle, M4 wires in blue and M5 in green.
 
 ## Targets and results
 
-Figures come from commit 01c6593 and the runs named in the table (*Runs*, in runs/). Figures from the clock tree and global route rest on estimated parasitics and the SRAMs' typical-only model, so they are estimates.
+Figures come from the runs named in the table
+(*Runs*, in runs/). Paths through the SRAMs rest on their typical-only
+model, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | lane -5.1 ps at placement (ideal clocks), -7.6 ps after global route (estimate) | place-4, grt-1 |
-| Hold at FF, 8 ps uncertainty | WNS >= 0 | lane +9.6 ps after global route (estimate) | grt-1 |
+| Main clock at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | lane -10.6 ps (8 endpoints of the requantizer's segment search); top -35.0 ps in the flow's own timing after routing; flat not run (see below) | signoff-1, route-top-3 |
+| Hold at FF, 8 ps uncertainty | WNS >= 0 | lane +4.0 ps; top -35.7 ps (TNS -3,791.6 ps) in the flow's own timing after routing; flat not run | signoff-1, route-top-3 |
 | Input stalls in the workload | 0 | 0 | bench `workload` |
 | Pixels per cycle, four lanes | >= 31.6 | 32.00 | bench `workload` |
-| Skew, flat, SRAM pins included | <= 100 ps | lane alone 101.7 ps at SS after global route, SRAM pins the latest sinks; flat not measured | grt-1 |
-| Insertion delay | <= 595 ps | lane alone 243.5 to 345.2 ps at SS; top trunk not built | grt-1 |
-| Partition utilization | 52% | 49.7% (lane, placement) | place-4 |
-| Channels between partitions | <= 10 um | 8 um planned, not measured | floorplan-top-1 |
-| Strip shape | about 5:1 | 694.7 x 149.0 um, 4.7:1 (estimate from lane views) | floorplan-top-1 |
-| Cells | 26,000 a lane, 11,000 top | 54,450 a lane, 7,851 top | synth-1, synth-top-1 |
-| SLVT share | <= 25% of cells | 0% (none used yet) | place-4 |
-| Hold buffers | < 10% of cell area | lane 3.1% after global route (3,549 buffers) | grt-1 |
-| Static IR drop | 1% lane, 2% top | top trial 5.54% VDD, 11.02% VSS on assumed power; lane not run | place-top-1 |
+| Skew, flat, SRAM pins included | <= 100 ps | 269.2 ps at SS from the top's stage report (lane views for the lanes' insides); lane alone 93.2 ps | route-top-3, eco-1 |
+| Insertion delay | <= 595 ps | 613.8 ps at SS, at the top's latest register; lane taps 185.6 to 267.3 ps plus 216.4 to 278.8 ps inside the lane | route-top-3 |
+| Partition utilization | 52% | lane 52.2% (cells, taps and SRAMs over the core) | eco-1 |
+| Channels between partitions | <= 10 um | 8.208 um between lanes 0 and 1 and between lanes 2 and 3 | route-top-3 |
+| Strip shape | about 5:1 | 694.656 x 146.88 um (102,031 um2), 4.7:1 | route-top-3 |
+| Lane die at 52% utilization | | 136.944 x 138.24 um (18,931 um2) | eco-1 |
+| Cells | 26,000 a lane, 11,000 top | lane 54,872 placed (46,401 logic cells as the sign-off counts them, against 52,000 planned and 78,000 at most); top 7,866 in synthesis, 14,935 placed with the tree and hold buffers | signoff-1, route-top-3 |
+| SLVT share | <= 25% of cells | 0% (no SLVT cell is used) | eco-1, route-top-3 |
+| Hold buffers | < 10% of cell area | lane 2.96% (3,285 buffers); top 19.1% (5,031 buffers) | eco-1, route-top-3 |
+| Static IR drop | 1% lane, 2% top | lane 0.55% VSS, 0.41% VDD; top not judged (its run could not read the netlist) | signoff-1 |
 | Coverage, lines and branches | >= 90% | 100% and 100% at both levels | `make test` |
 | Mutants caught | 26 of 30, 14 of 20 | lane 29/30 and 20/20, top 30/30 and 19/20 | `make test` |
+| DRC, LVS | clean | lane clean; top 21 router markers on M5 clock wires, sign-off DRC and LVS see the top-1 record | signoff-1, route-top-3 |
 
-The lane came out at twice the planned cells. The requantizer, the
-coder's read-ahead buffer and the output queues account for most of it
-(*Synthesis*, in runs/). The coder extracts four ones a cycle, the least
-that keeps pace with one block per 128 cycles.
 
-## What is closed and what is open
+## Own checks and open items
 
-Closed:
+| Check | Result | Run |
+|---|---|---|
+| Scan shift, lane (final netlist) | pass: chains of 2,830, 2,830, 2,830 and 782 flops | eco-1 |
+| Scan shift, top | did not run: Icarus stops on cells and wires of one name in the top's netlist | route-top-3 |
+| Four-state simulation (Icarus) | pass: no control output unknown after reset | `make test` |
+| Partition checks | fail: lane utilization 52.2% against 52%, top hold buffers 19.1% against 10%; channels and SLVT pass | eco-1, route-top-3 |
+| Flat timing | did not run: OpenSTA reads `ring_clk_entry:51` in the top's SPEF as a pin, because a buffer and its net share that name | route-top-3 |
+| Clock report | did not run, for the same reason; the top's stage report gives the figures above | route-top-3 |
+| Clock-path slew | no script: no SDC limits clock-path slew | |
 
-- Specification, interface and design review, with the reference model
-  and decoder (`doc/`, `model/`).
-- Full-size RTL of every unit (`rtl/`), with the SRAMs, clock gates and
-  synchronizers behind wrappers.
-- The self-checking testbench, bit-exact against the model in twelve runs,
-  with coverage and mutants at both levels.
-- Constraints for both levels and modes, and the lane flow through
-  detailed placement with scan flops stitched into four chains.
+The top's clock stage now gives a buffer its net's name with `_buffer`
+added. That change was run on the clock stage alone and has not been taken
+through routing, so the top's recorded run predates it.
 
-Open, in `signoff/pending`:
+The main open items, each with its figure in `signoff/pending`:
 
-- Clock tree, routing, GDS and every layout check at both levels.
-- Top power grid, placement and clock trunk.
-- Flat timing, the clock report and the project's own checks that need a
-  routed design.
-- The status register does not yet show frame synchronization or a block
-  in progress (design review item C4).
+- Lane setup at SS misses by 10.6 ps on 8 endpoints of the requantizer.
+- The top misses hold at FF by 35.7 ps and setup at SS by 35.0 ps after
+  routing. It has no ECO stage yet.
+- The top's clock tree: flat skew 269.2 ps and insertion 613.8 ps, the
+  taps 82 ps apart once routed. Hold repair at the top answered the skew
+  with 19.1% of its cell area.
+- The sign-off's `rtl` check pairs 125 lane registers wrongly, because
+  synthesis widens register arrays and merges equal flops.
+- Clock slew at TT in the lane, data slew on four lane pins, and 21 router
+  markers on the top's M5 clock wires.
+
+## RTL freeze
+
+The RTL is frozen at commit 1508d8a, which added the lane status bits of
+design review items C4 and C7 and one reset register a lane at the top.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Using the repository
 
 The tools are those installed on the build machine: Yosys with
-`read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13, KLayout's Python
-module, Python 3.11 with pytest, jq, the ORFS ASAP7 platform under
-`$FLOW_HOME`, and the `signoff` command, which is the project's sign-off
-and is needed for `make test`.
+`read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog 13,
+KLayout's Python module, Python 3.11 with pytest, jq, the ORFS ASAP7
+platform under `$FLOW_HOME`, and the `signoff` command, which is the
+project's sign-off and is needed for `make test` and `make signoff`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: model tests, the function checks of both levels (bench, coverage, mutants), the lane flow through placement with its floorplan and flow checks, the early sign-off runs, and the four-state check |
-| `make place-lane` | Lane synthesis, floorplan, power grid, placement and scan |
-| `make clock-lane grt-lane` | Lane clock tree and global route (trials) |
-| `make synth-top floorplan-top place-top` | Top synthesis, floorplan, power grid and placement (trial) |
-| `make scan-shift-lane` | Scan shift simulation through the placed lane's chains |
-| `make picture-lane` | The layout picture above |
+| `make test` | The test command: model tests, the function checks of both levels (bench, coverage, mutants), the lane flow through placement with its floorplan and flow checks, the early sign-off runs, the GDS writer's fault test and the four-state check |
+| `make signoff` | Both levels from an empty build folder to GDS, the `signoff` command on each, flat timing, the clock report, the partition checks, scan shift at both levels and the four-state check |
+| `make gds-lane views-lane-final` | The lane to GDS, with its abstract, Liberty per corner, netlist and SPEF in `build/flow/cmp_lane/views` |
+| `make gds-top` | The top to GDS, on the lane's views and GDS |
+| `make flat-timing clock-report partition-checks` | The project's own checks on the final databases |
 | `make help` | Every target |
 
 Build products go to `build/`, and every stage is redone when the content
-of its inputs changes.
+of its inputs changes. Detailed routing runs with 8 threads and the other
+stages with 4, and a stage repeats exactly at those counts.
+
+## Hand-off views
+
+| View | File |
+|---|---|
+| GDS | `build/flow/waxwing_cmp/6_final.gds`, `build/flow/cmp_lane/6_final.gds` |
+| Lane abstract | `build/flow/cmp_lane/views/cmp_lane.lef` |
+| Lane Liberty | `build/flow/cmp_lane/views/cmp_lane_{ss,tt,ff}.lib` |
+| Netlists | `build/flow/*/6_final.v` |
+| SPEF | `build/flow/*/6_final.spef` |
+| SDC | `constraints/` by level and mode, and `build/flow/*/6_final.sdc` |
+| Lane budgets | `doc/budgets.rst` and the `[[timing.port]]` tables of `signoff/cmp_lane.toml` |
+| Clock report | `make clock-report`, in `build/flow/checks/` |
 
 ## Layout of the repository
 
@@ -103,6 +130,6 @@ of its inputs changes.
 | `model/` | The Python reference model and decoder |
 | `tests/` | Model tests, the case generator and its cases, the project's own checks |
 | `constraints/` | SDC by level and mode |
-| `flow/` | The Tcl flow library and the stage scripts of each level |
+| `flow/` | The Tcl flow library, the stage scripts of each level and the GDS writer |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `runs/` | The run table and the records of the runs |
