@@ -4,6 +4,19 @@ set ::clock_tree_built 1
 open_stage 7_route
 set_propagated_clock [all_clocks]
 
+# NAMES
+# A cell that shares its name with a net makes the netlist unreadable to
+# Yosys and Icarus, and OpenSTA reads the SPEF's nodes of that net as the
+# cell's pins. Such a cell takes _buffer after its name.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename ${name}_buffer
+    puts "renamed $name to ${name}_buffer"
+  }
+}
+
 # FINAL DATABASE
 # The database and the DEF are written ahead of extraction, which drops
 # the router's patches.
