@@ -230,6 +230,96 @@ stage.
      - 0
      - 52.2% of 18,400 um2
      - *Lane to GDS*
+   * - route-top-0
+     - top
+     - detailed route on the lane's views from grt-1, stopped in pin access (DRT-0073)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - *Top to GDS*
+   * - route-top-1
+     - top
+     - detailed route with 3.24 um bands, stopped at 45 markers
+     - -42.6 (global route)
+     -
+     - -17.0 (FF, global route)
+     - 0
+     - 45
+     -
+     - *Top to GDS*
+   * - place-top-3
+     - top
+     - detailed placement on the views of eco-1
+     - 4.5
+     - 0
+     -
+     -
+     -
+     - 31.4% of the top region's 18,631 um2
+     - *Top to GDS*
+   * - cts-top-1
+     - top
+     - clock trunk, taps and tree, repair
+     - -1.3
+     - -1.4
+     - 5.0 (FF)
+     -
+     -
+     -
+     - *Top to GDS*
+   * - grt-top-1
+     - top
+     - global route and repair
+     - -0.9
+     - -1.6
+     - 0.0 (FF)
+     - 0
+     -
+     -
+     - *Top to GDS*
+   * - route-top-2
+     - top
+     - detailed route with 64 passes, stopped at 21 markers in pass 11
+     -
+     -
+     -
+     - 0
+     - 21
+     -
+     - *Top to GDS*
+   * - route-top-3
+     - top
+     - detailed route of eight passes, fill, extraction, GDS
+     - -35.0
+     - -36.4
+     - -35.7 (FF)
+     - 0
+     - 21
+     - 34.4% of the top region
+     - *Top to GDS*
+   * - signoff-1
+     - lane
+     - whole sign-off run on eco-1: SIGNOFF OPEN, 23 checks passed
+     - -10.6
+     - -33.1
+     - 4.0 (FF)
+     - 0
+     - 0
+     - 52.2% of 18,400 um2
+     - *Lane to GDS*
+   * - signoff-top-1
+     - top
+     - whole sign-off run on route-top-3
+     - -50.3 (output budget)
+     -
+     - -48.6 (FF)
+     - 0
+     - 21 routing markers
+     -
+     - *Top to GDS*
 
 The placement runs come from the RTL of commit 32c0762 and the flow as
 committed in f0996f2. Run place-4 is what ``make place-lane`` rebuilds.
@@ -247,3 +337,10 @@ Run place-top-1 is what ``make place-top`` rebuilds. Its slack is set by
 the lane view's clock insertion of 3.7 ns, which is not a real figure.
 Run place-top-2 repeats the placement stage on a copy of that view with
 the insertion set to 0, as a diagnosis, and no target builds it.
+
+Runs route-top-0 and route-top-1 are trials on the lane's views from
+grt-1. Runs place-top-3 to route-top-3 read the views of eco-1 and
+come from the RTL of commit 1508d8a. Run route-top-3 is run route-top-2's
+stage with the limit of eight passes, and its final stage was rerun by
+hand with the rename of commit 5d463f6, because the clock-stage change of
+commit 6c4e863 makes ``make gds-top`` rebuild the top from its floorplan.

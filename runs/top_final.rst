@@ -130,3 +130,57 @@ lanes 0 and 1 to that of lanes 2 and 3. Hold repair answered the skew with
 5,031 hold buffers, 19.1% of the top's cell area. A trunk padded on the
 routed parasitics, and the top's outlying registers hung on the nearest
 lane tap, are the next steps.
+
+Names
+-----
+
+The clock stage named 32 of its buffers after the nets they drive. The
+sign-off could not read the first final netlist::
+
+    ERROR: Cannot add cell `\clk_rams_root_pad0' because a signal with the same name was already created
+
+and the flat timing script stopped on the SPEF::
+
+    Warning 1652: build/flow/waxwing_cmp/6_final.spef line 594374, pin ring_clk_entry:51 not found.
+
+The final stage now renames any cell that shares a net's name, and it was
+rerun on the routed database of route-top-3 for everything below. The
+clock stage avoids those names too, which was checked on that stage alone
+(no shared name, the same insertion and slack), so ``make gds-top``
+rebuilds the top from its floorplan.
+
+Own checks
+----------
+
+- Scan shift on the final netlist, with stand-in lanes: chain 16 has 2,331
+  flops, and chains 0 to 15 pass through the lane pins with their exact
+  lengths.
+- Partition checks: channels of 8.208 um pass, no SLVT cell is used, and
+  the top's hold buffers take 19.1% of its cell area (5,031), against 10%.
+- Flat timing and the clock report stop on the scripts' own parasitic
+  check, because 1,342 drivers at the lane pins are covered in part by the
+  top's SPEF and in part by the lane's. With that check removed in a copy
+  of the script, as information only, both levels together read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+   * - func, SS
+     - -10.6
+     - -138.7
+     - -8.2
+     - -51.8
+   * - func, FF
+     - 177.6
+     - 0
+     - -48.9
+     - -12,164.7
+
+  The flat clock spans 345.9 ps (``u_fifo3`` register files) to 614.0 ps
+  (``u_fifo3.stage2_data[10]``) at SS, a skew of 268.0 ps. The shift mode
+  was not run.
