@@ -1,6 +1,10 @@
 Runs
 ====
 
+RTL freeze: the RTL is frozen at commit 1508d8a. Runs synth-2 and later
+come from it, and a later RTL change needs a reason from a report, a
+review or a failing test.
+
 Every flow run that decided something has a row here and a record beside
 this table. Timing is at SS with 5% derates and 30 ps setup uncertainty.
 Before the clock tree the clocks are ideal and the wires are estimated

@@ -48,7 +48,7 @@ model, so they are estimates.
 | Static IR drop | 1% lane, 2% top | lane 0.55% VSS, 0.41% VDD; top 4.66% VDD, 5.12% VSS | signoff-1, signoff-top-1 |
 | Coverage, lines and branches | >= 90% | 100% and 100% at both levels | `make test` |
 | Mutants caught | 26 of 30, 14 of 20 | lane 29/30 and 20/20, top 30/30 and 19/20 | `make test` |
-| DRC, LVS | clean | lane clean; top TOP_DRC, and 21 routing markers on the M4 and M5 clock trunk | signoff-1, signoff-top-1 |
+| DRC, LVS | clean | lane clean; top LVS traced clean, DRC not finished when this was written, and 21 routing markers on the M4 and M5 clock trunk | signoff-1, signoff-top-1 |
 
 
 ## Own checks and open items
@@ -74,7 +74,7 @@ The main open items, each with its figure in `signoff/pending`:
 - Lane setup at SS misses by 10.6 ps on 8 endpoints of the requantizer.
 - The top misses hold at FF by 48.6 ps on 277 endpoints. It has no ECO
   stage yet.
-- The top's clock tree: flat skew 269.2 ps and insertion 613.8 ps, the
+- The top's clock tree: flat skew 268.0 ps and insertion 614.0 ps, the
   taps 82 ps apart once routed. Hold repair at the top answered the skew
   with 19.1% of its cell area.
 - The sign-off's `rtl` check pairs 125 lane registers wrongly, because
