@@ -184,3 +184,34 @@ Own checks
   The flat clock spans 345.9 ps (``u_fifo3`` register files) to 614.0 ps
   (``u_fifo3.stage2_data[10]``) at SS, a skew of 268.0 ps. The shift mode
   was not run.
+
+Sign-off
+--------
+
+Run signoff-top-1 is ``signoff run signoff/waxwing_cmp.toml --record`` on
+the final files (8 threads, 30 minutes). It read the pending list as it
+stood before this record, so every row that no longer applied turned into
+a failure, and the run ended::
+
+    SIGNOFF FAIL waxwing_cmp (not signed off): 5 passed; failed: gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, antenna, power, lvs, corners, parasitics, sdc, constrained, exceptions, goals, record; open: routing, ir, drc, slack, clocks, electrical, levels
+
+Each of the failed checks failed only on such a row. The open checks, in
+the tool's words:
+
+::
+
+    fail hold/func/FF: -0.048634 ns (at least 0), s3_axis_tdata[61] to u_lane3/s_axis_tdata[61]; 277 of 7696 endpoints miss, by 7.204 ns in all
+    fail output_setup/func/SS: -0.050323 ns (at least 0), u_lane3/scan_out[2] to scan_out[14]; 2 of 314 endpoints miss, by 0.0671 ns in all
+    fail slew/func/SS: 23 pins over; worst clkbuf_leaf_216_clk_registers/A 0.4279 ns (at most 0.32), clkbuf_leaf_215_clk_registers/A 0.4278 ns (at most 0.32)
+    fail slew/func/TT: 183.88 ps (at most 60), u_ring_reset.u_sync.q/CLK; 3 of 2335 pins over
+    fail rules/Rect_Only/M5: 18 in .../routing/violations.txt: clk_trunk at 139.350 44.420 um, ...
+    fail drop/VDD: 4.6649 % (at most 2), 32.7 mV at u_fifo0.g_sram[1].u_sram.u_macro (312.628, 122.784)
+    fail drop/VSS: 5.1163 % (at most 2), 35.8 mV at u_lane3 (625.253, 73.44)
+    fail rule/M6.W.2: 225 of 'Max. vertical width of M6 : 640nm' at (546.14, 50.88) in waxwing_cmp, ...
+    fail rule/V7.M7.EN.1: 40 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+    fail cmp_lane: build/signoff/cmp_lane/report.json says OPEN
+
+The DRC deck ran on 210 of the die's 1,050 windows. Its markers and the
+routing markers sit on the clock trunk, whose double-width rule is not a
+width that the kit allows on M4 to M7. The trunk needs the kit's own
+widths, and the mesh needs more M9 supply points, before the next run.

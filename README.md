@@ -12,10 +12,12 @@ four times, and the top `waxwing_cmp`.
 
 The design is **not signed off**. Both levels have been built from RTL to
 GDS. The lane's whole `signoff` run ends in SIGNOFF OPEN with 23 checks
-passed and four open (run signoff-1). The top's run (signoff-top-1) opens
-on hold, clock slew and 21 routing markers, and its lower-level checks
-(equivalence, the RTL comparison, crossings, gate-level simulation,
-power) pass. Flat timing misses hold at FF by 48.9 ps. The misses are
+passed and four open (run signoff-1). The top's run (signoff-top-1) ended in
+SIGNOFF FAIL, because it read the pending list as it stood before this
+run's rows were written; its real misses are hold, slew, the clock trunk's
+DRC and routing markers and static drop, and equivalence, the RTL
+comparison, crossings, gate-level simulation, power, LVS and mutants
+pass. Flat timing misses hold at FF by 48.9 ps. The misses are
 listed below and in `signoff/pending`. The RTL is frozen at commit
 1508d8a.
 
@@ -48,7 +50,7 @@ model, so they are estimates.
 | Static IR drop | 1% lane, 2% top | lane 0.55% VSS, 0.41% VDD; top 4.66% VDD, 5.12% VSS | signoff-1, signoff-top-1 |
 | Coverage, lines and branches | >= 90% | 100% and 100% at both levels | `make test` |
 | Mutants caught | 26 of 30, 14 of 20 | lane 29/30 and 20/20, top 30/30 and 19/20 | `make test` |
-| DRC, LVS | clean | lane clean; top LVS traced clean, DRC not finished when this was written, and 21 routing markers on the M4 and M5 clock trunk | signoff-1, signoff-top-1 |
+| DRC, LVS | clean | lane clean; top LVS traced clean, DRC 270 markers on 210 of 1,050 windows (M6 width and V7 enclosure where the clock trunk's double-width rule meets M6 and M7, M4 on the trunk), and 21 routing markers on the trunk | signoff-1, signoff-top-1 |
 
 
 ## Own checks and open items
