@@ -298,12 +298,13 @@ drop-top: $(TOP)/4_place.odb
 # SIGN-OFF
 # From an empty build folder: both levels to GDS, the sign-off command on
 # each, and the project's own checks. A failing step does not stop the
-# ones after it. The top's run reads the lane's report for its levels
-# check, so the lane runs first. --record renews runs/signoff.csv.
+# ones after it. The lane's sign-off run goes side by side with the top's
+# build, and the top's with the own checks. The top's run reads the lane's
+# report for its levels check, so it starts once the lane's has ended.
+# --record renews runs/signoff.csv.
 .PHONY: signoff signoff-lane signoff-top
 
-SIGNOFF_STEPS := signoff-lane signoff-top flat-timing clock-report partition-checks \
-	scan-shift-lane scan-shift-top xcheck
+CHECK_STEPS := flat-timing clock-report partition-checks scan-shift-lane scan-shift-top xcheck
 
 signoff-lane: $(LANE)/6_final.gds $(LANE)/views/cmp_lane_ff.lib
 	signoff run signoff/cmp_lane.toml -j $(THREADS) --record --out build/signoff/cmp_lane \
@@ -315,9 +316,15 @@ signoff-top: $(TOP)/6_final.gds $(LANE)/views/cmp_lane_ff.lib
 
 signoff:
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	$(MAKE) --no-print-directory gds-lane views-lane-final || failed="$$failed lane-build"; \
+	$(MAKE) --no-print-directory signoff-lane & lane=$$!; \
+	$(MAKE) --no-print-directory gds-top || failed="$$failed top-build"; \
+	wait $$lane || failed="$$failed signoff-lane"; \
+	$(MAKE) --no-print-directory signoff-top & top=$$!; \
+	for step in $(CHECK_STEPS); do \
+	  $(MAKE) --no-print-directory -j 4 $$step || failed="$$failed $$step"; \
 	done; \
+	wait $$top || failed="$$failed signoff-top"; \
 	echo "lane: $$(tail -1 $(BUILD)/signoff-lane.log 2>/dev/null)"; \
 	echo "top: $$(tail -1 $(BUILD)/signoff-top.log 2>/dev/null)"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

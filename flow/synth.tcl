@@ -30,6 +30,11 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 }
 
 # GENERIC SYNTHESIS
+# Register arrays are mapped to flops before synth, whose memory passes
+# would otherwise widen and rename them, so that the flops keep the
+# RTL's array names.
+yosys proc
+memory_map
 synth -flatten -noabc -top $block
 chformal -remove
 

@@ -61,8 +61,9 @@ set root [add_clock_buffer clk_root $clock_root_buffer $clock_net $trunk $root_x
 # LANE TAPS
 # Each lane's tap stands just outside the lane's clock pin. The outer taps
 # hang on the trunk, which reaches them over the inner lanes on M6 and M7
-# under a rule of double width and spacing. The inner taps are padded below.
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# under a rule of double spacing. The inner taps are padded below. Double
+# width draws wires that the kit's width table does not list.
+create_ndr -name clock_trunk -spacing {*2}
 assign_ndr -ndr clock_trunk -net clk_trunk
 set taps {}
 foreach lane $lanes iterm [lsort -command {apply {{a b} {
