@@ -58,13 +58,29 @@ set root_y [expr {$lowest_ram - int(4 * $dbu)}]
 set trunk [add_clock_net clk_trunk]
 set root [add_clock_buffer clk_root $clock_root_buffer $clock_net $trunk $root_x $root_y]
 
-# LANE TAPS
-# Each lane's tap stands just outside the lane's clock pin. The outer taps
-# hang on the trunk, which reaches them over the inner lanes on M6 and M7
-# under a rule of double spacing. The inner taps are padded below. Double
-# width draws wires that the kit's width table does not list.
+# SIDE REPEATERS
+# The trunk feeds one repeater at each edge of the top region, beside the
+# inner lane's clock pin. Each drives the taps of both lanes on its side,
+# so every lane sees the same buffers and the two differ only in the outer
+# tap's wire over the inner lane, which pads on the inner tap make up.
+# A trunk that ran to all four taps from the root (208 um to the outer
+# ones) left the outer lanes 40 ps later than the padded inner ones at FF.
+# The trunk and the side nets take a rule of double spacing. Double width
+# draws wires that the kit's width table does not list.
 create_ndr -name clock_trunk -spacing {*2}
 assign_ndr -ndr clock_trunk -net clk_trunk
+set side_nets {}
+foreach {side inner} {west u_lane1 east u_lane2} {
+  lassign [beside_pin [$block findInst $inner] clk 1.5] x y
+  set net [add_clock_net clk_$side]
+  add_clock_buffer clk_repeat_$side $clock_tap_buffer $trunk $net $x $y
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  dict set side_nets $side $net
+}
+
+# LANE TAPS
+# Each lane's tap stands just outside the lane's clock pin.
+set lane_sides {u_lane0 west u_lane1 west u_lane2 east u_lane3 east}
 set taps {}
 foreach lane $lanes iterm [lsort -command {apply {{a b} {
   string compare [[$a getInst] getName] [[$b getInst] getName]}}} $lane_pins] {
@@ -73,7 +89,8 @@ foreach lane $lanes iterm [lsort -command {apply {{a b} {
   $iterm disconnect
   $iterm connect $net
   lassign [beside_pin $inst clk 0.5] x y
-  dict set taps $lane [add_clock_buffer clk_tap_$lane $clock_tap_buffer $trunk $net $x $y]
+  set side_net [dict get $side_nets [dict get $lane_sides $lane]]
+  dict set taps $lane [add_clock_buffer clk_tap_$lane $clock_tap_buffer $side_net $net $x $y]
 }
 
 # REGISTER AND SRAM TREES
@@ -81,13 +98,40 @@ foreach lane $lanes iterm [lsort -command {apply {{a b} {
 # flops' leaves. Each clock pin loads 25 fF, and two of them on one leaf
 # made that leaf 150 ps late. Both trees are fed from the trunk and padded
 # at their roots below.
-set registers [add_clock_net clk_registers]
-set register_root [add_clock_buffer clk_registers_root $clock_root_buffer $trunk $registers \
-  $root_x [expr {$root_y - int(2 * $dbu)}]]
-foreach flop $flops {
-  set pin [pin_of $flop CLK]
-  $pin disconnect
-  $pin connect $registers
+#
+# The flops in the channels beside the outer lanes (each FIFO's first
+# write stage, by the lane's output pins) get a tree of their own in each
+# channel, fed from the side net at the outer tap. On the central tree
+# they stretched it over 306 um, and neighbouring flops of one FIFO were
+# 120 ps apart at FF.
+set register_roots {}
+set register_nets {}
+dict for {group members} [register_groups $flops] {
+  if {![llength $members]} continue
+  if {$group eq "centre"} {
+    set name clk_registers
+    set driver $trunk
+    set x $root_x
+    set y [expr {$root_y - int(2 * $dbu)}]
+  } else {
+    set name clk_channel_$group
+    set driver [dict get $side_nets $group]
+    set x 0
+    set y 0
+    foreach flop $members {
+      lassign [$flop getLocation] fx fy
+      incr x [expr {$fx / [llength $members]}]
+      incr y [expr {$fy / [llength $members]}]
+    }
+  }
+  set net [add_clock_net $name]
+  dict set register_roots $group [add_clock_buffer ${name}_root $clock_root_buffer $driver $net $x $y]
+  lappend register_nets $name
+  foreach flop $members {
+    set pin [pin_of $flop CLK]
+    $pin disconnect
+    $pin connect $net
+  }
 }
 set rams [add_clock_net clk_rams]
 set ram_root [add_clock_buffer clk_rams_root $clock_root_buffer $trunk $rams \
@@ -118,7 +162,7 @@ dict for {fifo pins} $fifo_pins {
 
 # With the fast corner loaded the tree builder finds no layout for its
 # dummy load cell (CTS-0118), so leaves are balanced without dummy loads.
-clock_tree_synthesis -clk_nets clk_registers -buf_list $clock_buffers -root_buf $clock_root_buffer \
+clock_tree_synthesis -clk_nets $register_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -dont_use_dummy_load
 
 # RING CLOCK
@@ -191,8 +235,8 @@ foreach net {ring_clk_entry ring_clk_repeat ring_clk_trunk ring_clk_west ring_cl
 
 # BALANCE
 # Arrivals are read at SS with the clocks propagated. The inner taps are
-# padded to the later outer tap. The register tree is padded at its root
-# until the top's registers see the mean arrival of a lane's registers,
+# padded to the later outer tap. Each register tree is padded at its root
+# until its registers see the mean arrival of a lane's registers,
 # which is the arrival at the lane's pin plus the mean of the earliest and
 # latest insertion in the lane's view.
 set_propagated_clock [all_clocks]
@@ -200,12 +244,18 @@ estimate_parasitics -placement
 set outer [expr {max([clock_arrival u_lane0/clk ss max], [clock_arrival u_lane3/clk ss max])}]
 foreach lane {u_lane1 u_lane2} {
   set tap [dict get $taps $lane]
-  set error [expr {$outer - [clock_arrival $lane/clk ss max]}]
-  if {$error <= 0} continue
-  lassign [pad_delay $tap $lane/clk] step arrival
-  pad_input $tap [expr {max(0, round(($outer - $arrival) / $step))}]
-  puts [format "%s: padded by %.1f ps to %.1f ps, outer taps %.1f ps" $lane $error \
-    [clock_arrival $lane/clk ss max] $outer]
+  set before [clock_arrival $lane/clk ss max]
+  set arrival $before
+  set step 0.0
+  set count 0
+  while {$outer - $arrival > $step / 2 && $count < 20} {
+    pad_input $tap 1
+    incr count
+    set next [clock_arrival $lane/clk ss max]
+    set step [expr {$next - $arrival}]
+    set arrival $next
+  }
+  puts [format "%s: %.1f ps before padding, %.1f ps after, outer taps %.1f ps" $lane $before $arrival $outer]
 }
 
 lassign [lane_insertion clk ss] first last
@@ -217,11 +267,14 @@ set target [expr {$lane_mean + ($first + $last) / 2}]
 if {$target > $insertion_limit} {
   error [format "lane registers at %.1f ps on average exceed the insertion limit of %.1f ps" $target $insertion_limit]
 }
-set register_pins {}
-foreach flop $flops {
-  lappend register_pins [sta::find_pin [$flop getName]/CLK]
+dict for {group members} [register_groups $flops] {
+  if {![llength $members]} continue
+  set register_pins {}
+  foreach flop $members {
+    lappend register_pins [sta::find_pin [$flop getName]/CLK]
+  }
+  pad_tree [dict get $register_roots $group] $register_pins $target
 }
-pad_tree $register_root $register_pins $target
 set ram_clock_pins {}
 foreach iterm $ram_pins {
   lappend ram_clock_pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]

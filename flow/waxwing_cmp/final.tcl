@@ -1,7 +1,7 @@
 source flow/waxwing_cmp/setup.tcl
 set corners $timing_corners
 set ::clock_tree_built 1
-open_stage 7_route
+open_stage 8_eco
 set_propagated_clock [all_clocks]
 
 # NAMES

@@ -8,8 +8,9 @@ set_dont_use $dont_use
 # LAYERS
 # The top routes signals on M2 to M7. The lanes block M1 to M5 only, so
 # the buses of lanes 0 and 3 and the clock trunk cross lanes 1 and 2 on M6
-# and M7.
-set_routing_layers -signal M2-M7 -clock M2-M7
+# and M7. Clock nets stay on M4 and above, because the trunk took 64 um of
+# M2 and M3 on its east half and reached lane 3 71 ps after lane 0.
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # GLOBAL ROUTE

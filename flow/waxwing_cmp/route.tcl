@@ -9,7 +9,7 @@ set_propagated_clock [all_clocks]
 # markers by the sixth pass and then held there through every later pass,
 # at one or two minutes each, so the remaining markers are left to the
 # sign-off DRC.
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $block_dir/7_route.drc.rpt -verbose 1 -droute_end_iter 8
 
 # ANTENNAS

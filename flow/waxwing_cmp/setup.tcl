@@ -101,8 +101,11 @@ set clock_tap_buffer BUFx12_ASAP7_75t_L
 set clock_pad_buffer BUFx2_ASAP7_75t_L
 # The register files' clock pins are clocked this much ahead of the top's
 # registers at SS, because their inputs need 50 ps of hold, which repair
-# would otherwise meet with several buffers on each of 2,300 pins.
-set ram_clock_advance 30.0     ;# ps
+# would otherwise meet with several buffers on each of 2,300 pins. Their
+# branch is mostly pads, which speed up more than the register tree at FF,
+# and 30 ps at SS left them 8 ps after the registers at FF. More than
+# about 70 ps would break the flat skew limit.
+set ram_clock_advance 60.0     ;# ps
 set insertion_limit 595.0       ;# ps, flat over both levels
 
 # SLOW AND FAST CORNERS
@@ -269,8 +272,9 @@ proc beside_pin {lane pin offset} {
   return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
 }
 
-# Pads a buffer's input with delay buffers placed beside it.
-proc pad_input {inst count} {
+# Pads a buffer's input with delay buffers placed beside it. The ECO
+# stage keeps its extracted parasitics and asks for no estimate.
+proc pad_input {inst count {estimate 1}} {
   set pin [$inst findITerm A]
   lassign [$inst getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
@@ -285,14 +289,29 @@ proc pad_input {inst count} {
     add_clock_buffer $name $::clock_pad_buffer $input $net $x $y
     $pin connect $net
   }
-  estimate_parasitics -placement
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
 }
 
-# Delay of one pad buffer in front of a buffer, at SS.
-proc pad_delay {inst pin} {
-  set before [clock_arrival $pin ss max]
-  pad_input $inst 1
-  return [list [expr {[clock_arrival $pin ss max] - $before}] [clock_arrival $pin ss max]]
+# The top's flops by place: the channel west of lane 1, the channel east
+# of lane 2, and the centre (top region and bands), as a dict of lists.
+proc register_groups {flops} {
+  set block [ord::get_db_block]
+  set west_edge [[[$block findInst u_lane1] getBBox] xMin]
+  set east_edge [[[$block findInst u_lane2] getBBox] xMax]
+  set groups [dict create centre {} west {} east {}]
+  foreach flop $flops {
+    set x [lindex [$flop getLocation] 0]
+    if {$x < $west_edge} {
+      dict lappend groups west $flop
+    } elseif {$x > $east_edge} {
+      dict lappend groups east $flop
+    } else {
+      dict lappend groups centre $flop
+    }
+  }
+  return $groups
 }
 
 proc mean_arrival {pins} {
@@ -303,18 +322,95 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# Pads a tree's root until the mean arrival over its pins is nearest to
-# the target.
+# Pads a tree's root one buffer at a time until the mean arrival over its
+# pins is within half a step of the target. The first pad, which drives
+# the root, is slower than the ones after it, so a count taken from the
+# first step fell two pads short.
 proc pad_tree {root pins target} {
   set mean [mean_arrival $pins]
   set before $mean
-  if {$mean < $target} {
+  set step 0.0
+  set count 0
+  while {$target - $mean > $step / 2 && $count < 60} {
     pad_input $root 1
-    set mean [mean_arrival $pins]
-    set step [expr {$mean - $before}]
-    pad_input $root [expr {max(0, round(($target - $mean) / $step))}]
-    set mean [mean_arrival $pins]
+    set next [mean_arrival $pins]
+    set step [expr {$next - $mean}]
+    set mean $next
+    incr count
   }
-  puts [format "%s: mean %.1f ps before padding, %.1f ps after, target %.1f ps" \
-    [$root getName] $before $mean $target]
+  puts [format "%s: mean %.1f ps before padding, %.1f ps after %d pads, target %.1f ps" \
+    [$root getName] $before $mean $count $target]
+}
+
+# ECO ROUNDS
+# A round on the routed database moves only the cells that it adds or
+# resizes, and routes again every net on them.
+proc read_routed_parasitics {spef} {
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+proc legalize_and_reroute {before stage} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set changed 1
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location
+      set changed [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]}]
+    }
+    if {!$changed} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  puts "eco: [dict size $touched] nets to reroute"
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::block_dir/$stage.drc.rpt -verbose 1 -droute_end_iter 8
+  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  global_connect
+  check_placement -verbose
+  check_supplies
+}
+
+proc extract_stage {stage} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+  write_spef $::block_dir/$stage.spef
+  read_routed_parasitics $::block_dir/$stage.spef
 }

@@ -1,0 +1,109 @@
+source flow/waxwing_cmp/setup.tcl
+set corners $timing_corners
+set ::clock_tree_built 1
+open_stage 7_route
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+read_routed_parasitics $block_dir/7_route.spef
+set block [ord::get_db_block]
+
+# PAD STEP
+# One pad's delay at SS is read from a pad that the clock stage placed,
+# from its input to the input of the buffer that it feeds.
+set step ""
+foreach inst [$block getInsts] {
+  if {![string match *_pad0* [$inst getName]]} continue
+  if {[[$inst getMaster] getName] ne $clock_pad_buffer} continue
+  set load ""
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {$load eq ""} continue
+  set step [expr {[clock_arrival $load ss max] - [clock_arrival [sta::find_pin [$inst getName]/A] ss max]}]
+  puts [format "pad step %.1f ps, from %s" $step [$inst getName]]
+  break
+}
+if {$step eq "" || $step <= 0} {
+  error "no pad from the clock stage to measure a pad's delay on"
+}
+
+# TAPS
+# The routed trunk differs from the estimates that the clock stage
+# balanced, so every tap earlier than the latest is padded on its input.
+set before [snapshot]
+set padded 0
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+set latest 0.0
+foreach lane $lanes {
+  set latest [expr {max($latest, [clock_arrival $lane/clk ss max])}]
+}
+set tap_mean 0.0
+foreach lane $lanes {
+  set arrival [clock_arrival $lane/clk ss max]
+  set count [expr {round(($latest - $arrival) / $step)}]
+  if {$count > 0} {
+    pad_input [$block findInst clk_tap_$lane] $count 0
+    incr padded $count
+  }
+  set tap_mean [expr {$tap_mean + ($arrival + $count * $step) / 4.0}]
+  puts [format "%s: tap at %.1f ps, latest tap %.1f ps, %d pads" $lane $arrival $latest $count]
+}
+
+# REGISTER AND SRAM TREES
+# Each is padded at its root to the taps' new mean plus the lane's mean
+# insertion, the register files earlier by their advance.
+lassign [lane_insertion clk ss] first last
+set target [expr {$tap_mean + ($first + $last) / 2}]
+set flops {}
+set ram_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {$master eq "fakeregfile_128x64"} {
+    lappend ram_pins $pin
+  } elseif {$master ni $macros} {
+    lappend flops [$block findInst [get_full_name $cell]]
+  }
+}
+set roots [list clk_rams_root $ram_pins [expr {$target - $ram_clock_advance}]]
+foreach {group root} {centre clk_registers_root west clk_channel_west_root east clk_channel_east_root} {
+  set pins {}
+  foreach flop [dict get [register_groups $flops] $group] {
+    lappend pins [sta::find_pin [$flop getName]/CLK]
+  }
+  if {[llength $pins]} {
+    lappend roots $root $pins $target
+  }
+}
+foreach {root pins goal} $roots {
+  set mean [mean_arrival $pins]
+  set count [expr {max(0, round(($goal - $mean) / $step))}]
+  if {$count > 0} {
+    pad_input [$block findInst $root] $count 0
+    incr padded $count
+  }
+  puts [format "%s: mean %.1f ps, target %.1f ps, %d pads" $root $mean $goal $count]
+}
+
+# REROUTE
+if {$padded} {
+  remove_fillers
+  global_route -start_incremental
+  legalize_and_reroute $before 7_balance
+  save_stage 7_balance
+  extract_stage 7_balance
+} else {
+  save_stage 7_balance
+  file copy -force $block_dir/7_route.spef $block_dir/7_balance.spef
+  file copy -force $block_dir/7_route.drc.rpt $block_dir/7_balance.drc.rpt
+}
+puts "7_balance: $padded pads"
+
+report_stage_timing 7_balance
+report_corners 7_balance
+report_clock_insertion 7_balance
+set markers [regexp -all -line {^violation type} [read_text $block_dir/7_balance.drc.rpt]]
+puts "7_balance: $markers routing violations, see $block_dir/7_balance.drc.rpt"

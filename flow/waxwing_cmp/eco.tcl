@@ -1,0 +1,37 @@
+source flow/waxwing_cmp/setup.tcl
+set corners $timing_corners
+set ::clock_tree_built 1
+open_stage 7_balance
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+read_routed_parasitics $block_dir/7_balance.spef
+report_corners 8_eco_before
+
+# TIMING REPAIR
+# Hold is repaired in the function mode and then in shift mode, whose SDC
+# times the scan paths that the function SDC turns off.
+set before [snapshot]
+remove_fillers
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+set sdc_files {constraints/waxwing_cmp_shift.sdc}
+read_constraints
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 5
+set sdc_files {constraints/waxwing_cmp_func.sdc}
+read_constraints
+set_propagated_clock [all_clocks]
+
+# REROUTE
+legalize_and_reroute $before 8_eco
+save_stage 8_eco
+extract_stage 8_eco
+
+# REPORTS
+report_stage_timing 8_eco
+report_corners 8_eco
+report_clock_insertion 8_eco
+set markers [regexp -all -line {^violation type} [read_text $block_dir/8_eco.drc.rpt]]
+puts "8_eco: $markers routing violations, see $block_dir/8_eco.drc.rpt"
