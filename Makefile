@@ -202,7 +202,7 @@ early-top: $(TOP)/synth.v $(LANE)/views_place/cmp_lane.lef
 	signoff run signoff/waxwing_cmp.toml -j $(THREADS) -D lane_views=$(LANE)/views_place \
 	  --early $(TOP)/synth.v --out $(BUILD)/signoff/waxwing_cmp.early
 
-ci: place-lane synth-top check-floorplan test-check-floorplan test-flow-checks early-lane early-top test-gds
+ci: place-lane synth-top check-floorplan test-check-floorplan test-flow-checks early-lane early-top test-gds test-flat-spef
 
 clean:
 	rm -rf $(BUILD)

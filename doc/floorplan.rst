@@ -213,6 +213,42 @@ the register files (4,494 um2) fill only about 38% of it.
   channel beside that lane, because the lane's reset budget assumes it
   (*Waxwing-CMP budgets*, section Lane ports).
 
+Top clock
+---------
+
+The ``clk`` root buffer stands at the centre of the top region, level with
+the lanes' clock pins. Its trunk feeds:
+
+- one repeater at each edge of the top region, beside the inner lane's
+  clock pin, which drives the taps of both lanes on its side (the outer
+  lane's tap stands in the channel, and its wire crosses the inner lane
+  on M6 and M7);
+- the root of the top region's register tree, built by the tree builder;
+- the root of the register files' branch, with one buffer at the centre
+  of each FIFO's eight clock pins.
+
+The flip-flops in the two channels beside the outer lanes (the first
+write stage of FIFOs 0 and 3, by the lanes' output pins) hang on a tree
+of their own in each channel, fed from the side repeater's net. Clock
+nets are routed on M4 to M7, and the trunk and side nets keep double
+spacing.
+
+Every branch is padded with ``BUFx2`` buffers, one at a time, at SS:
+
+- the inner taps to the later outer tap;
+- each register tree to the taps' mean plus the mean of the lane's
+  earliest and latest insertion (its timing view), so the top's
+  flip-flops sit at the centre of the lanes' register arrivals;
+- the register files 60 ps earlier than that, because their inputs need
+  50 ps of hold. Their branch is mostly pads, which speed up more than
+  the register tree at FF, so a smaller advance leaves them late there,
+  and a larger one breaks the 100 ps flat skew limit.
+
+The clock stage pads on placement estimates. After detailed routing, the
+tap balance stage reads the extracted parasitics and pads every tap that
+is earlier than the latest, and each tree to its target again. The ECO
+stage then repairs setup and hold on the routed database.
+
 Checks
 ------
 

@@ -1,7 +1,7 @@
 # OWN SIGN-OFF CHECKS
 # Flat timing, the clock report and the partition targets on the final
 # databases. Each script prints its table and ends on PASS or FAIL.
-.PHONY: flat-timing clock-report partition-checks test-flat-timing test-clock-report test-partition-checks
+.PHONY: flat-timing clock-report partition-checks test-flat-spef test-flat-timing test-clock-report test-partition-checks
 
 FLOW_HOME ?= /opt/orfs/flow
 CHECKS_DIR ?= build/flow/checks
@@ -18,10 +18,13 @@ PARTITION_LANE_DB ?= build/flow/cmp_lane/6_final.odb
 PARTITION_TOP_DB ?= build/flow/waxwing_cmp/6_final.odb
 PARTITION_EDITS ?=
 
+FLAT_SPEF := $(CHECKS_DIR)/flat.spef
+FLAT_COPIES := u_lane0 u_lane1 u_lane2 u_lane3
+
 # Environment of one flat session: $(1) is the mode, $(2) the corner.
 flat_env = FLOW_HOME=$(FLOW_HOME) MODE=$(1) CORNER=$(2) \
 	LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$(FLAT_LANE_SPEF) \
-	TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SPEF=$(FLAT_SPEF) \
 	TOP_SDC=$(or $(FLAT_TOP_SDC),constraints/waxwing_cmp_$(1).sdc) \
 	LANE_SDC=$(or $(FLAT_LANE_SDC),constraints/cmp_lane_$(1).sdc)
 
@@ -33,13 +36,23 @@ summarize = status=0; \
 	done; \
 	if [ $$status = 0 ]; then echo PASS; else echo "FAIL $(2)"; fi; exit $$status
 
+# FLAT SPEF
+# Both levels' SPEFs joined at the lane pins, built once for every session
+# and again only when either SPEF's content changes.
+$(CHECKS_DIR)/flat_spef.stamp: FORCE
+	@flow/stamp $@ $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF) tests/flat_spef.py
+
+$(FLAT_SPEF): $(CHECKS_DIR)/flat_spef.stamp
+	python3 tests/flat_spef.py --top $(FLAT_TOP_SPEF) --block $(FLAT_LANE_SPEF) \
+	  $(FLAT_COPIES:%=--copy %) --out $@
+
 # FLAT TIMING
 # One session for each mode and corner, so that make -j can run them side
 # by side. A session that fails still leaves its log for the summary.
 FLAT_SESSIONS := func.ss func.ff shift.ss shift.ff
 FLAT_LOGS := $(FLAT_SESSIONS:%=$(CHECKS_DIR)/flat_timing.%.log)
 
-$(CHECKS_DIR)/flat_timing.%.log: FORCE
+$(CHECKS_DIR)/flat_timing.%.log: $(FLAT_SPEF) FORCE
 	@mkdir -p $(@D)
 	-$(call flat_env,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*))) \
 	  $(STA_CHECK) tests/flat_timing.tcl > $@ 2>&1
@@ -51,7 +64,7 @@ flat-timing: $(FLAT_LOGS)
 # The limits bind at SS. FF is reported for information.
 CLOCK_LOGS := $(CHECKS_DIR)/clock_report.ss.log $(CHECKS_DIR)/clock_report.ff.log
 
-$(CHECKS_DIR)/clock_report.%.log: FORCE
+$(CHECKS_DIR)/clock_report.%.log: $(FLAT_SPEF) FORCE
 	@mkdir -p $(@D)
 	-$(call flat_env,func,$*) $(STA_CHECK) tests/clock_report.tcl > $@ 2>&1
 
@@ -71,7 +84,26 @@ partition-checks:
 
 # FAULT TESTS
 # Each check must fail on a planted fault and name it.
-test-flat-timing:
+FLAT_SPEF_CASE = python3 tests/flat_spef.py --top tests/cases/flat_spef_top.spef \
+	  --copy u_lane0 --copy u_lane1 --out $(CHECKS_DIR)/flat_spef_case.spef --block
+
+test-flat-spef:
+	@mkdir -p $(CHECKS_DIR)
+	@$(FLAT_SPEF_CASE) tests/cases/flat_spef_block.spef > $(CHECKS_DIR)/flat_spef_case.log 2>&1 || \
+	  { cat $(CHECKS_DIR)/flat_spef_case.log; echo "the stitcher failed on a good pair"; exit 1; }
+	@grep -qx '\*D_NET \*4 0.012' $(CHECKS_DIR)/flat_spef_case.spef || \
+	  { echo "in_net does not join the top and both copies with 0.012 pF"; exit 1; }
+	@grep -qx '[0-9]* \*5:5 0.002' $(CHECKS_DIR)/flat_spef_case.spef || \
+	  { echo "the joint u_lane0:y does not sum both sides' capacitance"; exit 1; }
+	@! grep -q '\*[12]:' $(CHECKS_DIR)/flat_spef_case.spef || \
+	  { echo "a lane pin is still a node of the flat SPEF"; exit 1; }
+	@if $(FLAT_SPEF_CASE) tests/cases/flat_spef_block_missing.spef > $(CHECKS_DIR)/flat_spef_missing.log 2>&1; then \
+	  echo "the stitcher joined a pair with a lane port net missing"; exit 1; fi
+	@grep -q 'FAIL .* u_lane0:a has no net' $(CHECKS_DIR)/flat_spef_missing.log || \
+	  { echo "the stitcher did not name the missing port net"; exit 1; }
+	@echo "the stitcher joined tests/cases/flat_spef_block.spef and failed on flat_spef_block_missing.spef"
+
+test-flat-timing: $(FLAT_SPEF)
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/absent.spef
 	@if $(call flat_env,func,ss) LANE_SPEF=$(CHECKS_DIR)/absent.spef $(STA_CHECK) tests/flat_timing.tcl \
@@ -79,15 +111,20 @@ test-flat-timing:
 	  echo "flat timing passed without the lane's SPEF"; exit 1; fi
 	@tail -n 1 $(CHECKS_DIR)/flat_timing_absent.log | grep -q '^FAIL LANE_SPEF: .* does not exist' || \
 	  { echo "flat timing did not report the missing SPEF"; exit 1; }
+	@if $(call flat_env,func,ss) FLAT_SPEF=tests/cases/flat_spef_top.spef $(STA_CHECK) tests/flat_timing.tcl \
+	  > $(CHECKS_DIR)/flat_timing_unstitched.log 2>&1; then \
+	  echo "flat timing passed on a SPEF that is not stitched"; exit 1; fi
+	@tail -n 1 $(CHECKS_DIR)/flat_timing_unstitched.log | grep -q '^FAIL FLAT_SPEF: .* does not record its top SPEF' || \
+	  { echo "flat timing did not report the unstitched SPEF"; exit 1; }
 	@if $(call flat_env,func,ss) TOP_SDC=tests/cases/flat_timing_fault.sdc $(STA_CHECK) tests/flat_timing.tcl \
 	  > $(CHECKS_DIR)/flat_timing_fault.log 2>&1; then \
 	  echo "flat timing passed with 5 ns of planted uncertainty"; exit 1; fi
 	@for check in setup hold; do \
 	  tail -n 1 $(CHECKS_DIR)/flat_timing_fault.log | grep -q "^FAIL.*$$check WNS -[0-9]" || \
 	  { echo "flat timing did not report the planted $$check failure"; exit 1; }; done
-	@echo "flat timing failed without a SPEF and on tests/cases/flat_timing_fault.sdc"
+	@echo "flat timing failed without a SPEF, on an unstitched SPEF and on tests/cases/flat_timing_fault.sdc"
 
-test-clock-report:
+test-clock-report: $(FLAT_SPEF)
 	@mkdir -p $(CHECKS_DIR)
 	@if $(call flat_env,func,ss) TOP_SDC=tests/cases/clock_report_fault.sdc $(STA_CHECK) tests/clock_report.tcl \
 	  > $(CHECKS_DIR)/clock_report_fault.log 2>&1; then \

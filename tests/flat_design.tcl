@@ -97,16 +97,46 @@ proc read_lane_exceptions {path instances} {
   return $applied
 }
 
+# FLAT SPEF
+# A net that crosses a lane's boundary is split between the two levels'
+# SPEFs, so tests/flat_spef.py joins them at the lane pins into one flat
+# SPEF. Its header names the files it was stitched from, and they must be
+# the ones given here.
+proc check_flat_spef {path sources} {
+  set channel [open $path]
+  set recorded {}
+  for {set count 0} {$count < 40 && [gets $channel line] >= 0} {incr count} {
+    if {[regexp {^// (top|block) (.+) sha256 ([0-9a-f]{64})$} $line -> side file sum]} {
+      dict set recorded $side [list $file $sum]
+    }
+  }
+  close $channel
+  foreach {side name file} $sources {
+    if {![dict exists $recorded $side]} {
+      error "FLAT_SPEF: $path does not record its $side SPEF"
+    }
+    lassign [dict get $recorded $side] stitched sum
+    if {[file normalize $stitched] ne [file normalize $file]} {
+      error "FLAT_SPEF: $path was stitched from $stitched, not from $name $file"
+    }
+    if {[lindex [exec sha256sum $file] 0] ne $sum} {
+      error "FLAT_SPEF: $path is older than $name $file"
+    }
+  }
+}
+
 # FLAT DESIGN
-# Both levels' netlists are linked under the top, each level gets its own
-# SPEF, and the clocks are propagated through both trees.
+# Both levels' netlists are linked under the top, the flat SPEF annotates
+# both levels, and the clocks are propagated through both trees.
 proc read_flat_design {corner} {
   set lane_netlist [input_file LANE_NETLIST]
   set lane_spef [input_file LANE_SPEF]
   set top_netlist [input_file TOP_NETLIST]
   set top_spef [input_file TOP_SPEF]
+  set flat_spef [input_file FLAT_SPEF]
   set top_sdc [input_file TOP_SDC]
   set lane_sdc [input_file LANE_SDC]
+  check_flat_spef $flat_spef [list top TOP_SPEF $top_spef block LANE_SPEF $lane_spef]
 
   uplevel #0 source flow/lib/kit.tcl
   # The kit's Liberty has timing groups on output ports (1212), which the
@@ -135,10 +165,7 @@ proc read_flat_design {corner} {
   }
   set ::lanes [lsort $lanes]
 
-  quiet {read_spef $top_spef}
-  foreach lane $::lanes {
-    quiet {read_spef -path $lane $lane_spef}
-  }
+  quiet {read_spef $flat_spef}
 
   # Port budgets count from the propagated tree's mean arrival.
   set ::clock_tree_built 1
@@ -148,8 +175,8 @@ proc read_flat_design {corner} {
   set_propagated_clock [all_clocks]
 
   # A port load set after the SPEF is timed wrongly until the nets are
-  # annotated again, so the top's SPEF is read a second time.
-  quiet {read_spef $top_spef}
+  # annotated again, so the flat SPEF is read a second time.
+  quiet {read_spef $flat_spef}
 
   # Tie cells drive constants, so their nets need no parasitics. Every
   # other driver must be annotated with all of its loads.

@@ -14,7 +14,7 @@ if {[catch {
       error "no $check path is timed at $mode $corner"
     }
     set endpoint ""
-    set paths [find_timing_paths -path_delay $side -group_path_count 1]
+    set paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1]
     if {[llength $paths]} {
       set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
     }
