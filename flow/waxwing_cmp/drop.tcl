@@ -4,13 +4,18 @@ estimate_parasitics -placement
 
 # LAYER RESISTANCE
 # The kit gives M8 and M9 no resistance, which stops the analysis with
-# PSM-0021. They get the extraction rules' values.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# PSM-0021. They get 0.401 ohm per square (10.0 ohm/um at the 0.04 um
+# minimum width), the figure that the sign-off drop check uses for them.
+# The extraction rules' values are 11% to 16% lower. M1 to M7 and the vias
+# keep the kit's setRC.tcl figures, which are the sign-off's as well.
+set_layer_rc -layer M8 -resistance 1.0025e-2
+set_layer_rc -layer M9 -resistance 1.0025e-2
 
 # MACRO POWER
-# Each register file counts 3 mW. A lane counts the power given in the
-# setup, because its timing view carries none.
+# psm adds the power set here to a cell's own Liberty power, so each
+# register file counts 3 mW over its Liberty figure (about 5.9 mW), as
+# sign-off counts it. A lane counts the power given in the setup, because
+# its timing view carries none.
 set macro_power [dict create fakeregfile_128x64 3e-3 cmp_lane [expr {$lane_power_mw * 1e-3}]]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]

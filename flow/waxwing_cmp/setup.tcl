@@ -87,9 +87,9 @@ proc check_top_constraints {} {
 }
 
 # STATIC DROP
-# A lane's power is taken from report_power on the placed lane at SS with
-# the default activity (79.2 mW, before its clock tree), rounded up.
-set lane_power_mw 80
+# A lane's power is the lane's own sign-off figure on its workload (run
+# signoff-1), which the sign-off's drop check also charges to each copy.
+set lane_power_mw 41.5
 set supply_voltage 0.7
 
 # CLOCK TREE
