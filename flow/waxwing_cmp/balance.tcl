@@ -5,6 +5,7 @@ open_stage 7_route
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
 read_routed_parasitics $block_dir/7_route.spef
 set block [ord::get_db_block]
 
@@ -91,6 +92,10 @@ foreach {root pins goal} $roots {
 # REROUTE
 if {$padded} {
   remove_fillers
+  # Global routes are made again on the routed top, because those kept
+  # from the global route stage need not match every routed net (RSZ-0074
+  # on the lane). Detailed wires are kept.
+  global_route -allow_congestion
   global_route -start_incremental
   legalize_and_reroute $before 7_balance
   save_stage 7_balance

@@ -5,6 +5,7 @@ open_stage 7_balance
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
 read_routed_parasitics $block_dir/7_balance.spef
 report_corners 8_eco_before
 
@@ -13,6 +14,10 @@ report_corners 8_eco_before
 # times the scan paths that the function SDC turns off.
 set before [snapshot]
 remove_fillers
+# Global routes are made again on the routed top, because those kept
+# from the global route stage need not match every routed net (RSZ-0074
+# on the lane). Detailed wires are kept.
+global_route -allow_congestion
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin 5
