@@ -36,19 +36,21 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Only the cells that repair adds or resizes may move. The rest are locked
 # for the legalization and set back to placed afterwards.
-# The resizer rebuffers along global routes. Those kept from the global
-# route stage no longer match every net of the routed lane (RSZ-0074, a
-# net with routes to one of its three pins), so the lane is routed
-# globally again on its own layers first. Detailed wires are kept.
+# The resizer rebuffers along global routes, and on this lane it stopped
+# on one net whose routes it could not follow (RSZ-0074, routes to one of
+# its three pins), also after a fresh global route. Setup repair then goes
+# on without rebuffering, by sizing and pin swaps.
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.1
 remove_fillers
-global_route -allow_congestion
 global_route -start_incremental
-repair_timing -setup
+if {[catch {repair_timing -setup} message]} {
+  puts "eco: setup repair stopped ($message), repeated without rebuffering"
+  repair_timing -setup -skip_buffering
+}
 repair_timing -hold -hold_margin 5
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -92,10 +92,6 @@ foreach {root pins goal} $roots {
 # REROUTE
 if {$padded} {
   remove_fillers
-  # Global routes are made again on the routed top, because those kept
-  # from the global route stage need not match every routed net (RSZ-0074
-  # on the lane). Detailed wires are kept.
-  global_route -allow_congestion
   global_route -start_incremental
   legalize_and_reroute $before 7_balance
   save_stage 7_balance

@@ -14,12 +14,14 @@ report_corners 8_eco_before
 # times the scan paths that the function SDC turns off.
 set before [snapshot]
 remove_fillers
-# Global routes are made again on the routed top, because those kept
-# from the global route stage need not match every routed net (RSZ-0074
-# on the lane). Detailed wires are kept.
-global_route -allow_congestion
 global_route -start_incremental
-repair_timing -setup
+# The resizer can stop on a net whose global routes it cannot follow
+# (RSZ-0074, seen on the lane). Setup repair then goes on without
+# rebuffering.
+if {[catch {repair_timing -setup} message]} {
+  puts "eco: setup repair stopped ($message), repeated without rebuffering"
+  repair_timing -setup -skip_buffering
+}
 repair_timing -hold -hold_margin 5
 set sdc_files {constraints/waxwing_cmp_shift.sdc}
 read_constraints
