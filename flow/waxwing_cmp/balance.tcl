@@ -66,7 +66,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
   if {$master eq "fakeregfile_128x64"} {
     lappend ram_pins $pin
   } elseif {$master ni $macros} {
-    lappend flops [$block findInst [get_full_name $cell]]
+    lappend flops [sta::sta_to_db_inst $cell]
   }
 }
 set roots [list clk_rams_root $ram_pins [expr {$target - $ram_clock_advance}]]
