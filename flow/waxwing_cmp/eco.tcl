@@ -9,6 +9,23 @@ set_global_routing_layer_adjustment M2-M7 0.25
 read_routed_parasitics $block_dir/7_balance.spef
 report_corners 8_eco_before
 
+# NOTHING TO REPAIR
+# A clean routed top passes through unchanged, because a detailed route
+# of even a few nets takes the router's whole first pass (20 minutes).
+set setup [sta::worst_slack_scene [sta::find_scene ss] max]
+set hold [sta::worst_slack_scene [sta::find_scene ff] min]
+set markers [regexp -all -line {^violation type} [read_text $block_dir/7_balance.drc.rpt]]
+if {$setup >= 0 && $hold >= 0 && !$markers} {
+  puts "eco: setup and hold met and no routing violations, nothing to repair"
+  save_stage 8_eco
+  file copy -force $block_dir/7_balance.spef $block_dir/8_eco.spef
+  file copy -force $block_dir/7_balance.drc.rpt $block_dir/8_eco.drc.rpt
+  report_stage_timing 8_eco
+  report_corners 8_eco
+  report_clock_insertion 8_eco
+  exit
+}
+
 # TIMING REPAIR
 # Hold is repaired in the function mode and then in shift mode, whose SDC
 # times the scan paths that the function SDC turns off.
