@@ -298,7 +298,9 @@ drop-top: $(TOP)/4_place.odb
 # SIGN-OFF
 # From an empty build folder: both levels to GDS, the sign-off command on
 # each, and the project's own checks. A failing step does not stop the
-# ones after it. The lane's sign-off run goes side by side with the top's
+# ones after it, except that nothing runs after a level's build has
+# failed, since the later steps would each start that build again at the
+# same time. The lane's sign-off run goes side by side with the top's
 # build, and the top's with the own checks. The top's run reads the lane's
 # report for its levels check, so it starts once the lane's has ended.
 # --record renews runs/signoff.csv.
@@ -316,10 +318,13 @@ signoff-top: $(TOP)/6_final.gds $(LANE)/views/cmp_lane_ff.lib
 
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory gds-lane views-lane-final || failed="$$failed lane-build"; \
+	$(MAKE) --no-print-directory gds-lane views-lane-final || \
+	  { echo "make signoff: failed: lane-build, later steps not run"; exit 1; }; \
 	$(MAKE) --no-print-directory signoff-lane & lane=$$!; \
 	$(MAKE) --no-print-directory gds-top || failed="$$failed top-build"; \
 	wait $$lane || failed="$$failed signoff-lane"; \
+	if [ -n "$$failed" ] && echo "$$failed" | grep -q top-build; then \
+	  echo "make signoff: failed:$$failed, later steps not run"; exit 1; fi; \
 	$(MAKE) --no-print-directory signoff-top & top=$$!; \
 	for step in $(CHECK_STEPS); do \
 	  $(MAKE) --no-print-directory -j 4 $$step || failed="$$failed $$step"; \
