@@ -150,7 +150,7 @@ $(LANE)/7_route.odb: $(LANE)/6_grt.odb $(LANE)/7_route.stamp
 eco-lane: $(LANE)/8_eco.odb
 
 $(LANE)/8_eco.stamp: $(LANE)/7_route.odb FORCE
-	@$(STAMP) $@ $(LANE)/7_route.odb $(LANE)/7_route.spef flow/cmp_lane/eco.tcl flow/cmp_lane/corners.tcl \
+	@$(STAMP) $@ $(LANE)/7_route.odb $(LANE)/7_route.spef flow/cmp_lane/eco.tcl flow/eco_route.tcl flow/cmp_lane/corners.tcl \
 	  $(LANE_SETUP) constraints/cmp_lane_func.sdc
 $(LANE)/8_eco.odb: $(LANE)/7_route.odb $(LANE)/8_eco.stamp
 	BLOCK_DIR=$(LANE) openroad -exit -no_splash -threads $(ROUTE_THREADS) -log $(LANE)/8_eco.log flow/cmp_lane/eco.tcl
@@ -166,7 +166,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp $(SYNTH_LIBS)
 	SYNTH_BLACKBOXES="cmp_lane" MACRO_LIBS="$(KIT)/lib/NLDM/fakeregfile_128x64.lib $(KIT)/lib/NLDM/fakeram7_128x64.lib" \
 	$(YOSYS) -l $(TOP)/synth.log -c flow/synth.tcl
 
-TOP_SETUP := flow/waxwing_cmp/setup.tcl $(FLOW_LIB)
+TOP_SETUP := flow/waxwing_cmp/setup.tcl flow/eco_route.tcl $(FLOW_LIB)
 # The top reads the views of the routed lane.
 TOP_VIEWS := $(LANE)/views
 TOP_RUN = BLOCK_DIR=$(TOP) LANE_VIEWS=$(TOP_VIEWS) $(OPENROAD)

@@ -1,5 +1,6 @@
 source flow/cmp_lane/setup.tcl
 source flow/cmp_lane/corners.tcl
+source flow/eco_route.tcl
 set ::clock_tree_built 1
 open_stage 7_route
 set_propagated_clock [all_clocks]
@@ -96,7 +97,7 @@ dict for {name net} $touched {
 global_route -end_incremental
 
 # DETAILED ROUTE AND FILL
-detailed_route -output_drc $block_dir/8_eco.drc.rpt -verbose 1
+eco_detailed_route -output_drc $block_dir/8_eco.drc.rpt -verbose 1
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect

@@ -2,6 +2,7 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/pins.tcl
 source flow/lib/scan.tcl
+source flow/eco_route.tcl
 
 set block waxwing_cmp
 set block_dir $::env(BLOCK_DIR)
@@ -400,7 +401,7 @@ proc legalize_and_reroute {before stage} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::block_dir/$stage.drc.rpt -verbose 1 -droute_end_iter 8
+  eco_detailed_route -output_drc $::block_dir/$stage.drc.rpt -verbose 1 -droute_end_iter 8
   filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   global_connect
