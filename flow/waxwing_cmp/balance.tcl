@@ -34,8 +34,7 @@ if {$step eq "" || $step <= 0} {
 # TAPS
 # The routed trunk differs from the estimates that the clock stage
 # balanced, so every tap earlier than the latest is padded on its input.
-set before [snapshot]
-set padded 0
+set pads {}
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 set latest 0.0
 foreach lane $lanes {
@@ -46,8 +45,7 @@ foreach lane $lanes {
   set arrival [clock_arrival $lane/clk ss max]
   set count [expr {round(($latest - $arrival) / $step)}]
   if {$count > 0} {
-    pad_input [$block findInst clk_tap_$lane] $count 0
-    incr padded $count
+    lappend pads [$block findInst clk_tap_$lane] $count
   }
   set tap_mean [expr {$tap_mean + ($arrival + $count * $step) / 4.0}]
   puts [format "%s: tap at %.1f ps, latest tap %.1f ps, %d pads" $lane $arrival $latest $count]
@@ -83,16 +81,23 @@ foreach {root pins goal} $roots {
   set mean [mean_arrival $pins]
   set count [expr {max(0, round(($goal - $mean) / $step))}]
   if {$count > 0} {
-    pad_input [$block findInst $root] $count 0
-    incr padded $count
+    lappend pads [$block findInst $root] $count
   }
   puts [format "%s: mean %.1f ps, target %.1f ps, %d pads" $root $mean $goal $count]
 }
 
 # REROUTE
-if {$padded} {
+# The pads go in once the incremental route has started, or their new nets
+# are never routed (one stayed open in a trial).
+set padded 0
+if {[llength $pads]} {
+  set before [snapshot]
   remove_fillers
   global_route -start_incremental
+  foreach {inst count} $pads {
+    pad_input $inst $count 0
+    incr padded $count
+  }
   legalize_and_reroute $before 7_balance
   save_stage 7_balance
   extract_stage 7_balance

@@ -10,13 +10,15 @@ read_routed_parasitics $block_dir/7_balance.spef
 report_corners 8_eco_before
 
 # NOTHING TO REPAIR
-# A clean routed top passes through unchanged, because a detailed route
-# of even a few nets takes the router's whole first pass (20 minutes).
+# A routed top without timing, slew or routing misses passes through
+# unchanged, because a detailed route of even a few nets takes the
+# router's whole first pass (20 minutes).
 set setup [sta::worst_slack_scene [sta::find_scene ss] max]
 set hold [sta::worst_slack_scene [sta::find_scene ff] min]
 set markers [regexp -all -line {^violation type} [read_text $block_dir/7_balance.drc.rpt]]
-if {$setup >= 0 && $hold >= 0 && !$markers} {
-  puts "eco: setup and hold met and no routing violations, nothing to repair"
+set slews [sta::max_slew_violation_count]
+if {$setup >= 0 && $hold >= 0 && !$markers && !$slews} {
+  puts "eco: setup, hold and slew met and no routing violations, nothing to repair"
   save_stage 8_eco
   file copy -force $block_dir/7_balance.spef $block_dir/8_eco.spef
   file copy -force $block_dir/7_balance.drc.rpt $block_dir/8_eco.drc.rpt
@@ -27,11 +29,14 @@ if {$setup >= 0 && $hold >= 0 && !$markers} {
 }
 
 # TIMING REPAIR
-# Hold is repaired in the function mode and then in shift mode, whose SDC
-# times the scan paths that the function SDC turns off.
+# Slew is repaired first, since five pins on long repair wires were over
+# the limit after the tap balance. Hold is repaired in the function mode
+# and then in shift mode, whose SDC times the scan paths that the
+# function SDC turns off.
 set before [snapshot]
 remove_fillers
 global_route -start_incremental
+repair_design
 # The resizer can stop on a net whose global routes it cannot follow
 # (RSZ-0074, seen on the lane). Setup repair then goes on without
 # rebuffering.

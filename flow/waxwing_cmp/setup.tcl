@@ -402,6 +402,17 @@ proc legalize_and_reroute {before stage} {
   }
   global_route -end_incremental
   eco_detailed_route -output_drc $::block_dir/$stage.drc.rpt -verbose 1 -droute_end_iter 8
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} {
+    error "[llength $unrouted] nets left without wires, among them [lrange $unrouted 0 4]"
+  }
   filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   global_connect
