@@ -324,6 +324,116 @@ stage.
      - 21 routing markers
      -
      - *Top to GDS*
+   * - synth-3
+     - lane
+     - synthesis, register arrays mapped to flops first
+     -
+     -
+     -
+     -
+     -
+     - 54,310 cells, 8,361 um2
+     - *Sign-off from a clean checkout*
+   * - place-6
+     - lane
+     - detailed placement
+     - -6.1
+     - -41.1
+     -
+     -
+     -
+     - 52%
+     - *Sign-off from a clean checkout*
+   * - cts-3
+     - lane
+     - clock tree and repair
+     - -8.6
+     - -239.7
+     - 2.8
+     -
+     -
+     - 52%
+     - *Sign-off from a clean checkout*
+   * - grt-5
+     - lane
+     - global route and repair
+     - -10.9
+     - -216.6
+     - -3.0
+     - 0
+     -
+     - 52%
+     - *Sign-off from a clean checkout*
+   * - route-4
+     - lane
+     - detailed route, extracted
+     - -9.2
+     - -128.4
+     - -5.6
+     -
+     - 0
+     - 52%
+     - *Sign-off from a clean checkout*
+   * - eco-2
+     - lane
+     - ECO on route-4, stopped four times
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Sign-off from a clean checkout*
+   * - cts-top-2
+     - top
+     - clock tree and repair, second structure
+     - -2.5
+     - -11.2
+     - 7.6
+     -
+     -
+     - 2,008 hold buffers
+     - *Top clock tree, second structure*
+   * - grt-top-2
+     - top
+     - global route and repair
+     - 0.7
+     - 0
+     - -57.3
+     - 0
+     -
+     - 2,147 hold buffers
+     - *Top clock tree, second structure*
+   * - route-top-4
+     - top
+     - detailed route, extracted
+     - 0.0
+     - 0
+     - 6.5
+     -
+     - 0
+     -
+     - *Top clock tree, second structure*
+   * - balance-top-1
+     - top
+     - tap balance on route-top-4 (5 pads)
+     - -8.2
+     - -8.2
+     - 7.6
+     -
+     - 0
+     -
+     - *Top clock tree, second structure*
+   * - eco-top-1
+     - top
+     - ECO and final database
+     - -0.1
+     - -0.1
+     - 7.9
+     -
+     - 0
+     -
+     - *Top clock tree, second structure*
 
 The placement runs come from the RTL of commit 32c0762 and the flow as
 committed in f0996f2. Run place-4 is what ``make place-lane`` rebuilds.
@@ -348,3 +458,11 @@ come from the RTL of commit 1508d8a. Run route-top-3 is run route-top-2's
 stage with the limit of eight passes, and its final stage was rerun by
 hand with the rename of commit 5d463f6, because the clock-stage change of
 commit 6c4e863 makes ``make gds-top`` rebuild the top from its floorplan.
+
+Runs synth-3 to eco-2 are ``make signoff`` from a clean clone of commit
+f9b813d, resumed in the same checkout at later commits that changed only
+the ECO stages and the top's flow (record *Sign-off from a clean
+checkout*). Runs cts-top-2 to eco-top-1 rebuild the top from the
+placement of place-top-3 on the views of eco-1, with the top's flow of
+commits c2f6215 to ccee9b9, by running the stage scripts in a folder of
+their own. Their final database is the one that signoff-top-2 reads.

@@ -1,0 +1,47 @@
+Sign-off from a clean checkout
+==============================
+
+``make signoff`` was started on a fresh clone of commit f9b813d, with an
+empty build folder, 4 threads a stage and 8 for detailed routing. It
+rebuilt the lane from synthesis. When a stage stopped, the fix was
+committed, the clone was moved to that commit, and ``make signoff`` was
+run again in the same checkout. Each later commit changed only the ECO
+stages, the top's flow, the checks or the documents, so the lane's stages
+up to detailed route were current by content and were not redone.
+
+Lane
+----
+
+Synthesis now maps register arrays to flip-flops before Yosys's own
+memory passes, so the requantizer's flops keep the RTL's array names
+(``u_requant.base1[1][0]`` and so on). The netlist is 54,310 cells and
+8,361 um2, against 8,359 um2 before, with the same 10,045 flip-flops.
+
+The lane then placed, built its tree and routed as before (runs place-6 to
+route-4). Detailed route ended with 0 violations, and the extracted lane
+missed setup at SS by 9.2 ps (TNS -128.4 ps) and hold at FF by 5.6 ps.
+
+The ECO stage stopped four times:
+
+1. The resizer could not follow one net's global routes during setup
+   repair::
+
+       [ERROR RSZ-0074] Failed to build tree from global routes for pin
+       'u_config.g_active\[14\].threshold\[1\]/QN' and net '_00434_' at grid
+       (96045, 126825): found route to 1 pins, expected 3
+
+   A fresh global route of the routed lane did not cure it. Setup repair
+   now goes on without rebuffering when this happens (commit f6d1217),
+   and the stage went on to 23 hold buffers and 91 nets to reroute.
+2. The failed lane build left ``make signoff`` running its later steps,
+   and each of them started the lane's ECO again at the same time. Two
+   copies of the ECO's detailed route (19 GB each) beside a trial run of
+   the top ran the machine out of memory and were killed. ``make
+   signoff`` now stops once a level's build has failed (commit c0709f2).
+3. The ECO's detailed route stopped on a pin that the ECO had not
+   touched::
+
+       [ERROR DRT-1231] Pin u_input.head_data\[115\]/SE does not have access point
+
+   ECO routes now destroy that net's wires and route again (commit
+   1d5863b, ``flow/eco_route.tcl``).

@@ -1,0 +1,102 @@
+Top clock tree, second structure
+================================
+
+Run route-top-3 left the top's clock as the main miss: taps 82 ps apart
+once routed, the top's own registers spread over 196 ps, a flat skew of
+268 ps, and hold repair that took 19.1% of the top's cell area. These
+runs rebuilt the top from its placement of run place-top-3, on the lane
+views of run eco-1, with the clock stage of commit c2f6215 and the tap
+balance and ECO stages that followed it (runs cts-top-2 to eco-top-1).
+
+Causes
+------
+
+Three causes were read from the reports of route-top-3 and of trial
+clock stages:
+
+- The trunk ran from the root to all four taps. Its east half took 64 um
+  of M2 and M3 (read from the routed DEF), so lane 3 saw its clock 71 ps
+  after lane 0 although both taps stand 208 um from the root. Clock nets
+  were allowed on M2 to M7.
+- The top's register tree held the first write stage of FIFOs 0 and 3,
+  which stands in the channels beside the outer lanes, so the tree
+  builder spread one tree over 306 um. Neighbouring flip-flops of one FIFO
+  were then 120 ps apart at FF::
+
+      Startpoint: u_fifo3.write_word[2]   234.7  clock network delay
+      Endpoint:   u_fifo3.write_word[3]   356.0  clock network delay
+                                          -52.5  slack (VIOLATED)
+
+- Padding took its step from the first pad, which drives a large root
+  buffer and is slower than the ones after it, so the register tree
+  ended 54 ps short of its target. The register files, 30 ps ahead at SS,
+  were 8 ps behind the registers at FF, because their branch is mostly
+  pads.
+
+A first trial that only dropped the trunk's double width (commit f9b813d)
+made the trunk slower and stopped hold repair at the clock stage::
+
+    [INFO RSZ-0032] Inserted 3636 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Fixes
+-----
+
+- One repeater at each edge of the top region drives both taps of its
+  side, so every lane sees the same buffers.
+- The channel flip-flops get a tree of their own in each channel, fed
+  from the side repeater's net.
+- Pads are added one at a time until the branch is within half a step of
+  its target. The register files stand 60 ps ahead at SS.
+- Clock nets route on M4 to M7, the platform's own lower limit for
+  clocks.
+- After detailed routing, a tap balance stage pads every tap earlier than
+  the latest on the extracted parasitics, and an ECO stage repairs setup
+  and hold.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Flat skew at SS (ps)
+     - Latest insertion at SS (ps)
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Hold buffers
+   * - route-top-3 (first structure)
+     - 268.0
+     - 614.0
+     - -35.0
+     - -35.7
+     - 5,031
+   * - cts-top-2, after repair
+     - 98.3 before repair
+     - 530.0
+     - -2.5
+     - 7.6
+     - 2,008
+   * - grt-top-2, after repair
+     - 91.7
+     - 539.1
+     - 0.7
+     - -57.3
+     - 2,147
+   * - route-top-4, extracted
+     - 100.5
+     - 496.4
+     - 0.0
+     - 6.5
+     - 2,147
+
+Detailed route of route-top-4 ended with 0 violations in eight passes
+(the first structure held at 21 markers on the trunk). The taps came out
+at 179.5, 217.6, 217.4 and 187.6 ps, so the outer taps, whose wires
+cross the inner lanes on M6 and M7, were 30 to 38 ps early. The tap
+balance stage padded lane 0 with two pads and lane 3 with one, and each
+channel tree with one.
+
+The detailed route of each ECO round took 20 minutes or more for a
+handful of nets, because the router's first pass covers the whole top.
