@@ -100,3 +100,43 @@ channel tree with one.
 
 The detailed route of each ECO round took 20 minutes or more for a
 handful of nets, because the router's first pass covers the whole top.
+
+Sign-off of eco-top-1 (signoff-top-2)
+-------------------------------------
+
+The whole sign-off run on the final database of eco-top-1, with the lane
+of eco-1, ended::
+
+    SIGNOFF FAIL waxwing_cmp (not signed off): 20 passed; failed: routing,
+    drc, lvs, parasitics; open: ir, slack, clocks, electrical, levels
+
+Hold now passes at every corner (+7.9 ps at FF), the output budgets pass,
+and hold buffers take 9.72% of the top's cell area (2,311 buffers), under
+the 10% target. Setup misses by 0.06 ps on one endpoint
+(``u_merger.lane[0]`` to ``u_merger.m_axis_tdata[56]``). The failures:
+
+- ``routing``, ``lvs`` and ``parasitics`` fail on one open net,
+  ``clk_tap_u_lane3_pad0``, the tap balance's pad in front of lane 3's
+  tap. The pad was added before the incremental route started, and it
+  stood where legalization did not move it, so its new net never became
+  a net to route. The stage now adds its pads inside the incremental
+  route, and every ECO round stops on a net left without wires (commit
+  2d158cf). The flat timing and clock report scripts stopped on the same
+  net, which has no parasitics.
+- ``drc``: 208 ``M6.W.2`` (vertical M6 over 640 nm) and 34
+  ``V7.M7.EN.1`` markers on 210 of 1,050 windows. Their places lie on the
+  VSS via stacks from the M8 mesh down to the lanes' M5 pins
+  (``via6_7_120_1600`` and an M6 fill patch 1.54 um tall, read from the
+  DEF at 546.336, 68.88 um). The M8 straps are 1.6 um wide, so each stack
+  has M6 and M7 pads 1.6 um tall, above the kit's 640 nm. The same
+  markers in signoff-top-1 were put down to the trunk's double width,
+  which was wrong.
+- ``electrical``: data slew on five pins at SS (``wire1248/A`` 395 ps
+  against 320 ps), on long wires that repair buffered. The ECO stage now
+  repairs slew first.
+- ``clocks``: clock slew at TT of 200 ps at ``u_ring_reset.u_sync.q/CLK``.
+  The placer put that flip-flop 140 um from the first stage of its
+  synchronizer, by the lanes' ring pins, and one buffer at the ring
+  clock's entry drives both.
+- ``ir``: 4.66% on VDD and 5.11% on VSS, as before (record *Top power
+  grid trials*).
