@@ -11,15 +11,17 @@ onto one 256-bit stream to the DMA engine. It is implemented on ASAP7 at
 four times, and the top `waxwing_cmp`.
 
 The design is **not signed off**. Both levels have been built from RTL to
-GDS. The lane's whole `signoff` run ends in SIGNOFF OPEN with 23 checks
-passed and four open (run signoff-1). The top's run (signoff-top-1) ended in
-SIGNOFF FAIL, because it read the pending list as it stood before this
-run's rows were written; its real misses are hold, slew, the clock trunk's
-DRC and routing markers and static drop, and equivalence, the RTL
-comparison, crossings, gate-level simulation, power, LVS and mutants
-pass. Flat timing misses hold at FF by 48.9 ps. The misses are
-listed below and in `signoff/pending`. The RTL is frozen at commit
-1508d8a.
+GDS. The lane's last whole `signoff` run ends in SIGNOFF OPEN with 23
+checks passed and four open (run signoff-1). The top, rebuilt with a new
+clock structure (runs cts-top-2 to eco-top-1), ends in SIGNOFF FAIL
+(signoff-top-2): hold, the output budgets and 20 checks pass, setup misses
+by 0.06 ps on one endpoint, and routing, LVS and the parasitics check fail
+on one open net that the tap balance stage left, which the stage no longer
+does. DRC fails at the via stacks from the M8 mesh into the lanes, and
+static drop is 4.66% and 5.11% against 2%. A `make signoff` from a clean
+checkout was started and has not completed (record *Sign-off from a clean
+checkout*). The misses are listed below and in `signoff/pending`. The RTL
+is frozen at commit 1508d8a.
 
 ![Routed lane, M4 and M5](runs/lane_final.png)
 
@@ -34,23 +36,23 @@ model, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | lane -10.6 ps (8 endpoints of the requantizer's segment search); top output budget -50.3 ps on one scan output; flat -10.6 ps (informative, see below) | signoff-1, signoff-top-1, route-top-3 |
-| Hold at FF, 8 ps uncertainty | WNS >= 0 | lane +4.0 ps; top -48.6 ps on 277 endpoints; flat -48.9 ps (informative) | signoff-1, signoff-top-1, route-top-3 |
+| Main clock at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | lane -10.6 ps (8 endpoints of the requantizer's segment search); top -0.06 ps on one endpoint, output budgets met | signoff-1, signoff-top-2 |
+| Hold at FF, 8 ps uncertainty | WNS >= 0 | lane +4.0 ps; top +7.9 ps | signoff-1, signoff-top-2 |
 | Input stalls in the workload | 0 | 0 | bench `workload` |
 | Pixels per cycle, four lanes | >= 31.6 | 32.00 | bench `workload` |
-| Skew, flat, SRAM pins included | <= 100 ps | 268.0 ps at SS (informative); lane alone 93.2 ps | route-top-3, eco-1 |
-| Insertion delay | <= 595 ps | 614.0 ps at SS at the top's latest register (informative); lane taps 185.6 to 267.3 ps plus 216.4 to 278.8 ps inside the lane | route-top-3 |
+| Skew, flat, SRAM pins included | <= 100 ps | 88.0 ps at SS and 69.3 ps at FF, from the flow's report on the lane's views (the clock report script stopped on the open net); lane alone 93.2 ps | eco-top-1, eco-1 |
+| Insertion delay | <= 595 ps | 497.1 ps at SS at the latest lane register (taps 204.8 to 218.3 ps plus 216.4 to 278.8 ps inside the lane), from the flow's report | eco-top-1 |
 | Partition utilization | 52% | lane 52.2% (cells, taps and SRAMs over the core) | eco-1 |
 | Channels between partitions | <= 10 um | 8.208 um between lanes 0 and 1 and between lanes 2 and 3 | route-top-3 |
 | Strip shape | about 5:1 | 694.656 x 146.88 um (102,031 um2), 4.7:1 | route-top-3 |
 | Lane die at 52% utilization | | 136.944 x 138.24 um (18,931 um2) | eco-1 |
-| Cells | 26,000 a lane, 11,000 top | lane 54,872 placed (46,401 logic cells as the sign-off counts them, against 52,000 planned and 78,000 at most); top 7,866 in synthesis, 14,935 placed with the tree and hold buffers | signoff-1, route-top-3 |
+| Cells | 26,000 a lane, 11,000 top | lane 54,872 placed (46,401 logic cells as the sign-off counts them, against 52,000 planned and 78,000 at most); top 7,846 in synthesis, 6,853 logic cells as the sign-off counts them | signoff-1, signoff-top-2 |
 | SLVT share | <= 25% of cells | 0% (no SLVT cell is used) | eco-1, route-top-3 |
-| Hold buffers | < 10% of cell area | lane 2.96% (3,285 buffers); top 19.1% (5,031 buffers) | eco-1, route-top-3 |
-| Static IR drop | 1% lane, 2% top | lane 0.55% VSS, 0.41% VDD; top 4.66% VDD, 5.12% VSS | signoff-1, signoff-top-1 |
+| Hold buffers | < 10% of cell area | lane 2.96% (3,285 buffers); top 9.72% (2,311 buffers) | eco-1, eco-top-1 |
+| Static IR drop | 1% lane, 2% top | lane 0.55% VSS, 0.41% VDD; top 4.66% VDD, 5.11% VSS | signoff-1, signoff-top-2 |
 | Coverage, lines and branches | >= 90% | 100% and 100% at both levels | `make test` |
-| Mutants caught | 26 of 30, 14 of 20 | lane 29/30 and 20/20, top 30/30 and 19/20 | `make test` |
-| DRC, LVS | clean | lane clean; top LVS traced clean, DRC 270 markers on 210 of 1,050 windows (M6 width and V7 enclosure where the clock trunk's double-width rule meets M6 and M7, M4 on the trunk), and 21 routing markers on the trunk | signoff-1, signoff-top-1 |
+| Mutants caught | 26 of 30, 14 of 20 | lane 29/30 and 20/20, top 30/30 and 19/20 | signoff-1, signoff-top-2 |
+| DRC, LVS | clean | lane clean; top 208 M6.W.2 and 34 V7.M7.EN.1 markers on 210 of 1,050 windows, at the M6 and M7 pads (1.6 um tall) of the supply stacks into the lanes; LVS and routing fail on one open net left by the tap balance stage | signoff-1, signoff-top-2 |
 
 
 ## Own checks and open items
@@ -58,33 +60,38 @@ model, so they are estimates.
 | Check | Result | Run |
 |---|---|---|
 | Scan shift, lane (final netlist) | pass: chains of 2,830, 2,830, 2,830 and 782 flops | eco-1 |
-| Scan shift, top (final netlist, stand-in lanes) | pass: chain 16 of 2,331 flops, chains 0 to 15 through the lane pins | route-top-3 |
+| Scan shift, top (final netlist, stand-in lanes) | pass: chain 16 of 2,331 flops, chains 0 to 15 through the lane pins (not yet run on eco-top-1) | route-top-3 |
 | Four-state simulation (Icarus) | pass: no control output unknown after reset | `make test` |
-| Partition checks | fail: lane utilization 52.2% against 52%, top hold buffers 19.1% against 10%; channels and SLVT pass | eco-1, route-top-3 |
-| Flat timing | fail: the script's own parasitic check stops on 1,342 drivers at the lane pins, which the top's SPEF and the lane's SPEF each cover in part. With that check off (informative): func SS setup -10.6 ps, hold -8.2 ps; func FF hold -48.9 ps; shift not run | route-top-3, eco-1 |
-| Clock report | fail, on the same parasitic check. With it off (informative): skew 268.0 ps, insertion 614.0 ps at SS | route-top-3 |
+| Partition checks | fail: lane utilization 52.2% against 52%; top hold buffers 9.72%, channels and SLVT pass | eco-1, eco-top-1 |
+| Flat timing | fail: the sessions now read one SPEF stitched at the lane pins, and stop on the open net, which has no parasitics. On the databases of route-top-3 and eco-1: func SS setup -71.4 ps, hold -8.2 ps; func FF hold -41.3 ps | eco-top-1; route-top-3, eco-1 |
+| Clock report | fail, on the same open net; on route-top-3: skew 268.0 ps, insertion 614.0 ps at SS | eco-top-1; route-top-3 |
 | Clock-path slew | no script: no SDC limits clock-path slew | |
 
-The top's clock stage first gave 32 buffers the names of their nets,
-which Yosys, Icarus and OpenSTA's SPEF reader stop on. The final stage now
-renames such a cell, and was rerun on the routed top for the recorded
-figures. The clock stage also avoids the names now, which was run on that
-stage alone, so `make gds-top` will rebuild the top from its floorplan.
+The top figures come from the second clock structure (record *Top clock
+tree, second structure*), built by running the top's stage scripts from
+the placement of place-top-3 on the lane views of eco-1. `make gds-top`
+rebuilds the top from its floorplan with the same scripts.
 
 The main open items, each with its figure in `signoff/pending`:
 
-- Lane setup at SS misses by 10.6 ps on 8 endpoints of the requantizer.
-- The top misses hold at FF by 48.6 ps on 277 endpoints. It has no ECO
-  stage yet.
-- The top's clock tree: flat skew 268.0 ps and insertion 614.0 ps, the
-  taps 82 ps apart once routed. Hold repair at the top answered the skew
-  with 19.1% of its cell area.
-- The sign-off's `rtl` check pairs 125 lane registers wrongly, because
-  synthesis widens register arrays and merges equal flops.
-- The top's static drop is 4.66% on VDD and 5.12% on VSS against 2%.
-- Clock slew at TT in the lane, data slew on four lane pins, slew at 23
-  leaf buffers of the top's tree, and 21 routing markers on the top's M4
-  and M5 clock trunk.
+- Lane setup at SS misses by 10.6 ps on 8 endpoints of the requantizer
+  (signoff-1). The lane's ECO in the clean-checkout run stopped three
+  times on the router's pin access (DRT-1231).
+- The top's supply stacks into the lanes draw M6 and M7 pads 1.6 um tall,
+  which the kit's DRC does not allow, and the top's static drop is 4.66%
+  and 5.11% against 2%. Both need the M8 straps over the lanes to be
+  redrawn (record *Top power grid trials*).
+- The open net of the tap balance stage (fixed in the flow, not yet
+  rebuilt), with which flat timing and the clock report cannot run on the
+  final databases.
+- Flat setup misses by 71.4 ps on the databases of route-top-3 and eco-1,
+  on a top wire into lane 0 that the split SPEF had hidden.
+- The sign-off's `rtl` check paired 125 lane registers wrongly, because
+  synthesis widened register arrays. Synthesis now maps the arrays to
+  flip-flops first; the lane's sign-off has not yet run on it.
+- Clock slew at TT in the lane (68.7 ps against 60 ps) and at the top's
+  ring reset synchronizer (200 ps), data slew on four lane pins and five
+  top pins.
 
 ## RTL freeze
 
