@@ -376,7 +376,7 @@ stage.
      - *Sign-off from a clean checkout*
    * - eco-2
      - lane
-     - ECO on route-4, stopped four times
+     - ECO on route-4, stopped four times, then ended by hand
      -
      -
      -

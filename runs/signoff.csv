@@ -18,16 +18,16 @@ cmp_lane,wire_length_um,314382
 waxwing_cmp,bench_cycles,3591
 waxwing_cmp,bench_input_stall_cycles,0
 waxwing_cmp,bench_pixels_per_cycle,32
-waxwing_cmp,cell_area_um2,1916.12
+waxwing_cmp,cell_area_um2,1733.96
 waxwing_cmp,core_area_um2,100281
 waxwing_cmp,die_area_um2,102031
 waxwing_cmp,excepted_endpoints,8
 waxwing_cmp,exceptions,10
-waxwing_cmp,hold_slack_ns,-0.048634
+waxwing_cmp,hold_slack_ns,0.007899
 waxwing_cmp,max_delays_ns,0.941
 waxwing_cmp,period_ns,0.941
-waxwing_cmp,power_mw,318.881
-waxwing_cmp,setup_slack_ns,-0.050323
+waxwing_cmp,power_mw,318.402
+waxwing_cmp,setup_slack_ns,-6.1e-05
 waxwing_cmp,synth_cells,7846
 waxwing_cmp,timed_endpoints,16024
-waxwing_cmp,wire_length_um,259879
+waxwing_cmp,wire_length_um,249010

@@ -45,3 +45,31 @@ The ECO stage stopped four times:
 
    ECO routes now destroy that net's wires and route again (commit
    1d5863b, ``flow/eco_route.tcl``).
+4. With that retry, each new attempt stopped on DRT-1231 at other pins
+   that the ECO had not touched (``u_config.g_shadow[8].code[8]/SI``,
+   then ``u_transpose.g_slot[0].bank[7][6]/D`` and ``bank[9][7]/D`` in
+   one attempt). Each attempt took the router 25 minutes, and its first
+   pass grew from 769 violations to 1,704 as more nets lost their wires.
+   The run was stopped during the fourth attempt, because the lane's
+   sign-off could no longer finish in the session. The retry now
+   destroys every net that an attempt names (commit 10f8c98), which does
+   not remove the cause.
+
+Outcome
+-------
+
+The run did not reach the lane's final database, so neither level's
+sign-off and none of the project's own checks ran from this checkout.
+The lane's figures stay those of signoff-1 (run eco-1), and the top's
+come from signoff-top-2, whose top was rebuilt on the views of eco-1
+outside ``make``. The rtl check has not run on the new synthesis.
+
+What the next attempt needs:
+
+- A lane ECO that does not lose pin access. The DRT-1231 pins are
+  flip-flop inputs next to cells that the ECO placed or resized, so the
+  nets on every cell that abuts a changed cell should lose their wires
+  too, before the first detailed route of the round.
+- The lane's ECO reroute took 25 minutes an attempt and 19 to 20 GB, the
+  top's 20 to 45 minutes and 14 GB. Two such routes, or one beside a
+  sign-off run and the flat sessions, fill the machine's 47 GB.
