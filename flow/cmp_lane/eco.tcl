@@ -71,8 +71,10 @@ check_placement -verbose
 
 # NETS TO REROUTE
 # The router keeps a net's wires unless they are destroyed, so every net
-# on a new, resized or moved cell is routed again.
-set touched {}
+# on a new, resized or moved cell is routed again. So is every net on a
+# cell that abuts one in its row: in run eco-2 the router found no access
+# point on such neighbours' pins (DRT-1231), whose old wires it kept.
+set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set changed 1
@@ -80,7 +82,31 @@ foreach inst [$block getInsts] {
     lassign [dict get $before $name] master location
     set changed [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]}]
   }
-  if {!$changed} continue
+  if {$changed} {
+    lappend changed_cells $inst
+  }
+}
+set reach [expr {int(0.5 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set rows {}
+foreach inst $changed_cells {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+}
+set reroute $changed_cells
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} continue
+  foreach span [dict get $rows [$box yMin]] {
+    lassign $span low high
+    if {[$box xMax] >= $low && [$box xMin] <= $high} {
+      lappend reroute $inst
+      break
+    }
+  }
+}
+set touched {}
+foreach inst $reroute {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
