@@ -434,6 +434,36 @@ stage.
      - 0
      -
      - *Top clock tree, second structure*
+   * - signoff-top-2
+     - top
+     - whole sign-off run on eco-top-1
+     - -0.06
+     -
+     - 7.9 (FF)
+     -
+     - 242 markers, 1 open net
+     - 9.72% hold buffers
+     - *Top clock tree, second structure*
+   * - eco-top-2
+     - top
+     - tap balance and ECO again on route-top-4, with the fixed stages
+     - -0.1
+     - -0.1
+     - 7.7
+     -
+     - 0
+     -
+     - *Top clock tree, second structure*
+   * - signoff-top-3
+     - top
+     - sign-off without DRC and mutants, on eco-top-2
+     - -0.07
+     -
+     - 7.7 (FF)
+     -
+     - not run
+     - 9.70% hold buffers
+     - *Top clock tree, second structure*
 
 The placement runs come from the RTL of commit 32c0762 and the flow as
 committed in f0996f2. Run place-4 is what ``make place-lane`` rebuilds.
@@ -465,4 +495,7 @@ the ECO stages and the top's flow (record *Sign-off from a clean
 checkout*). Runs cts-top-2 to eco-top-1 rebuild the top from the
 placement of place-top-3 on the views of eco-1, with the top's flow of
 commits c2f6215 to ccee9b9, by running the stage scripts in a folder of
-their own. Their final database is the one that signoff-top-2 reads.
+their own. Their final database is the one that signoff-top-2 reads. Run
+eco-top-2 repeats the tap balance and ECO stages on route-top-4 with
+commit 2d158cf, and signoff-top-3 judges it without the DRC and mutants
+checks, as a partial run.

@@ -55,6 +55,12 @@ The ECO stage stopped four times:
    destroys every net that an attempt names (commit 10f8c98), which does
    not remove the cause.
 
+A fifth attempt (commit db43654) rerouted the nets of every cell that
+abuts a changed one in its row as well, 299 nets against 91. Its router
+stopped on the same pin as the first attempt,
+``u_input.head_data[115]/SE``, which is therefore not explained by a
+neighbour. The run was ended there.
+
 Outcome
 -------
 
@@ -66,10 +72,11 @@ outside ``make``. The rtl check has not run on the new synthesis.
 
 What the next attempt needs:
 
-- A lane ECO that does not lose pin access. The DRT-1231 pins are
-  flip-flop inputs next to cells that the ECO placed or resized, so the
-  nets on every cell that abuts a changed cell should lose their wires
-  too, before the first detailed route of the round.
+- A lane ECO that does not lose pin access. Rerouting the neighbours of
+  changed cells did not help, so the next step is to read the access
+  points of ``u_input.head_data[115]/SE`` before and after the ECO's
+  legalization, or to route the ECO's nets from their guides with every
+  other wire kept fixed.
 - The lane's ECO reroute took 25 minutes an attempt and 19 to 20 GB, the
   top's 20 to 45 minutes and 14 GB. Two such routes, or one beside a
   sign-off run and the flat sessions, fill the machine's 47 GB.

@@ -140,3 +140,51 @@ the 10% target. Setup misses by 0.06 ps on one endpoint
   clock's entry drives both.
 - ``ir``: 4.66% on VDD and 5.11% on VSS, as before (record *Top power
   grid trials*).
+
+Second ECO pass (eco-top-2, signoff-top-3)
+------------------------------------------
+
+The tap balance and ECO stages of commit 2d158cf ran again on
+route-top-4. The balance stage added the same five pads, now inside the
+incremental route, and its new check found no net without wires. The
+ECO stage repaired slew on 27 nets (37 buffers) and rerouted 65 nets to
+0 violations. Extracted, setup at SS read -0.1 ps and hold at FF +7.7 ps.
+
+Sign-off without the DRC and mutants checks (signoff-top-3; both ran in
+signoff-top-2 and the grid and RTL are unchanged) ended::
+
+    SIGNOFF FAIL waxwing_cmp (not signed off): 15 passed; failed: routing,
+    lvs, parasitics; open: ir, slack, clocks, electrical, levels
+
+Routing, LVS and parasitics failed only because their pending rows from
+signoff-top-2 had nothing left under them (``nothing fails under the
+pending row ... remove the row``), and the rows are removed. Slew is over
+on two pins (``_06616_/A`` 355.3 ps), setup misses by 0.07 ps on the same
+merger endpoint, and the ring synchronizer's clock slew and the static
+drop stand as before.
+
+The project's own checks on this top with the lane of eco-1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, func SS
+     - setup -54.8 ps (TNS -191.0 ps) at ``u_lane0/u_packer.spare[115]/SI``;
+       hold +19.2 ps
+   * - flat timing, func FF
+     - setup +133.3 ps, hold +4.7 ps
+   * - flat timing, shift SS and FF
+     - pass (hold +24.5 and +6.2 ps)
+   * - clock report, SS
+     - skew 104.3 ps against 100 ps, from ``u_fifo3`` register file
+       (408.8 ps) to a lane SRAM (513.1 ps); insertion 513.1 ps
+   * - clock report, FF
+     - skew 78.3 ps, insertion 321.9 ps (for information)
+   * - partition checks
+     - top hold buffers 9.70% (2,311); lane utilization 52.2% fails
+
+The register files' 60 ps advance sets the flat skew, and an advance of
+about 55 ps would meet the limit at SS. The flat setup miss has not been
+read beyond its endpoint.
