@@ -70,11 +70,14 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # NETS TO REROUTE
-# The router keeps a net's wires unless they are destroyed, so every net
-# on a new, resized or moved cell is routed again. So is every net on a
-# cell that abuts one in its row: in run eco-2 the router found no access
-# point on such neighbours' pins (DRT-1231), whose old wires it kept.
-set changed_cells {}
+# Every signal net is routed again from its guides, the clock nets too.
+# In run eco-2 the ECO kept the wires of untouched nets and destroyed those
+# on new, resized or moved cells and on their row neighbours; the router
+# then reworked the whole lane anyway (12 minutes an iteration) and stopped
+# in its third iteration on DRT-1231 at pins the ECO had not touched, a new
+# one in each of five attempts. A route from the guides alone is the one
+# that run route-4 finished clean.
+set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set changed 1
@@ -82,44 +85,18 @@ foreach inst [$block getInsts] {
     lassign [dict get $before $name] master location
     set changed [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]}]
   }
-  if {$changed} {
-    lappend changed_cells $inst
-  }
+  incr changed_cells $changed
 }
-set reach [expr {int(0.5 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-set rows {}
-foreach inst $changed_cells {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
-}
-set reroute $changed_cells
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
-  set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} continue
-  foreach span [dict get $rows [$box yMin]] {
-    lassign $span low high
-    if {[$box xMax] >= $low && [$box xMin] <= $high} {
-      lappend reroute $inst
-      break
-    }
-  }
-}
-set touched {}
-foreach inst $reroute {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
-  }
-}
-puts "eco: [dict size $touched] nets to reroute"
-dict for {name net} $touched {
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
+puts "eco: $changed_cells cells new, resized or moved; wires of $destroyed nets destroyed"
 global_route -end_incremental
 
 # DETAILED ROUTE AND FILL
