@@ -24,8 +24,25 @@ add_pdn_stripe -grid strip -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid strip -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 1.44
 add_pdn_stripe -grid strip -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 1.2
 add_pdn_stripe -grid strip -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_pitch -offset 2.0
-add_pdn_stripe -grid strip -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 3.0
-add_pdn_stripe -grid strip -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 4.0
+# M8 runs across the whole strip, lanes included. A band of pairs at the
+# lanes' middle sits where the drop analysis draws a lane's current on its
+# M5 pins; pairs at the regular pitch fill the rest up to the core's edges.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set lane_box [[[ord::get_db_block] findInst u_lane0] getBBox]
+set core_box [[ord::get_db_block] getCoreArea]
+set middle [expr {([$lane_box yMin] + [$lane_box yMax]) / 2.0 / $dbu}]
+set band_pitch [expr {2 * ($m8_width + $m8_spacing)}]
+set band_span [expr {$m8_band_pairs * $band_pitch - $m8_spacing}]
+set band_low [expr {$middle - $band_span / 2.0}]
+set below [expr {int(($band_low - [$core_box yMin] / double($dbu) - 0.3) / $m8_pitch)}]
+set above [expr {int(([$core_box yMax] / double($dbu) - 0.3 - $band_low - $band_span) / $m8_pitch)}]
+add_pdn_stripe -grid strip -layer M8 -width $m8_width -spacing $m8_spacing -pitch $band_pitch \
+  -offset $band_low -number_of_straps $m8_band_pairs
+add_pdn_stripe -grid strip -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset [expr {$band_low + $band_span + $m8_pitch - 2 * $m8_width - $m8_spacing}] -number_of_straps $above
+add_pdn_stripe -grid strip -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset [expr {$band_low - $below * $m8_pitch}] -number_of_straps $below
+add_pdn_stripe -grid strip -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset 4.0
 add_pdn_connect -grid strip -layers {M1 M2}
 add_pdn_connect -grid strip -layers {M2 M5}
 add_pdn_connect -grid strip -layers {M5 M6}

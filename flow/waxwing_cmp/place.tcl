@@ -5,6 +5,25 @@ set_routing_layers -signal M2-M7
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 estimate_parasitics -placement
 
+# SYNCHRONIZERS
+# Each synchronizer's second stage goes beside its first. Global placement
+# had put the ring reset synchronizer's second stage 195 um from its
+# first, near the lanes it feeds, where its clock from the ring entry had
+# a slew of 200 ps at TT (run signoff-top-3). Legalization follows below.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match *sync.q $name]} continue
+  set first [$block findInst [string range $name 0 end-1]meta]
+  if {$first eq "NULL"} {
+    error "synchronizer stage $name has no first stage"
+  }
+  lassign [$first getLocation] x y
+  $inst setOrient [$first getOrient]
+  $inst setLocation [expr {$x + [[$first getMaster] getWidth]}] $y
+  puts "synchronizer: $name placed beside [$first getName]"
+}
+
 # PORT BUFFERS AND REPAIR
 # As in the lane, scan_en is freed for the electrical repair alone, so its
 # fan-out to the top's SE pins and the four lanes gets buffered.

@@ -43,12 +43,23 @@ set scan_chains {16 clk}
 
 # POWER GRID
 # The cut pitches keep V6 and V8 arrays inside the kit's spacing rules.
-set m5_pitch 5.76
-set m6_pitch 8.64
+# M8 straps are 0.608 um wide, because over a lane they drop to its M5
+# pins through stacks whose M6 pads are as tall as the strap: the deck
+# allows M6 at most 640 nm tall and at no even multiple of 32 nm (run
+# signoff-top-2 flagged the 1.6 um pads). Long M8 straps need 1.0 um
+# spacing. The denser M5 and M6 straps and the band of M8 pairs across the
+# lanes' middle bring the static drop estimate from 4.7% to 1.7% (grid
+# trials in the power grid record).
+set m5_pitch 2.88
+set m6_pitch 4.32
 set m7_pitch 10.8
-set mesh_width 1.6
-set mesh_spacing 2.0
-set mesh_pitch 21.6
+set m8_width 0.608
+set m8_spacing 1.0
+set m8_pitch 10.8
+set m8_band_pairs 3
+set m9_width 1.6
+set m9_spacing 2.0
+set m9_pitch 10.8
 set v6_cut_pitch 0.078
 set v8_cut_pitch 0.114
 
