@@ -94,3 +94,65 @@ session had started, and it was not routed:
 The drop estimate in ``drop.tcl`` now gives M8 and M9 the sign-off's
 0.401 ohm per square, and the setup's lane power is the lane's sign-off
 figure.
+
+Narrow M8 straps
+----------------
+
+Run signoff-top-2 then flagged the supply stacks from M8 into the lanes:
+their M6 and M7 pads are as tall as the M8 strap (1.6 um), and the kit's
+deck allows M6 at most 640 nm tall (M6.W.2), at no even multiple of 32 nm
+(M6.W.3). Long M8 straps need 1.0 um spacing (M8.S.8), which T2's 0.5 um
+spacing breaks. These trials keep every M8 strap at 0.608 um with 1.0 um
+spacing and were run as the trials above (placed top of run place-top-3,
+lanes at 41.5 mW, sign-off resistances, no routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - VDD
+     - VSS
+     - M6 tracks blocked over an inner lane
+   * - a
+     - lane M8 grids of their own: a band of three pairs across the pins'
+       middle, pairs every 10.8 um; strip as T2 (M5 2.88, M6 4.32, mesh
+       10.8)
+     - 1.34%
+     - 1.70%
+     - 312 (14.4%)
+   * - b
+     - a with M5 and M6 at their old pitches (5.76, 8.64)
+     - 3.53%
+     - 3.32%
+     - 312
+   * - c
+     - a with five pairs in the band and pairs every 5.4 um
+     - 1.34%
+     - 1.65%
+     - 648 (30.0%)
+   * - n1
+     - one M8 pattern over the whole strip, lanes included: a band of
+       three pairs at the lanes' middle, pairs every 10.8 um; M5 2.88,
+       M6 4.32, M7 10.8, M9 1.6 um straps every 10.8 um
+     - 1.70%
+     - 1.56%
+     - 348 (16.1%)
+   * - n2
+     - n1 with pairs every 5.4 um
+     - 1.64%
+     - 1.26%
+     - 636 (29.4%)
+   * - n3
+     - n1 with M6 at 8.64 um
+     - 2.57%
+     - 2.52%
+     - 348
+
+The worst points of b and n3 are register files (``u_fifo0`` and
+``u_fifo3``), so the denser M5 and M6 straps in the strip serve the files.
+Lane grids of their own (a, c) end their straps at the lanes' edges beside
+the strip's straps, where the deck's M8 spacing was not worked out; n1 has
+no such ends and blocks as many M6 tracks over a lane as the grid before
+it. n1 is the flow's grid from commit 9cd3c80 on. Its routing and DRC are
+judged by the next build of the top.

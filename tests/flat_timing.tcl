@@ -21,6 +21,8 @@ if {[catch {
     set result [expr {$worst >= 0 ? "pass" : "FAIL"}]
     lappend rows [list $check $mode $corner [format %.1f $worst] [format %.1f $total] ">= 0" $result $endpoint]
     if {$worst < 0} {
+      # The worst path is printed for the run record.
+      report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 1
       lappend failures [format "%s WNS %.1f ps at %s %s (%s)" $check $worst $mode $corner $endpoint]
     }
   }
