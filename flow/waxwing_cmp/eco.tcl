@@ -33,16 +33,19 @@ if {$setup >= 0 && $hold >= 0 && !$markers && !$slews} {
 # the limit after the tap balance. Hold is repaired in the function mode
 # and then in shift mode, whose SDC times the scan paths that the
 # function SDC turns off.
+# Slew and setup are repaired with a small margin: after this stage, run
+# signoff-top-3 read two pins up to 35 ps over the slew limit and one
+# endpoint 0.07 ps short of setup.
 set before [snapshot]
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
 # The resizer can stop on a net whose global routes it cannot follow
 # (RSZ-0074, seen on the lane). Setup repair then goes on without
 # rebuffering.
-if {[catch {repair_timing -setup} message]} {
+if {[catch {repair_timing -setup -setup_margin 3} message]} {
   puts "eco: setup repair stopped ($message), repeated without rebuffering"
-  repair_timing -setup -skip_buffering
+  repair_timing -setup -setup_margin 3 -skip_buffering
 }
 repair_timing -hold -hold_margin 5
 set sdc_files {constraints/waxwing_cmp_shift.sdc}
