@@ -213,6 +213,42 @@ the register files (4,494 um2) fill only about 38% of it.
   channel beside that lane, because the lane's reset budget assumes it
   (*Waxwing-CMP budgets*, section Lane ports).
 
+Strip power grid
+----------------
+
+The rails are on M1 and M2. Straps of the strip (``flow/waxwing_cmp/pdn.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Where
+   * - M5
+     - 0.12 um, pairs every 2.88 um
+     - top region, channels and bands; the register files' M4 pins
+   * - M6
+     - 0.288 um, pairs every 4.32 um
+     - off the lanes
+   * - M7
+     - 0.544 um, pairs every 10.8 um
+     - off the lanes
+   * - M8
+     - 0.608 um, 1.0 um apart; a band of three pairs at the lanes'
+       middle, pairs every 10.8 um above and below
+     - the whole strip
+   * - M9
+     - 1.6 um, 2.0 um apart, pairs every 10.8 um
+     - the whole strip; the block's supply pins
+
+Over a lane, M8 drops to the lane's M5 supply pins through via stacks
+whose M6 and M7 pads are as tall as the M8 strap. The deck allows M6 at
+most 640 nm tall and at no even multiple of 32 nm, and long M8 straps need
+1.0 um spacing, hence 0.608 um straps. The drop analysis draws a lane's
+current at the middle of its supply pins, where the band crosses them; the
+denser M5 and M6 straps serve the register files (record *Top power grid
+trials*).
+
 Top clock
 ---------
 
