@@ -464,6 +464,86 @@ stage.
      - not run
      - 9.70% hold buffers
      - *Top clock tree, second structure*
+   * - eco-3
+     - lane
+     - ECO, every signal net routed again from its guides
+     - -2.6
+     - -8.8
+     - 5.3
+     -
+     - 0
+     - 23 hold buffers, 36 cells changed
+     - *Sign-off from a clean checkout*
+   * - signoff-2
+     - lane
+     - whole sign-off run on eco-3
+     - -2.6
+     - -8.8
+     - 5.3 (FF)
+     -
+     - clean
+     - 52.0%, SIGNOFF OPEN
+     - *Sign-off from a clean checkout*
+   * - place-top-4
+     - top
+     - placement, narrow M8 grid
+     - 0.8
+     - 0
+     -
+     -
+     -
+     - 34.2% of the top region
+     - *Sign-off from a clean checkout*
+   * - cts-top-3
+     - top
+     - clock tree and repair
+     - -4.4
+     - -28.4
+     - 8.8
+     -
+     -
+     - 1,840 hold buffers
+     - *Sign-off from a clean checkout*
+   * - grt-top-3
+     - top
+     - global route and repair
+     - 0.7
+     - 0
+     - -17.3
+     - 0
+     -
+     - 77 more hold buffers
+     - *Sign-off from a clean checkout*
+   * - route-top-5
+     - top
+     - detailed route, extracted
+     - 8.7
+     - 0
+     - 7.6
+     -
+     - 0
+     -
+     - *Sign-off from a clean checkout*
+   * - balance-top-2
+     - top
+     - tap balance (2 pads)
+     - -5.3
+     - -5.3
+     - 7.6
+     -
+     - 0
+     -
+     - *Sign-off from a clean checkout*
+   * - eco-top-3
+     - top
+     - ECO and final database
+     - 2.9
+     - 0
+     - 7.6
+     -
+     - 0
+     - 8.51% hold buffers
+     - *Sign-off from a clean checkout*
 
 The placement runs come from the RTL of commit 32c0762 and the flow as
 committed in f0996f2. Run place-4 is what ``make place-lane`` rebuilds.
@@ -499,3 +579,9 @@ their own. Their final database is the one that signoff-top-2 reads. Run
 eco-top-2 repeats the tap balance and ECO stages on route-top-4 with
 commit 2d158cf, and signoff-top-3 judges it without the DRC and mutants
 checks, as a partial run.
+
+Runs eco-3 to eco-top-3 are the second attempt of ``make signoff`` in
+that clone, at commits 318c4ca (lane ECO, final database and views) and
+fc88be4 (everything after), with 10 threads for the top's detailed routes
+(record *Sign-off from a clean checkout*). Runs signoff-2 and
+signoff-top-4 judge them.

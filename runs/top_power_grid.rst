@@ -154,5 +154,11 @@ The worst points of b and n3 are register files (``u_fifo0`` and
 Lane grids of their own (a, c) end their straps at the lanes' edges beside
 the strip's straps, where the deck's M8 spacing was not worked out; n1 has
 no such ends and blocks as many M6 tracks over a lane as the grid before
-it. n1 is the flow's grid from commit 9cd3c80 on. Its routing and DRC are
-judged by the next build of the top.
+it. n1 is the flow's grid from commit 9cd3c80 on. In the clean-checkout
+build (runs place-top-4 to eco-top-3) the top routed globally without
+overflow and in detail to 0 violations. The sign-off (signoff-top-4) read
+2.48% on VDD and 2.33% on VSS, against the estimate's 1.70% and 1.56%. Its
+worst points are the register files' clock buffers in the top region
+(``clk_fifo2_buffer`` and ``clk_fifo3_buffer``, near y = 119.5 um), which
+the estimate on the placed top did not have, and whose tree is built
+later. The next grid change belongs over those buffers.

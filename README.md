@@ -10,25 +10,30 @@ onto one 256-bit stream to the DMA engine. It is implemented on ASAP7 at
 1.0625 GHz (941 ps) in two levels: the hardened lane `cmp_lane`, placed
 four times, and the top `waxwing_cmp`.
 
-The design is **not signed off**. Both levels have been built from RTL to
-GDS. The lane's last whole `signoff` run ends in SIGNOFF OPEN with 23
-checks passed and four open (run signoff-1). The top, rebuilt with a new
-clock structure (runs cts-top-2 to eco-top-2), passes hold, its output
-budgets, routing, LVS, equivalence, the RTL comparison and gate-level
-simulation (signoff-top-3, a run without DRC and mutants, which passed in
-signoff-top-2). It misses setup by 0.07 ps on one endpoint, slew on two
-pins, the clock slew limit at one ring flip-flop and static drop (4.66%
-and 5.11% against 2%), and DRC fails at the via stacks from the M8 mesh
-into the lanes. Flat timing misses setup at SS by 54.8 ps on one scan
-input path, and flat skew is 104.3 ps against 100 ps. A `make signoff`
-from a clean checkout was started and stopped in the lane's ECO (record
-*Sign-off from a clean checkout*). The misses are listed below and in
+The design is **not signed off**. `make signoff` has run from a clean
+checkout at both levels (record *Sign-off from a clean checkout*, runs
+eco-3 to eco-top-3). The lane's sign-off ends in SIGNOFF OPEN with 24
+checks passed (signoff-2). It misses setup at SS by 2.6 ps on 7 endpoints,
+slew on one clock-gate pin by 7.6 ps, and the clock slew limit at TT on
+22 clock pins. The top passes 26 checks, DRC, LVS, timing in every mode
+and corner and the clock checks among them (signoff-top-4). Its static
+drop is 2.48% on VDD and 2.33% on VSS against 2%, and it stays open while
+the lane is. Flat timing misses setup at SS by 12.3 ps on a scan input
+path into lane 0, flat skew is 115.8 ps against 100 ps, and the lane's
+utilization is 52.03% against 52%. The misses are listed below and in
 `signoff/pending`. The RTL is frozen at commit 1508d8a.
 
 ![Routed lane, M4 and M5](runs/lane_final.png)
 
 The routed lane (run eco-1): 136.9 x 138.2 um, the four plane-store SRAMs
 as two facing pairs in the middle, M4 wires in blue and M5 in green.
+
+![Routed top, M6 and M7](runs/top_final.png)
+
+The routed strip (run eco-top-3): 694.7 x 146.9 um, lanes 0 to 3 from west
+to east with the register files of the top region in the middle. The
+outer lanes' buses cross the inner lanes on M6 (orange), and M7 carries
+the grid's straps off the lanes.
 
 ## Targets and results
 
@@ -38,60 +43,60 @@ model, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | lane -10.6 ps (8 endpoints of the requantizer's segment search); top -0.07 ps on one endpoint, output budgets met; flat -54.8 ps at a lane 0 scan input pin | signoff-1, signoff-top-3, eco-top-2 |
-| Hold at FF, 8 ps uncertainty | WNS >= 0 | lane +4.0 ps; top +7.7 ps; flat +4.7 ps | signoff-1, signoff-top-3, eco-top-2 |
+| Main clock at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | lane -2.6 ps (7 endpoints into the requantizer); top +3.6 ps, output budgets met; flat -12.3 ps at a lane 0 scan input pin | signoff-2, signoff-top-4, eco-top-3 |
+| Hold at FF, 8 ps uncertainty | WNS >= 0 | lane +5.3 ps; top +7.6 ps; flat +5.3 ps | signoff-2, signoff-top-4, eco-top-3 |
 | Input stalls in the workload | 0 | 0 | bench `workload` |
 | Pixels per cycle, four lanes | >= 31.6 | 32.00 | bench `workload` |
-| Skew, flat, SRAM pins included | <= 100 ps | 104.3 ps at SS (78.3 ps at FF), from the top's register files, 60 ps ahead for their hold, to the lanes' SRAMs; lane alone 93.2 ps | eco-top-2, eco-1 |
-| Insertion delay | <= 595 ps | 513.1 ps at SS at a lane SRAM clock pin (taps 204.8 to 218.3 ps) | eco-top-2, eco-1 |
-| Partition utilization | 52% | lane 52.2% (cells, taps and SRAMs over the core) | eco-1 |
-| Channels between partitions | <= 10 um | 8.208 um between lanes 0 and 1 and between lanes 2 and 3 | route-top-3 |
-| Strip shape | about 5:1 | 694.656 x 146.88 um (102,031 um2), 4.7:1 | route-top-3 |
-| Lane die at 52% utilization | | 136.944 x 138.24 um (18,931 um2) | eco-1 |
-| Cells | 26,000 a lane, 11,000 top | lane 54,872 placed (46,401 logic cells as the sign-off counts them, against 52,000 planned and 78,000 at most); top 7,846 in synthesis, 6,853 logic cells as the sign-off counts them | signoff-1, signoff-top-2 |
-| SLVT share | <= 25% of cells | 0% (no SLVT cell is used) | eco-1, route-top-3 |
-| Hold buffers | < 10% of cell area | lane 2.96% (3,285 buffers); top 9.70% (2,311 buffers) | eco-1, eco-top-2 |
-| Static IR drop | 1% lane, 2% top | lane 0.55% VSS, 0.41% VDD; top 4.66% VDD, 5.11% VSS | signoff-1, signoff-top-3 |
+| Skew, flat, SRAM pins included | <= 100 ps | 115.8 ps at SS, from the top's register files (380.6 ps) to lane 2's SRAMs (496.4 ps); lane alone 46.4 ps | eco-top-3, signoff-2 |
+| Insertion delay | <= 595 ps | 496.4 ps at SS at a lane SRAM clock pin (taps 204.3 to 224.4 ps) | eco-top-3 |
+| Partition utilization | 52% | lane 52.03% (cells, taps and SRAMs over the core) | eco-3 |
+| Channels between partitions | <= 10 um | 8.208 um between lanes 0 and 1 and between lanes 2 and 3 | eco-top-3 |
+| Strip shape | about 5:1 | 694.656 x 146.88 um (102,031 um2), 4.7:1 | eco-top-3 |
+| Lane die at 52% utilization | | 136.944 x 138.24 um (18,931 um2) | eco-3 |
+| Cells | 26,000 a lane, 11,000 top | lane 55,128 placed (46,618 logic cells as the sign-off counts them, against 52,000 planned and 78,000 at most); top 7,846 in synthesis, 12,077 placed | signoff-2, signoff-top-4 |
+| SLVT share | <= 25% of cells | 0% (no SLVT cell is used) | eco-3, eco-top-3 |
+| Hold buffers | < 10% of cell area | lane 3.03% (3,342 buffers); top 8.51% (2,010 buffers) | eco-3, eco-top-3 |
+| Static IR drop | 1% lane, 2% top | lane 0.69%; top 2.48% VDD, 2.33% VSS | signoff-2, signoff-top-4 |
+| Power on the workload | | 41.5 mW a lane; 318.2 mW for the strip | signoff-2, signoff-top-4 |
 | Coverage, lines and branches | >= 90% | 100% and 100% at both levels | `make test` |
-| Mutants caught | 26 of 30, 14 of 20 | lane 29/30 and 20/20, top 30/30 and 19/20 | signoff-1, signoff-top-2 |
-| DRC, LVS | clean | lane clean; top LVS and routing clean (signoff-top-3); top DRC 208 M6.W.2 and 34 V7.M7.EN.1 markers on 210 of 1,050 windows at the M6 and M7 pads (1.6 um tall) of the supply stacks into the lanes (signoff-top-2, same grid) | signoff-1, signoff-top-2, signoff-top-3 |
-
+| Mutants caught | 26 of 30, 14 of 20 | lane 29/30 and 20/20; top passes with one survivor in control logic, as in signoff-top-2 (30/30, 19/20) | signoff-2, signoff-top-4 |
+| DRC, LVS | clean | clean at both levels | signoff-2, signoff-top-4 |
 
 ## Own checks and open items
 
 | Check | Result | Run |
 |---|---|---|
-| Scan shift, lane (final netlist) | pass: chains of 2,830, 2,830, 2,830 and 782 flops | eco-1 |
-| Scan shift, top (final netlist, stand-in lanes) | pass: chain 16 of 2,331 flops, chains 0 to 15 through the lane pins | eco-top-2 |
-| Four-state simulation (Icarus) | pass: no control output unknown after reset | `make test` |
-| Partition checks | fail: lane utilization 52.2% against 52%; top hold buffers 9.70%, channels and SLVT pass | eco-1, eco-top-2 |
-| Flat timing | fail: func SS setup -54.8 ps (TNS -191.0 ps) at `u_lane0/u_packer.spare[115]/SI`; func FF hold +4.7 ps; shift passes at SS and FF. The sessions read one SPEF stitched at the lane pins | eco-top-2, eco-1 |
-| Clock report | fail: skew 104.3 ps against 100 ps at SS, insertion 513.1 ps | eco-top-2, eco-1 |
+| Scan shift, lane (final netlist) | pass: chains of 2,830, 2,830, 2,830 and 782 flops | eco-3 |
+| Scan shift, top (final netlist, stand-in lanes) | pass: chain 16 of 2,331 flops, chains 0 to 15 through the lane pins | eco-top-3 |
+| Four-state simulation (Icarus) | pass: no control output unknown after reset | `make signoff` |
+| Partition checks | fail: lane utilization 52.03% against 52%; hold buffers (lane 3.03%, top 8.51%), channels and SLVT pass | eco-3, eco-top-3 |
+| Flat timing | fail: func SS setup -12.3 ps (TNS -23.6 ps) at `u_lane0/u_coder.buffer_word[740]/SI`; func FF hold +5.3 ps; shift passes at SS and FF. The sessions read one SPEF stitched at the lane pins | eco-top-3, eco-3 |
+| Clock report | fail: skew 115.8 ps against 100 ps at SS, insertion 496.4 ps | eco-top-3, eco-3 |
 | Clock-path slew | no script: no SDC limits clock-path slew | |
 
-The top figures come from the second clock structure (record *Top clock
-tree, second structure*), built by running the top's stage scripts from
-the placement of place-top-3 on the lane views of eco-1, and the flat
-figures from that top with the lane of eco-1. `make gds-top`
-rebuilds the top from its floorplan with the same scripts.
+All figures come from one `make signoff` in a fresh clone (record
+*Sign-off from a clean checkout*). The make run itself ended with failed
+steps, because both sign-off runs first read pending rows for checks that
+now pass (the lane's `rtl`, the top's `slack`, `clocks`, `electrical`
+and `drc`). The rows were removed and each level's sign-off was run again
+on the same build.
 
 The main open items, each with its figure in `signoff/pending`:
 
-- Lane setup at SS misses by 10.6 ps on 8 endpoints of the requantizer
-  (signoff-1). The lane's ECO in the clean-checkout run stopped on the
-  router's pin access (DRT-1231) in every attempt.
-- The top's supply stacks into the lanes draw M6 and M7 pads 1.6 um tall,
-  which the kit's DRC does not allow, and the top's static drop is 4.66%
-  and 5.11% against 2%. Both need the M8 straps over the lanes to be
-  redrawn (record *Top power grid trials*).
-- Flat setup misses by 54.8 ps on a scan input path into lane 0, and
-  flat skew is 104.3 ps, set by the register files' 60 ps advance.
-- The sign-off's `rtl` check paired 125 lane registers wrongly, because
-  synthesis widened register arrays. Synthesis now maps the arrays to
-  flip-flops first; the lane's sign-off has not yet run on it.
-- Clock slew at TT in the lane (68.7 ps against 60 ps) and at the top's
-  ring reset synchronizer (200 ps), data slew on four lane pins and two
-  top pins.
+- The lane's timing view is written with an ideal input slew and has no
+  slew limit on its pins, so the top leaves long nets into the lanes
+  slow. Flat timing sees 12.3 ps of setup lost on `scan_in[1]` into
+  lane 0. A flat slew report on the previous top (eco-top-2) read 137
+  lane input cells over 320 ps, up to 988 ps, which no sign-off check at
+  either level reads.
+- Flat skew is 115.8 ps. The lane taps read 204.3 to 224.4 ps on the
+  stitched SPEF, where the tap balance had read them equal on the top's
+  own parasitics, and the register files stand 60 ps ahead.
+- Static drop at the top, 2.48% and 2.33%, at the register files' clock
+  buffers in the top region (record *Top power grid trials*).
+- Lane setup at SS (-2.6 ps), one clock-gate pin's slew, clock slew at TT
+  on 22 lane clock pins (the flow loads only SS and FF), and the lane's
+  utilization at 52.03%.
 
 ## RTL freeze
 
@@ -117,8 +122,9 @@ project's sign-off and is needed for `make test` and `make signoff`.
 | `make help` | Every target |
 
 Build products go to `build/`, and every stage is redone when the content
-of its inputs changes. Detailed routing runs with 8 threads and the other
-stages with 4, and a stage repeats exactly at those counts.
+of its inputs changes. Detailed routing runs with 8 threads (`ROUTE_THREADS`)
+and the other stages with 4, and a stage repeats exactly at those counts.
+The clean-checkout run used 10 threads for the top's detailed routes.
 
 ## Hand-off views
 
