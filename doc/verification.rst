@@ -822,9 +822,245 @@ What these checks do not cover:
   but no timing. Hold on the shift paths is a matter for static timing.
   With zero delays a race at a clock gate could only make a chain look
   shorter, which fails the count, never hide a fault.
-- Neither scan target has run on a final netlist yet. The top's final
-  database has no make rule so far, so ``make scan-shift-top`` without
-  ``SCAN_STAGE=4_place`` stops for want of it.
+- Flat timing checks setup and hold only. Slew at the lanes' input
+  cells, driven by top wires, is read by no check: the lane's view has no
+  slew limit on its pins, and a flat slew report on the top of run
+  eco-top-2 read 137 such pins over 320 ps, up to 988 ps.
+- Capture (``scan_en`` = 0 between shifts) is not simulated, and no test
+  patterns are generated.
+- Chains that all pass cannot share a flop, so the count shows that every
+  ``SDFH`` cell is on exactly one chain. It would not show a synchronizer's
+  plain flop wired into a chain in place of a scan flop, because that flop
+  inverts too. No structural trace of the chains is run.
+- The top run checks the top's wiring to the lane pins, not the lanes.
+  The stand-in's hold while ``scan_en`` is low was not tested by a planted
+  fault.
+
+Flat timing, clock report and partition targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off times each level on its own, the top against the lane's
+Liberty view, so paths inside a lane never meet the top's clock tree
+there. Three scripts cover the targets that it does not measure. Each one
+prints a table of measured figures against their limits and ends on a
+single line, ``PASS`` or ``FAIL`` with the reason, and exits non-zero on
+``FAIL``. A missing input file, a warning while a netlist, SPEF or SDC is
+read, an unexpected report line or a tool error is a ``FAIL`` too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Reads
+   * - ``make flat-timing``
+     - ``tests/flat_timing.tcl`` (``sta``), one session for each mode
+       (``func``, ``shift``) and corner (``ss``, ``ff``)
+     - ``FLAT_LANE_NETLIST``, ``FLAT_LANE_SPEF``, ``FLAT_TOP_NETLIST``,
+       ``FLAT_TOP_SPEF``, the SDCs of the mode in ``constraints/``
+   * - ``make clock-report``
+     - ``tests/clock_report.tcl`` (``sta``), ``func`` at ``ss`` and ``ff``
+     - the same
+   * - ``make partition-checks``
+     - ``tests/partition_checks.tcl`` (``openroad``, databases only)
+     - ``PARTITION_LANE_DB``, ``PARTITION_TOP_DB``
+
+The make variables default to the final files of both levels
+(``6_final.v``, ``6_final.spef`` and ``6_final.odb`` under
+``build/flow/cmp_lane`` and ``build/flow/waxwing_cmp``). The logs go to
+``build/flow/checks``. The rules are in ``tests/checks.mk``, and each
+session runs on two threads (``CHECK_THREADS``).
+
+Flat design
+^^^^^^^^^^^
+
+Both scripts that time the strip load it the same way
+(``tests/flat_design.tcl``):
+
+- the kit's Liberty of the corner for the RVT, LVT and SLVT cells, read
+  through ``flow/lib/kit.tcl``, and the Liberty of both SRAMs;
+- the lane netlist and the top netlist, linked as ``waxwing_cmp``, with
+  ``u_lane0`` to ``u_lane3`` as copies of ``cmp_lane``;
+- one flat SPEF, which ``tests/flat_spef.py`` stitches from the top's
+  SPEF and the lane's SPEF under each copy, and which is rebuilt when
+  either file's content changes;
+- the top's SDC of the mode with propagated clocks, so port budgets count
+  from the tree's mean arrival as in the sign-off.
+
+The top's SDC sees a lane only at its ports, so the exceptions inside the
+lane (the commit handshake and the shadow-to-active copy) are read from
+the lane's SDC of the same mode under each copy. Clocks, derates, loads and
+port delays of that file belong to the lane's boundary and are left out.
+Any other command in it stops the run, so a new kind of constraint in the
+lane's SDC is never dropped without notice. The flat SPEF is read again
+after the SDC because a port load set after the parasitics is timed wrongly
+until the nets are annotated again. Every driver except a tie cell must
+then be annotated, with all of its loads.
+
+A net that crosses a lane's edge is split between the two files: the
+top's part ends at the lane pin and the lane's part starts at its port.
+Read as two files (``read_spef -path`` for each copy), OpenSTA gave each
+driver only its own side's network, so a lane's output buffer saw 0.6 fF
+instead of 14.8 fF and its top wire no delay at all. The stitcher joins
+the two parts into one net at the lane pin, named after the top's net,
+because OpenSTA finds a driver's parasitics through the highest net that
+it connects to. It stops, naming the item, on a lane pin without a lane
+net, a lane port on no top net, two top nets that meet inside a lane, a
+unit it cannot convert or a section it does not read. The session checks
+that the flat SPEF records the two input files by their checksums.
+
+Flat timing judges the worst setup and hold slack of each session against
+0 and prints the total negative slack and the worst endpoint beside them.
+
+Clock report
+^^^^^^^^^^^^
+
+A sink is every register clock pin on ``clk`` and every clock pin of the 32
+SRAMs (16 ``fakeram7_128x64`` in the lanes, 16 ``fakeregfile_128x64`` at
+the top, both ``rclk`` and ``wclk``). The SRAM pins are added one by one
+because OpenSTA counts only the register file's read clock as a register
+clock. A sink's arrival is the late arrival of the rising edge from the
+``clk`` port, derated and on extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Limit at SS
+   * - skew
+     - latest minus earliest sink arrival over both levels
+     - 100 ps
+   * - insertion
+     - latest sink arrival
+     - 595 ps
+
+The report also lists the arrival at each lane's tap (the first cells
+behind ``u_laneK/clk``, since a hierarchical pin has no arrival of its
+own), the first and last sink inside each lane, every SRAM clock pin, and
+the earliest and latest sink by name. The limits bind at SS. The FF
+session prints the same figures for information.
+
+Neither the lane's nor the top's SDCs set ``set_max_transition
+-clock_path`` (``grep -rn set_max_transition constraints/`` finds
+nothing), so no clock-path slew script of our own is needed. The
+sign-off's clock check still holds every clock pin's slew to the kit's
+limit.
+
+Partition targets
+^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Measured as
+     - Limit
+   * - ``partition_utilization`` lane
+     - cells, taps and macros over the core, as the floorplan check counts
+       them; fill and decap cells left out
+     - 52%
+   * - ``partition_utilization`` top region
+     - the same between ``u_lane1`` and ``u_lane2``, channels included, as
+       the top's placement counts it
+     - reported only
+   * - ``hold_buffer_area`` per level
+     - area of the instances named ``hold<N>``, the name OpenROAD's hold
+       repair gives its buffers, over the area of all logic cells
+     - under 10%
+   * - ``slvt_share``
+     - SLVT cells (``*_ASAP7_75t_SL``) over logic cells, judged over the
+       four lanes and the top together and reported per level
+     - 25%
+   * - ``channel_width``
+     - gap between neighbouring outlines from west to east, where the top
+       region is the span of its 16 register files
+     - 10 um
+
+Logic cells are every instance that is not a macro, a tap, an end cap, a
+fill or a decap cell.
+
+Fault tests
+^^^^^^^^^^^
+
+Each target has a test that must see its check fail on a planted fault
+and name it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Planted fault
+     - Required
+   * - ``make test-flat-timing``
+     - the lane's SPEF missing, then ``tests/cases/flat_timing_fault.sdc``
+       (the function SDC with 5 ns more setup and hold uncertainty on
+       ``clk``) at ``func`` and ``ss``
+     - ``FAIL LANE_SPEF: ... does not exist``, then a ``FAIL`` line with a
+       negative setup WNS and a negative hold WNS
+   * - ``make test-clock-report``
+     - ``tests/cases/clock_report_fault.sdc``: 5 ns of source latency on
+       ``clk``, and every cell of ``u_lane2`` derated by 2.0 on the late
+       side
+     - ``FAIL`` on skew and insertion, and the latest sink inside
+       ``u_lane2``
+   * - ``make test-partition-checks``
+     - ``tests/cases/partition_faults.tcl``, edits in memory: two more
+       SRAMs in the lane, a fifth of the lane's cells renamed as hold
+       buffers, every third lane cell swapped to SLVT, ``u_lane3`` moved 3
+       um east
+     - each of the four named in the ``FAIL`` line
+
+Results so far
+^^^^^^^^^^^^^^
+
+From ``make signoff`` in a clean checkout, on the final databases of runs
+eco-top-3 and eco-3 with the flat SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, ``func`` at ``ss``
+     - FAIL: setup -12.3 ps (TNS -23.6 ps), ``scan_in[1]`` to
+       ``u_lane0/u_coder.buffer_word[740]/SI``, slowed by the slew of a
+       long top wire into lane 0; hold +23.3 ps
+   * - flat timing, ``func`` at ``ff``
+     - pass: hold +5.3 ps, setup +175.4 ps
+   * - flat timing, ``shift`` at ``ss`` and ``ff``
+     - pass: setup +772.7 and +858.3 ps, hold +25.5 and +6.1 ps
+   * - clock report at ``ss``
+     - FAIL: skew 115.8 ps against 100 ps, insertion 496.4 ps
+   * - partition checks
+     - FAIL: lane utilization 52.03% against 52%; hold buffers 3.03% and
+       8.51%, channels and SLVT pass
+   * - scan shift, lane and top
+     - pass on both final netlists
+   * - four-state simulation
+     - pass
+
+``make test-flat-spef`` runs in CI. The fault tests of the other three
+checks need final databases and are not part of ``make signoff``; they
+failed on their planted faults when run by hand on runs route-top-3 and
+eco-1, and were not run on this build. A flat session takes about 280 s and
+3.4 GB at two threads, and the stitcher 94 s for a flat SPEF of 475 MB.
+
+What these checks do not cover:
+
+- The four-state check starts every variable at X and never drives an
+  input to X. It runs one reset of each domain, at time 0. Resets in
+  traffic, one domain alone and other start states are left to the bench
+  and to the sign-off's gate-level runs. X on the data buses is not
+  checked, and neither is ``scan_en`` = 1.
+- The scan runs use zero-delay models, so they show connectivity and order
+  but no timing. Hold on the shift paths is a matter for static timing.
+  With zero delays a race at a clock gate could only make a chain look
+  shorter, which fails the count, never hide a fault.
+- Flat timing checks setup and hold only. Slew at the lanes' input
+  cells, driven by top wires, is read by no check: the lane's view has no
+  slew limit on its pins, and a flat slew report on the top of run
+  eco-top-2 read 137 such pins over 320 ps, up to 988 ps.
 - Capture (``scan_en`` = 0 between shifts) is not simulated, and no test
   patterns are generated.
 - Chains that all pass cannot share a flop, so the count shows that every
@@ -1053,9 +1289,10 @@ What these checks do not cover:
   but no timing. Hold on the shift paths is a matter for static timing.
   With zero delays a race at a clock gate could only make a chain look
   shorter, which fails the count, never hide a fault.
-- Neither scan target has run on a final netlist yet. The top's final
-  database has no make rule so far, so ``make scan-shift-top`` without
-  ``SCAN_STAGE=4_place`` stops for want of it.
+- Flat timing checks setup and hold only. Slew at the lanes' input
+  cells, driven by top wires, is read by no check: the lane's view has no
+  slew limit on its pins, and a flat slew report on the top of run
+  eco-top-2 read 137 such pins over 320 ps, up to 988 ps.
 - Capture (``scan_en`` = 0 between shifts) is not simulated, and no test
   patterns are generated.
 - Chains that all pass cannot share a flop, so the count shows that every
