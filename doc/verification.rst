@@ -1041,9 +1041,9 @@ eco-top-3 and eco-3 with the flat SPEF:
      - pass
 
 ``make test-flat-spef`` runs in CI. The fault tests of the other three
-checks need final databases and are not part of ``make signoff``; they
-failed on their planted faults when run by hand on runs route-top-3 and
-eco-1, and were not run on this build. A flat session takes about 280 s and
+checks need final databases and are not part of ``make signoff``. Run by
+hand on this build (``make test-flat-timing test-clock-report
+test-partition-checks``), each check failed on every planted fault. A flat session takes about 280 s and
 3.4 GB at two threads, and the stitcher 94 s for a flat SPEF of 475 MB.
 
 What these checks do not cover:
