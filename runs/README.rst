@@ -544,6 +544,16 @@ stage.
      - 0
      - 8.51% hold buffers
      - *Sign-off from a clean checkout*
+   * - signoff-top-4
+     - top
+     - whole sign-off run on eco-top-3
+     - 3.6
+     -
+     - 7.6 (FF)
+     -
+     - clean
+     - 8.51% hold buffers, SIGNOFF OPEN
+     - *Sign-off from a clean checkout*
 
 The placement runs come from the RTL of commit 32c0762 and the flow as
 committed in f0996f2. Run place-4 is what ``make place-lane`` rebuilds.

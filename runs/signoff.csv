@@ -2,32 +2,32 @@ name,figure,value
 cmp_lane,bench_cycles,3591
 cmp_lane,bench_input_stall_cycles,0
 cmp_lane,bench_pixels_per_cycle,32
-cmp_lane,cell_area_um2,8087.73
+cmp_lane,cell_area_um2,8050.54
 cmp_lane,core_area_um2,18400.2
 cmp_lane,die_area_um2,18931.1
 cmp_lane,excepted_endpoints,2940
 cmp_lane,exceptions,18
-cmp_lane,hold_slack_ns,0.00401
+cmp_lane,hold_slack_ns,0.005308
 cmp_lane,max_delays_ns,0.941
 cmp_lane,period_ns,0.941
-cmp_lane,power_mw,41.5288
-cmp_lane,setup_slack_ns,-0.01062
-cmp_lane,synth_cells,53555
+cmp_lane,power_mw,41.4774
+cmp_lane,setup_slack_ns,-0.002555
+cmp_lane,synth_cells,54306
 cmp_lane,timed_endpoints,38200
-cmp_lane,wire_length_um,314382
+cmp_lane,wire_length_um,309793
 waxwing_cmp,bench_cycles,3591
 waxwing_cmp,bench_input_stall_cycles,0
 waxwing_cmp,bench_pixels_per_cycle,32
-waxwing_cmp,cell_area_um2,1733.96
+waxwing_cmp,cell_area_um2,1722.23
 waxwing_cmp,core_area_um2,100281
 waxwing_cmp,die_area_um2,102031
 waxwing_cmp,excepted_endpoints,8
 waxwing_cmp,exceptions,10
-waxwing_cmp,hold_slack_ns,0.007899
+waxwing_cmp,hold_slack_ns,0.007635
 waxwing_cmp,max_delays_ns,0.941
 waxwing_cmp,period_ns,0.941
-waxwing_cmp,power_mw,318.402
-waxwing_cmp,setup_slack_ns,-6.1e-05
+waxwing_cmp,power_mw,318.224
+waxwing_cmp,setup_slack_ns,0.003614
 waxwing_cmp,synth_cells,7846
 waxwing_cmp,timed_endpoints,16024
-waxwing_cmp,wire_length_um,249010
+waxwing_cmp,wire_length_um,252410

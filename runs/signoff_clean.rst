@@ -192,7 +192,18 @@ rows that nothing failed under any more::
     SIGNOFF FAIL waxwing_cmp (not signed off): 23 passed; failed: drc, slack, clocks, electrical; open: ir, levels; ...
 
 The same held for ``clocks`` and ``electrical``. The rows were removed
-and ``make signoff-top`` was run again on the same build (below).
+and ``make signoff-top`` was run again on the same build::
+
+    OPEN  ir           0 of 2 items passed, 963 s
+            fail drop/VDD: 2.4846 % (at most 2), 17.4 mV at clk_fifo2_buffer (364.014, 119.61)
+            fail drop/VSS: 2.3323 % (at most 2), 16.3 mV at clk_fifo3_buffer (389.502, 119.34)
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail cmp_lane: .../signoff/cmp_lane/report.json says OPEN
+    SIGNOFF OPEN waxwing_cmp (not signed off): 27 passed; open: ir, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Power on the workload is 318.2 mW for the strip, and the mutants check
+passes with one survivor in control logic (top mutant 106, which no input
+can reach, see the verification document).
 
 Against the top's earlier runs:
 
@@ -261,3 +272,23 @@ The clock report reads the lane taps from 204.3 ps (lane 0) to 224.4 ps
 (lane 2) on the stitched SPEF, where the tap balance read them within
 0.1 ps on the top's own parasitics. The register files stand at 380.6 to
 402.9 ps, so the skew runs from them to lane 2's SRAMs (496.4 ps).
+
+Outcome
+-------
+
+``make signoff`` ran every step at both levels from a clone whose build
+folder started empty, and ended with ``make signoff: failed: signoff-lane
+flat-timing clock-report partition-checks signoff-top``. The two sign-off
+failures were stale pending rows only, and the reruns on the same builds
+end SIGNOFF OPEN at both levels (signoff-2: 24 passed; signoff-top-4: 27
+passed). What is open:
+
+- lane: setup -2.6 ps at SS, one clock-gate pin 7.6 ps over the slew
+  limit, clock slew at TT on 22 pins;
+- top: static drop 2.48% and 2.33% against 2%, and the lane's open state;
+- own checks: flat setup -12.3 ps on a scan input into lane 0, flat skew
+  115.8 ps, lane utilization 52.03%.
+
+Not done in this run: the lane's stages up to detailed route were built
+in the first attempt, the top's sign-off was not repeated after its rerun,
+and no flat slew check exists.

@@ -15,10 +15,10 @@ checkout at both levels (record *Sign-off from a clean checkout*, runs
 eco-3 to eco-top-3). The lane's sign-off ends in SIGNOFF OPEN with 24
 checks passed (signoff-2). It misses setup at SS by 2.6 ps on 7 endpoints,
 slew on one clock-gate pin by 7.6 ps, and the clock slew limit at TT on
-22 clock pins. The top passes 26 checks, DRC, LVS, timing in every mode
-and corner and the clock checks among them (signoff-top-4). Its static
-drop is 2.48% on VDD and 2.33% on VSS against 2%, and it stays open while
-the lane is. Flat timing misses setup at SS by 12.3 ps on a scan input
+22 clock pins. The top's sign-off ends in SIGNOFF OPEN with 27 checks
+passed, DRC, LVS, timing in every mode and corner and the clock checks
+among them (signoff-top-4). Its static drop is 2.48% on VDD and 2.33% on
+VSS against 2%, and it stays open while the lane is. Flat timing misses setup at SS by 12.3 ps on a scan input
 path into lane 0, flat skew is 115.8 ps against 100 ps, and the lane's
 utilization is 52.03% against 52%. The misses are listed below and in
 `signoff/pending`. The RTL is frozen at commit 1508d8a.
