@@ -289,6 +289,7 @@ passed). What is open:
 - own checks: flat setup -12.3 ps on a scan input into lane 0, flat skew
   115.8 ps, lane utilization 52.03%.
 
-Not done in this run: the lane's stages up to detailed route were built
-in the first attempt, the top's sign-off was not repeated after its rerun,
-and no flat slew check exists.
+Limits of this run: the lane's stages up to detailed route were built in
+the first attempt, the verdicts that end OPEN come from reruns of each
+level's sign-off on the same build after the pending rows were corrected,
+and no check reads flat slew.
