@@ -31,3 +31,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the lane die that 52% partition utilization
+# gives (136.944 x 138.24 um), with room for one more row or site column.
+[[goal]]
+figure = "die_area_um2"
+max = 19000

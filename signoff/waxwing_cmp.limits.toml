@@ -71,6 +71,13 @@ max = 0
 figure = "bench_pixels_per_cycle"
 min = 31.6
 
+# Outline at RTL freeze: the strip that four lanes at 52% partition
+# utilization, the top region and 8 um channels give (694.656 x 146.88 um),
+# with room for one more lane row or site column.
+[[goal]]
+figure = "die_area_um2"
+max = 102400
+
 # Every other port, clocks and resets included, in every mode.
 [[timing.port]]
 name = "*"
