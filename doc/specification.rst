@@ -366,3 +366,49 @@ Clock-domain crossings
      - ``ring_clk``
      - ``ring_rst_n``
      - reset synchronizer
+
+Size
+----
+
+The plan estimated 26,000 cells for a lane and 11,000 for the top. The
+measured counts are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Plan
+     - Synthesized
+     - Placed (final database)
+   * - ``cmp_lane``, each of four
+     - 26,000
+     - 54,306 (synth-3)
+     - 55,128 (eco-3)
+   * - ``waxwing_cmp``, lanes left out
+     - 11,000
+     - 7,846 (signoff-top-4)
+     - 12,077 (eco-top-3)
+
+Counts are standard cells, without the SRAMs and register files. The
+synthesized counts include ABC's buffers, and the top's is the netlist that
+signoff-top-4 reads. The placed counts are the logic cells of the final
+database, as the partition checks count them, so they include the clock
+tree and the hold buffers (3,342 in the lane, 2,010 at the top).
+
+The lane is about twice its estimate. Synthesized one by one at a coder
+width of 4, on the RTL of the first synthesis (record *Synthesis*, Lane),
+three units make most of the difference:
+
+- the requantizer, 13,763 cells against 7,000,
+- the plane coder, 15,599 against 5,000, with a read-ahead buffer of
+  1,024 flops of plane words and 392 of prefix counts,
+- the output register, 5,030 against 500, with queues of four data words
+  and two headers (768 flops).
+
+The top synthesizes under its estimate and is placed above it because of
+its hold buffers.
+
+The coder width moves the lane's count little: 52,879 cells at
+``ONES_PER_CYCLE`` = 2 and 54,127 at 3 (synth-w2, synth-w3). The width
+stays at 4, the smallest at which a block of 191 coded ones drains within
+the 128 cycles of the next block (Cycle counts).

@@ -554,6 +554,26 @@ stage.
      - clean
      - 8.51% hold buffers, SIGNOFF OPEN
      - *Sign-off from a clean checkout*
+   * - synth-w2
+     - lane
+     - synthesis, ONES_PER_CYCLE = 2
+     -
+     -
+     -
+     -
+     -
+     - 52,883 cells, 8,177 um2
+     - *Synthesis*
+   * - synth-w3
+     - lane
+     - synthesis, ONES_PER_CYCLE = 3
+     -
+     -
+     -
+     -
+     -
+     - 54,131 cells, 8,327 um2
+     - *Synthesis*
 
 The placement runs come from the RTL of commit 32c0762 and the flow as
 committed in f0996f2. Run place-4 is what ``make place-lane`` rebuilds.
@@ -595,3 +615,7 @@ that clone, at commits 318c4ca (lane ECO, final database and views) and
 fc88be4 (everything after), with 10 threads for the top's detailed routes
 (record *Sign-off from a clean checkout*). Runs signoff-2 and
 signoff-top-4 judge them.
+
+Runs synth-w2 and synth-w3 are ``make synth-lane`` at commit 18f1e49 on a
+copy of the lane package with another coder width, in a build folder of
+their own. No target builds them, and the RTL stays at a width of 4.
