@@ -3,8 +3,12 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
 KIT := $(FLOW_HOME)/platforms/asap7
 BUILD := build/flow
-THREADS := 4
-ROUTE_THREADS := 8
+# Thread counts are pinned, because the placer, the resizer and the router
+# give other results at another count. Detailed routing and the ECO
+# stages run on 8, every other stage on 4, and a command line cannot
+# change either.
+override THREADS := 4
+override ROUTE_THREADS := 8
 
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 YOSYS := yosys -q
@@ -45,6 +49,8 @@ help:
 	@echo "make views-lane-final      lane abstract, netlist, SPEF and Liberty per corner from the routed lane"
 	@echo "make gds-lane gds-top      GDS of each level"
 	@echo "make test-gds              the GDS writer must fail on tests/cases/gds_hole.def"
+	@echo "make handoff               hand-off views of both levels in $(BUILD)/handoff, checked"
+	@echo "make test-handoff          the hand-off check must fail on the planted views in tests/cases/"
 	@echo "make ci                    everything CI runs from an empty build/"
 	@echo "make clean                 removes $(BUILD)"
 
@@ -202,7 +208,8 @@ early-top: $(TOP)/synth.v $(LANE)/views_place/cmp_lane.lef
 	signoff run signoff/waxwing_cmp.toml -j $(THREADS) -D lane_views=$(LANE)/views_place \
 	  --early $(TOP)/synth.v --out $(BUILD)/signoff/waxwing_cmp.early
 
-ci: place-lane synth-top check-floorplan test-check-floorplan test-flow-checks early-lane early-top test-gds test-flat-spef
+ci: place-lane synth-top check-floorplan test-check-floorplan test-flow-checks early-lane early-top test-gds test-flat-spef \
+	test-handoff
 
 clean:
 	rm -rf $(BUILD)
@@ -306,7 +313,7 @@ drop-top: $(TOP)/4_place.odb
 # --record renews runs/signoff.csv.
 .PHONY: signoff signoff-lane signoff-top
 
-CHECK_STEPS := flat-timing clock-report partition-checks scan-shift-lane scan-shift-top xcheck
+CHECK_STEPS := flat-timing clock-report partition-checks scan-shift-lane scan-shift-top xcheck handoff
 
 signoff-lane: $(LANE)/6_final.gds $(LANE)/views/cmp_lane_ff.lib
 	signoff run signoff/cmp_lane.toml -j $(THREADS) --record --out build/signoff/cmp_lane \

@@ -128,16 +128,38 @@ The clean-checkout run used 10 threads for the top's detailed routes.
 
 ## Hand-off views
 
-| View | File |
-|---|---|
-| GDS | `build/flow/waxwing_cmp/6_final.gds`, `build/flow/cmp_lane/6_final.gds` |
-| Lane abstract | `build/flow/cmp_lane/views/cmp_lane.lef` |
-| Lane Liberty | `build/flow/cmp_lane/views/cmp_lane_{ss,tt,ff}.lib` |
-| Netlists | `build/flow/*/6_final.v` |
-| SPEF | `build/flow/*/6_final.spef` |
-| SDC | `constraints/` by level and mode, and `build/flow/*/6_final.sdc` |
-| Lane budgets | `doc/budgets.rst` and the `[[timing.port]]` tables of `signoff/cmp_lane.toml` |
-| Clock report | `make clock-report`, in `build/flow/checks/` |
+`make handoff` copies the views that chip integration receives from the
+final databases into `build/flow/handoff/` and checks them, and `make
+signoff` builds the set as one of its steps. Every file must exist and be
+non-empty. The lane abstract and each lane Liberty file must carry exactly
+the ports of the lane's final netlist, bus bits expanded, with the same
+directions. The abstract must also have VDD with USE POWER, VSS with USE
+GROUND and obstructions on M1 to M5. The check prints one line a view and
+ends on PASS or FAIL, and `make test-handoff` shows it failing on planted
+faults in `tests/cases/`.
+
+| View | File in `build/flow/handoff/` | Built by |
+|---|---|---|
+| Strip GDS, lanes merged in | `waxwing_cmp.gds` | `make gds-top` |
+| Lane GDS | `cmp_lane.gds` | `make gds-lane` |
+| Lane abstract | `cmp_lane.lef` | `make views-lane-final` |
+| Lane Liberty at SS, TT and FF | `cmp_lane_ss.lib`, `cmp_lane_tt.lib`, `cmp_lane_ff.lib` | `make views-lane-final` |
+| Final netlists | `waxwing_cmp.v`, `cmp_lane.v` | `make final-top`, `make final-lane` |
+| SPEF at SS and FF | `waxwing_cmp_ss.spef`, `waxwing_cmp_ff.spef`, `cmp_lane_ss.spef`, `cmp_lane_ff.spef` | `make final-top`, `make final-lane` |
+| SDC by mode | `waxwing_cmp_func.sdc`, `waxwing_cmp_shift.sdc`, `cmp_lane_func.sdc`, `cmp_lane_shift.sdc` | copied from `constraints/` |
+| Lane budgets | not copied: `doc/budgets.rst` and the `[[timing.port]]` tables of `signoff/cmp_lane.toml` | |
+| Clock report | not copied: `build/flow/checks/clock_report.{ss,ff}.log` | `make clock-report` |
+
+Notes for the receiving team:
+
+- ASAP7 has one set of RC rules, so the SS and FF SPEF of a level are
+  copies of the same extraction.
+- The Liberty files are OpenSTA timing models. They list VDD and VSS as
+  plain input pins, not as `pg_pin` groups, and the check names them in
+  its line for each file.
+- The SDC files read the `signoff` command's SDC procedures
+  (`source /opt/signoff/sdc.tcl`), so they load only where that command
+  is installed.
 
 ## Layout of the repository
 
