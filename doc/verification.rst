@@ -811,31 +811,6 @@ Results:
      - the check fails as intended on all three cases
      - 2 min
 
-What these checks do not cover:
-
-- The four-state check starts every variable at X and never drives an
-  input to X. It runs one reset of each domain, at time 0. Resets in
-  traffic, one domain alone and other start states are left to the bench
-  and to the sign-off's gate-level runs. X on the data buses is not
-  checked, and neither is ``scan_en`` = 1.
-- The scan runs use zero-delay models, so they show connectivity and order
-  but no timing. Hold on the shift paths is a matter for static timing.
-  With zero delays a race at a clock gate could only make a chain look
-  shorter, which fails the count, never hide a fault.
-- Flat timing checks setup and hold only. Slew at the lanes' input
-  cells, driven by top wires, is read by no check: the lane's view has no
-  slew limit on its pins, and a flat slew report on the top of run
-  eco-top-2 read 137 such pins over 320 ps, up to 988 ps.
-- Capture (``scan_en`` = 0 between shifts) is not simulated, and no test
-  patterns are generated.
-- Chains that all pass cannot share a flop, so the count shows that every
-  ``SDFH`` cell is on exactly one chain. It would not show a synchronizer's
-  plain flop wired into a chain in place of a scan flop, because that flop
-  inverts too. No structural trace of the chains is run.
-- The top run checks the top's wiring to the lane pins, not the lanes.
-  The stand-in's hold while ``scan_en`` is low was not tested by a planted
-  fault.
-
 Flat timing, clock report and partition targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -857,19 +832,21 @@ read, an unexpected report line or a tool error is a ``FAIL`` too.
      - ``tests/flat_timing.tcl`` (``sta``), one session for each mode
        (``func``, ``shift``) and corner (``ss``, ``ff``)
      - ``FLAT_LANE_NETLIST``, ``FLAT_LANE_SPEF``, ``FLAT_TOP_NETLIST``,
-       ``FLAT_TOP_SPEF``, the SDCs of the mode in ``constraints/``
+       ``FLAT_TOP_SPEF``, the SDCs of the mode in ``constraints/``, and
+       the lane's Liberty view of the corner in ``FLAT_LANE_VIEWS``
    * - ``make clock-report``
      - ``tests/clock_report.tcl`` (``sta``), ``func`` at ``ss`` and ``ff``
-     - the same
+     - the same, without the view
    * - ``make partition-checks``
      - ``tests/partition_checks.tcl`` (``openroad``, databases only)
      - ``PARTITION_LANE_DB``, ``PARTITION_TOP_DB``
 
 The make variables default to the final files of both levels
 (``6_final.v``, ``6_final.spef`` and ``6_final.odb`` under
-``build/flow/cmp_lane`` and ``build/flow/waxwing_cmp``). The logs go to
-``build/flow/checks``. The rules are in ``tests/checks.mk``, and each
-session runs on two threads (``CHECK_THREADS``).
+``build/flow/cmp_lane`` and ``build/flow/waxwing_cmp``), and the views to
+``build/flow/cmp_lane/views``. The logs go to ``build/flow/checks``. The
+rules are in ``tests/checks.mk``, and each session runs on two threads
+(``CHECK_THREADS``).
 
 Flat design
 ^^^^^^^^^^^
@@ -912,6 +889,39 @@ that the flat SPEF records the two input files by their checksums.
 Flat timing judges the worst setup and hold slack of each session against
 0 and prints the total negative slack and the worst endpoint beside them.
 
+Lane pins
+^^^^^^^^^
+
+Each flat session also checks the boundary of every lane copy against the
+limits in the lane's Liberty view of the session's corner
+(``cmp_lane_ss.lib``, ``cmp_lane_ff.lib``). The view gives
+``max_transition`` on each input pin and ``max_capacitance`` on each
+output pin, and a limit on a bus holds for its bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured as
+     - Limit
+   * - slew at a lane input pin
+     - worst slew at the cells inside the lane on the pin's net, because
+       OpenSTA gives a hierarchical pin no slew of its own
+     - ``max_transition`` of the pin
+   * - top load on a lane output pin
+     - the top's part of the net, which is the net's total in the top's own
+       SPEF plus the Liberty capacitance of the top's cells on it, and the
+       view capacitance of another lane's pin where the net goes on to that
+       lane (the ring)
+     - ``max_capacitance`` of the pin
+
+The top's part is read from the top's SPEF, since the flat SPEF joins both
+parts into one network. The session prints the ten worst pins of each
+figure and fails on any pin over its limit. A missing view, or a lane pin
+without its limit in the view, fails the session too. A lane output that
+drives a top port directly would have a port load that the check does not
+count, so the session stops on one. The design has none.
+
 Clock report
 ^^^^^^^^^^^^
 
@@ -935,11 +945,19 @@ clock. A sink's arrival is the late arrival of the rising edge from the
      - latest sink arrival
      - 595 ps
 
-The report also lists the arrival at each lane's tap (the first cells
-behind ``u_laneK/clk``, since a hierarchical pin has no arrival of its
-own), the first and last sink inside each lane, every SRAM clock pin, and
-the earliest and latest sink by name. The limits bind at SS. The FF
-session prints the same figures for information.
+The report also lists, without a limit:
+
+- the arrival at each lane's tap (the first cells behind ``u_laneK/clk``,
+  since a hierarchical pin has no arrival of its own), and the tap spread,
+  which is the latest tap minus the earliest;
+- the first and last sink inside each lane, and the lane's spread between
+  them;
+- the earliest and latest flop clock pin at the top and in each lane, SRAMs
+  left out;
+- every SRAM clock pin, and the earliest and latest sink by name.
+
+The limits bind at SS. The FF session prints the same figures for
+information.
 
 Neither the lane's nor the top's SDCs set ``set_max_transition
 -clock_path`` (``grep -rn set_max_transition constraints/`` finds
@@ -998,12 +1016,21 @@ and name it.
        ``clk``) at ``func`` and ``ss``
      - ``FAIL LANE_SPEF: ... does not exist``, then a ``FAIL`` line with a
        negative setup WNS and a negative hold WNS
+   * - ``make test-flat-timing``
+     - the lane's view missing, then ``tests/cases/flat_pin_fault.sdc``
+       (300 fF of ``set_load`` on the top net into
+       ``u_lane2/s_axis_tdata[77]``) with a copy of the SS view from which
+       the limit of ``ring_rst_n`` is removed
+     - ``FAIL LANE_VIEWS: ... does not exist``, then a ``FAIL`` line that
+       names ``u_lane2/s_axis_tdata[77]`` as the worst slew and
+       ``u_lane0/ring_rst_n`` as a pin without a limit
    * - ``make test-clock-report``
      - ``tests/cases/clock_report_fault.sdc``: 5 ns of source latency on
-       ``clk``, and every cell of ``u_lane2`` derated by 2.0 on the late
-       side
-     - ``FAIL`` on skew and insertion, and the latest sink inside
-       ``u_lane2``
+       ``clk``, every cell of ``u_lane2`` derated by 2.0 on the late side,
+       and the driver and net of ``u_lane3``'s tap by 2.0
+     - ``FAIL`` on skew and insertion, the latest sink inside ``u_lane2``,
+       the tap spread ending at ``u_lane3``, the largest lane spread and
+       the latest flop in ``u_lane2``, and flop rows for all five levels
    * - ``make test-partition-checks``
      - ``tests/cases/partition_faults.tcl``, edits in memory: two more
        SRAMs in the lane, a fifth of the lane's cells renamed as hold
@@ -1046,237 +1073,43 @@ hand on this build (``make test-flat-timing test-clock-report
 test-partition-checks``), each check failed on every planted fault. A flat session takes about 280 s and
 3.4 GB at two threads, and the stitcher 94 s for a flat SPEF of 475 MB.
 
-What these checks do not cover:
+The clock report's added figures and the lane pin check were run by hand
+later on the same databases. At SS the taps arrive at 204.3 ps
+(``u_lane0``), 223.3, 224.4 and 216.8 ps, a tap spread of 20.1 ps. Every
+lane has the same spread of 49.1 ps from its first to its last sink,
+since the four copies are one hardened block. The top's flops arrive
+between 422.1 and 474.9 ps, while the earliest sink is a FIFO register
+file's read clock at 380.6 ps, so the 115.8 ps of skew runs from the top's
+register files to the lanes' SRAMs (496.4 ps). At FF the taps spread over
+10.2 ps and each lane over 36.6 ps.
 
-- The four-state check starts every variable at X and never drives an
-  input to X. It runs one reset of each domain, at time 0. Resets in
-  traffic, one domain alone and other start states are left to the bench
-  and to the sign-off's gate-level runs. X on the data buses is not
-  checked, and neither is ``scan_en`` = 1.
-- The scan runs use zero-delay models, so they show connectivity and order
-  but no timing. Hold on the shift paths is a matter for static timing.
-  With zero delays a race at a clock gate could only make a chain look
-  shorter, which fails the count, never hide a fault.
-- Flat timing checks setup and hold only. Slew at the lanes' input
-  cells, driven by top wires, is read by no check: the lane's view has no
-  slew limit on its pins, and a flat slew report on the top of run
-  eco-top-2 read 137 such pins over 320 ps, up to 988 ps.
-- Capture (``scan_en`` = 0 between shifts) is not simulated, and no test
-  patterns are generated.
-- Chains that all pass cannot share a flop, so the count shows that every
-  ``SDFH`` cell is on exactly one chain. It would not show a synchronizer's
-  plain flop wired into a chain in place of a scan flop, because that flop
-  inverts too. No structural trace of the chains is run.
-- The top run checks the top's wiring to the lane pins, not the lanes.
-  The stand-in's hold while ``scan_en`` is low was not tested by a planted
-  fault.
-
-Flat timing, clock report and partition targets
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The sign-off times each level on its own, the top against the lane's
-Liberty view, so paths inside a lane never meet the top's clock tree
-there. Three scripts cover the targets that it does not measure. Each one
-prints a table of measured figures against their limits and ends on a
-single line, ``PASS`` or ``FAIL`` with the reason, and exits non-zero on
-``FAIL``. A missing input file, a warning while a netlist, SPEF or SDC is
-read, an unexpected report line or a tool error is a ``FAIL`` too.
+The views of this build carry no pin limits, so the lane pin check ran
+against a copy of them with trial limits on every pin (``max_transition``
+40 ps at SS and 28 ps at FF, ``max_capacitance`` 5 fF). These values only
+exercise the check and are not the lane's budget.
 
 .. list-table::
    :header-rows: 1
 
-   * - Target
-     - Script
-     - Reads
-   * - ``make flat-timing``
-     - ``tests/flat_timing.tcl`` (``sta``), one session for each mode
-       (``func``, ``shift``) and corner (``ss``, ``ff``)
-     - ``FLAT_LANE_NETLIST``, ``FLAT_LANE_SPEF``, ``FLAT_TOP_NETLIST``,
-       ``FLAT_TOP_SPEF``, the SDCs of the mode in ``constraints/``
-   * - ``make clock-report``
-     - ``tests/clock_report.tcl`` (``sta``), ``func`` at ``ss`` and ``ff``
-     - the same
-   * - ``make partition-checks``
-     - ``tests/partition_checks.tcl`` (``openroad``, databases only)
-     - ``PARTITION_LANE_DB``, ``PARTITION_TOP_DB``
+   * - Session
+     - Lane input slew
+     - Top load on lane outputs
+   * - ``func`` at ``ss``
+     - 172 of 740 pins over 40 ps, worst ``u_lane2/ring_in_data[12]``
+       866.0 ps
+     - 150 of 708 pins over 5 fF, worst ``u_lane1/ring_out_data[12]``
+       73.3 fF (72.4 fF of it top wire)
+   * - ``func`` at ``ff``
+     - 155 of 740 pins over 28 ps, worst ``u_lane2/ring_in_data[12]``
+       650.9 ps
+     - 153 of 708 pins over 5 fF, the same worst pin
 
-The make variables default to the final files of both levels
-(``6_final.v``, ``6_final.spef`` and ``6_final.odb`` under
-``build/flow/cmp_lane`` and ``build/flow/waxwing_cmp``). The logs go to
-``build/flow/checks``. The rules are in ``tests/checks.mk``, and each
-session runs on two threads (``CHECK_THREADS``).
-
-Flat design
-^^^^^^^^^^^
-
-Both scripts that time the strip load it the same way
-(``tests/flat_design.tcl``):
-
-- the kit's Liberty of the corner for the RVT, LVT and SLVT cells, read
-  through ``flow/lib/kit.tcl``, and the Liberty of both SRAMs;
-- the lane netlist and the top netlist, linked as ``waxwing_cmp``, with
-  ``u_lane0`` to ``u_lane3`` as copies of ``cmp_lane``;
-- one flat SPEF, which ``tests/flat_spef.py`` stitches from the top's
-  SPEF and the lane's SPEF under each copy, and which is rebuilt when
-  either file's content changes;
-- the top's SDC of the mode with propagated clocks, so port budgets count
-  from the tree's mean arrival as in the sign-off.
-
-The top's SDC sees a lane only at its ports, so the exceptions inside the
-lane (the commit handshake and the shadow-to-active copy) are read from
-the lane's SDC of the same mode under each copy. Clocks, derates, loads and
-port delays of that file belong to the lane's boundary and are left out.
-Any other command in it stops the run, so a new kind of constraint in the
-lane's SDC is never dropped without notice. The flat SPEF is read again
-after the SDC because a port load set after the parasitics is timed wrongly
-until the nets are annotated again. Every driver except a tie cell must
-then be annotated, with all of its loads.
-
-A net that crosses a lane's edge is split between the two files: the
-top's part ends at the lane pin and the lane's part starts at its port.
-Read as two files (``read_spef -path`` for each copy), OpenSTA gave each
-driver only its own side's network, so a lane's output buffer saw 0.6 fF
-instead of 14.8 fF and its top wire no delay at all. The stitcher joins
-the two parts into one net at the lane pin, named after the top's net,
-because OpenSTA finds a driver's parasitics through the highest net that
-it connects to. It stops, naming the item, on a lane pin without a lane
-net, a lane port on no top net, two top nets that meet inside a lane, a
-unit it cannot convert or a section it does not read. The session checks
-that the flat SPEF records the two input files by their checksums.
-
-Flat timing judges the worst setup and hold slack of each session against
-0 and prints the total negative slack and the worst endpoint beside them.
-
-Clock report
-^^^^^^^^^^^^
-
-A sink is every register clock pin on ``clk`` and every clock pin of the 32
-SRAMs (16 ``fakeram7_128x64`` in the lanes, 16 ``fakeregfile_128x64`` at
-the top, both ``rclk`` and ``wclk``). The SRAM pins are added one by one
-because OpenSTA counts only the register file's read clock as a register
-clock. A sink's arrival is the late arrival of the rising edge from the
-``clk`` port, derated and on extracted wires.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Definition
-     - Limit at SS
-   * - skew
-     - latest minus earliest sink arrival over both levels
-     - 100 ps
-   * - insertion
-     - latest sink arrival
-     - 595 ps
-
-The report also lists the arrival at each lane's tap (the first cells
-behind ``u_laneK/clk``, since a hierarchical pin has no arrival of its
-own), the first and last sink inside each lane, every SRAM clock pin, and
-the earliest and latest sink by name. The limits bind at SS. The FF
-session prints the same figures for information.
-
-Neither the lane's nor the top's SDCs set ``set_max_transition
--clock_path`` (``grep -rn set_max_transition constraints/`` finds
-nothing), so no clock-path slew script of our own is needed. The
-sign-off's clock check still holds every clock pin's slew to the kit's
-limit.
-
-Partition targets
-^^^^^^^^^^^^^^^^^
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Measured as
-     - Limit
-   * - ``partition_utilization`` lane
-     - cells, taps and macros over the core, as the floorplan check counts
-       them; fill and decap cells left out
-     - 52%
-   * - ``partition_utilization`` top region
-     - the same between ``u_lane1`` and ``u_lane2``, channels included, as
-       the top's placement counts it
-     - reported only
-   * - ``hold_buffer_area`` per level
-     - area of the instances named ``hold<N>``, the name OpenROAD's hold
-       repair gives its buffers, over the area of all logic cells
-     - under 10%
-   * - ``slvt_share``
-     - SLVT cells (``*_ASAP7_75t_SL``) over logic cells, judged over the
-       four lanes and the top together and reported per level
-     - 25%
-   * - ``channel_width``
-     - gap between neighbouring outlines from west to east, where the top
-       region is the span of its 16 register files
-     - 10 um
-
-Logic cells are every instance that is not a macro, a tap, an end cap, a
-fill or a decap cell.
-
-Fault tests
-^^^^^^^^^^^
-
-Each target has a test that must see its check fail on a planted fault
-and name it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Planted fault
-     - Required
-   * - ``make test-flat-timing``
-     - the lane's SPEF missing, then ``tests/cases/flat_timing_fault.sdc``
-       (the function SDC with 5 ns more setup and hold uncertainty on
-       ``clk``) at ``func`` and ``ss``
-     - ``FAIL LANE_SPEF: ... does not exist``, then a ``FAIL`` line with a
-       negative setup WNS and a negative hold WNS
-   * - ``make test-clock-report``
-     - ``tests/cases/clock_report_fault.sdc``: 5 ns of source latency on
-       ``clk``, and every cell of ``u_lane2`` derated by 2.0 on the late
-       side
-     - ``FAIL`` on skew and insertion, and the latest sink inside
-       ``u_lane2``
-   * - ``make test-partition-checks``
-     - ``tests/cases/partition_faults.tcl``, edits in memory: two more
-       SRAMs in the lane, a fifth of the lane's cells renamed as hold
-       buffers, every third lane cell swapped to SLVT, ``u_lane3`` moved 3
-       um east
-     - each of the four named in the ``FAIL`` line
-
-Results so far
-^^^^^^^^^^^^^^
-
-On the final databases of runs route-top-3 and eco-1, read with the flat
-SPEF (1,342 nets joined at lane pins, 0 drivers left partly annotated):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - flat timing, ``func`` at ``ss``
-     - FAIL: setup -71.4 ps (TNS -248.1 ps), ``scan_in[2]`` to
-       ``u_lane0/u_packer.spare[115]/SI``, on a top wire into lane 0 that
-       the split SPEF had timed without delay; hold -8.2 ps
-   * - flat timing, ``func`` at ``ff``
-     - FAIL: hold -41.3 ps (TNS -9,303 ps); setup +115.2 ps
-   * - clock report at ``ss``
-     - FAIL: skew 268.0 ps against 100 ps, insertion 614.0 ps against 595
-       ps
-   * - ``make test-flat-spef``
-     - the stitcher joins ``tests/cases/flat_spef_block.spef`` with its top
-       case and fails on ``flat_spef_block_missing.spef``
-   * - ``make test-flat-timing``, ``make test-clock-report``
-     - each fails on its planted fault and on a missing lane SPEF. The
-       unstitched-SPEF case of ``test-flat-timing`` was added later and has
-       run only by hand, where it failed as it should
-
-The shift sessions and the clock report at FF were not run on these
-databases. A session takes about 280 s and 3.4 GB at two threads, and the
-stitcher 94 s for a flat SPEF of 475 MB.
+Most of the worst pins on both sides are on the ring bus from ``u_lane1``
+to ``u_lane2``, which crosses the top region on top wires of up to 72 fF.
+The ``shift`` sessions were not run with the lane pin check. The extended
+``make test-flat-timing`` and ``make test-clock-report`` passed on the same
+databases with the trial views, each check failing on its planted faults
+as the table of fault tests requires.
 
 What these checks do not cover:
 
@@ -1289,10 +1122,13 @@ What these checks do not cover:
   but no timing. Hold on the shift paths is a matter for static timing.
   With zero delays a race at a clock gate could only make a chain look
   shorter, which fails the count, never hide a fault.
-- Flat timing checks setup and hold only. Slew at the lanes' input
-  cells, driven by top wires, is read by no check: the lane's view has no
-  slew limit on its pins, and a flat slew report on the top of run
-  eco-top-2 read 137 such pins over 320 ps, up to 988 ps.
+- Flat timing checks setup and hold, and slew and load only at the lane
+  pins. The slew at a lane input is read at the lane's first cells, after
+  the lane's own wire from the pin, since the pin itself has no slew in
+  OpenSTA. The top load counts the coupling capacitance of the top's
+  wire as grounded.
+- The capacitance side of the lane pin check has no planted fault of its
+  own. It was seen to fail on the trial limits above.
 - Capture (``scan_en`` = 0 between shifts) is not simulated, and no test
   patterns are generated.
 - Chains that all pass cannot share a flop, so the count shows that every
@@ -1302,238 +1138,3 @@ What these checks do not cover:
 - The top run checks the top's wiring to the lane pins, not the lanes.
   The stand-in's hold while ``scan_en`` is low was not tested by a planted
   fault.
-
-Flat timing, clock report and partition targets
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The sign-off times each level on its own, the top against the lane's
-Liberty view, so paths inside a lane never meet the top's clock tree
-there. Three scripts cover the targets that it does not measure. Each one
-prints a table of measured figures against their limits and ends on a
-single line, ``PASS`` or ``FAIL`` with the reason, and exits non-zero on
-``FAIL``. A missing input file, a warning while a netlist, SPEF or SDC is
-read, an unexpected report line or a tool error is a ``FAIL`` too.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Script
-     - Reads
-   * - ``make flat-timing``
-     - ``tests/flat_timing.tcl`` (``sta``), one session for each mode
-       (``func``, ``shift``) and corner (``ss``, ``ff``)
-     - ``FLAT_LANE_NETLIST``, ``FLAT_LANE_SPEF``, ``FLAT_TOP_NETLIST``,
-       ``FLAT_TOP_SPEF``, the SDCs of the mode in ``constraints/``
-   * - ``make clock-report``
-     - ``tests/clock_report.tcl`` (``sta``), ``func`` at ``ss`` and ``ff``
-     - the same
-   * - ``make partition-checks``
-     - ``tests/partition_checks.tcl`` (``openroad``, databases only)
-     - ``PARTITION_LANE_DB``, ``PARTITION_TOP_DB``
-
-The make variables default to the final files of both levels
-(``6_final.v``, ``6_final.spef`` and ``6_final.odb`` under
-``build/flow/cmp_lane`` and ``build/flow/waxwing_cmp``). The logs go to
-``build/flow/checks``. The rules are in ``tests/checks.mk``, and each
-session runs on two threads (``CHECK_THREADS``).
-
-Flat design
-^^^^^^^^^^^
-
-Both scripts that time the strip load it the same way
-(``tests/flat_design.tcl``):
-
-- the kit's Liberty of the corner for the RVT, LVT and SLVT cells, read
-  through ``flow/lib/kit.tcl``, and the Liberty of both SRAMs;
-- the lane netlist and the top netlist, linked as ``waxwing_cmp``, with
-  ``u_lane0`` to ``u_lane3`` as copies of ``cmp_lane``;
-- one flat SPEF, which ``tests/flat_spef.py`` stitches from the top's
-  SPEF and the lane's SPEF under each copy, and which is rebuilt when
-  either file's content changes;
-- the top's SDC of the mode with propagated clocks, so port budgets count
-  from the tree's mean arrival as in the sign-off.
-
-The top's SDC sees a lane only at its ports, so the exceptions inside the
-lane (the commit handshake and the shadow-to-active copy) are read from
-the lane's SDC of the same mode under each copy. Clocks, derates, loads and
-port delays of that file belong to the lane's boundary and are left out.
-Any other command in it stops the run, so a new kind of constraint in the
-lane's SDC is never dropped without notice. The flat SPEF is read again
-after the SDC because a port load set after the parasitics is timed wrongly
-until the nets are annotated again. Every driver except a tie cell must
-then be annotated, with all of its loads.
-
-A net that crosses a lane's edge is split between the two files: the
-top's part ends at the lane pin and the lane's part starts at its port.
-Read as two files (``read_spef -path`` for each copy), OpenSTA gave each
-driver only its own side's network, so a lane's output buffer saw 0.6 fF
-instead of 14.8 fF and its top wire no delay at all. The stitcher joins
-the two parts into one net at the lane pin, named after the top's net,
-because OpenSTA finds a driver's parasitics through the highest net that
-it connects to. It stops, naming the item, on a lane pin without a lane
-net, a lane port on no top net, two top nets that meet inside a lane, a
-unit it cannot convert or a section it does not read. The session checks
-that the flat SPEF records the two input files by their checksums.
-
-Flat timing judges the worst setup and hold slack of each session against
-0 and prints the total negative slack and the worst endpoint beside them.
-
-Clock report
-^^^^^^^^^^^^
-
-A sink is every register clock pin on ``clk`` and every clock pin of the 32
-SRAMs (16 ``fakeram7_128x64`` in the lanes, 16 ``fakeregfile_128x64`` at
-the top, both ``rclk`` and ``wclk``). The SRAM pins are added one by one
-because OpenSTA counts only the register file's read clock as a register
-clock. A sink's arrival is the late arrival of the rising edge from the
-``clk`` port, derated and on extracted wires.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Definition
-     - Limit at SS
-   * - skew
-     - latest minus earliest sink arrival over both levels
-     - 100 ps
-   * - insertion
-     - latest sink arrival
-     - 595 ps
-
-The report also lists the arrival at each lane's tap (the first cells
-behind ``u_laneK/clk``, since a hierarchical pin has no arrival of its
-own), the first and last sink inside each lane, every SRAM clock pin, and
-the earliest and latest sink by name. The limits bind at SS. The FF
-session prints the same figures for information.
-
-Neither the lane's nor the top's SDCs set ``set_max_transition
--clock_path`` (``grep -rn set_max_transition constraints/`` finds
-nothing), so no clock-path slew script of our own is needed. The
-sign-off's clock check still holds every clock pin's slew to the kit's
-limit.
-
-Partition targets
-^^^^^^^^^^^^^^^^^
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Measured as
-     - Limit
-   * - ``partition_utilization`` lane
-     - cells, taps and macros over the core, as the floorplan check counts
-       them; fill and decap cells left out
-     - 52%
-   * - ``partition_utilization`` top region
-     - the same between ``u_lane1`` and ``u_lane2``, channels included, as
-       the top's placement counts it
-     - reported only
-   * - ``hold_buffer_area`` per level
-     - area of the instances named ``hold<N>``, the name OpenROAD's hold
-       repair gives its buffers, over the area of all logic cells
-     - under 10%
-   * - ``slvt_share``
-     - SLVT cells (``*_ASAP7_75t_SL``) over logic cells, judged over the
-       four lanes and the top together and reported per level
-     - 25%
-   * - ``channel_width``
-     - gap between neighbouring outlines from west to east, where the top
-       region is the span of its 16 register files
-     - 10 um
-
-Logic cells are every instance that is not a macro, a tap, an end cap, a
-fill or a decap cell.
-
-Fault tests
-^^^^^^^^^^^
-
-Each target has a test that must see its check fail on a planted fault
-and name it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Planted fault
-     - Required
-   * - ``make test-flat-timing``
-     - the lane's SPEF missing, then ``tests/cases/flat_timing_fault.sdc``
-       (the function SDC with 5 ns more setup and hold uncertainty on
-       ``clk``) at ``func`` and ``ss``
-     - ``FAIL LANE_SPEF: ... does not exist``, then a ``FAIL`` line with a
-       negative setup WNS and a negative hold WNS
-   * - ``make test-clock-report``
-     - ``tests/cases/clock_report_fault.sdc``: 5 ns of source latency on
-       ``clk``, and every cell of ``u_lane2`` derated by 2.0 on the late
-       side
-     - ``FAIL`` on skew and insertion, and the latest sink inside
-       ``u_lane2``
-   * - ``make test-partition-checks``
-     - ``tests/cases/partition_faults.tcl``, edits in memory: two more
-       SRAMs in the lane, a fifth of the lane's cells renamed as hold
-       buffers, every third lane cell swapped to SLVT, ``u_lane3`` moved 3
-       um east
-     - each of the four named in the ``FAIL`` line
-
-Results so far
-^^^^^^^^^^^^^^
-
-The final databases do not exist yet. The scripts were run on the lane
-after its clock tree and global route, and on the top after placement,
-which has no clock tree. Netlists and SPEF for flat timing were written
-from those databases with ``estimate_parasitics``, so these figures are
-estimates and show only that the scripts run. The estimated SPEF leaves
-the tie cells' nets and 1,339 loads without parasitics, which the scripts
-reject, so that gate was bypassed for these runs only.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Databases
-     - Result
-   * - partition checks
-     - lane ``5_cts.odb``, top ``4_place.odb``
-     - FAIL: lane utilization 52.2%, channels beside the top region 12.528
-       and 11.944 um. Hold buffers 2.50% of the lane's cell area (2,775),
-       no SLVT cells, channels between lanes 8.208 um, top region 31.0%
-   * - flat timing, ``func`` at ``ss``
-     - lane ``6_grt.odb``, top ``4_place.odb``, estimated SPEF
-     - FAIL: setup -8,570 ps, hold -8,224 ps, from the top's unbuffered
-       clock net
-   * - clock report at ``ss``
-     - the same
-     - FAIL: skew 7,016 ps, insertion 8,769 ps, from the same net
-   * - ``make test-partition-checks``
-     - lane ``5_cts.odb``, top ``4_place.odb``
-     - the check fails on all four planted faults
-   * - flat timing on ``tests/cases/flat_timing_fault.sdc``
-     - as flat timing
-     - FAIL: setup -13,570 ps, hold -13,224 ps, exactly 5 ns below the
-       run without the fault
-   * - flat timing without the lane's SPEF
-     - none
-     - FAIL: ``LANE_SPEF`` does not exist
-   * - clock report on ``tests/cases/clock_report_fault.sdc``
-     - as the clock report
-     - FAIL: insertion 13,769 ps, 5 ns above the run without the fault.
-       The latest sink stays at the top, because the top's unbuffered
-       clock net outweighs the slowed lane, so the test's last condition
-       is not yet met on these databases
-
-What these checks do not cover:
-
-- The stitcher cannot join two top nets that meet inside a lane (a
-  feed-through), and stops on one. The design has none.
-- Flat timing judges setup and hold only. Recovery, removal, pulse width,
-  slew and capacitance are left to the sign-off at each level.
-- OpenSTA warns that ``clk`` and ``ring_clk`` have no common period while
-  it times the flat design. The scripts do not judge that warning yet.
-- Hold buffers are found by their name. A buffer that hold repair did not
-  name ``hold<N>``, or one renamed by a later step, is not counted.
-- The top region has no outline in the database. Its span is taken from
-  its register files, which puts the channels beside it at 12.5 and 11.9
-  um, against 8.2 um if the region is taken as the floorplan's 112.32 um.

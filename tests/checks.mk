@@ -14,6 +14,7 @@ FLAT_TOP_NETLIST ?= build/flow/waxwing_cmp/6_final.v
 FLAT_TOP_SPEF ?= build/flow/waxwing_cmp/6_final.spef
 FLAT_TOP_SDC ?=
 FLAT_LANE_SDC ?=
+FLAT_LANE_VIEWS ?= build/flow/cmp_lane/views
 PARTITION_LANE_DB ?= build/flow/cmp_lane/6_final.odb
 PARTITION_TOP_DB ?= build/flow/waxwing_cmp/6_final.odb
 PARTITION_EDITS ?=
@@ -25,6 +26,7 @@ FLAT_COPIES := u_lane0 u_lane1 u_lane2 u_lane3
 flat_env = FLOW_HOME=$(FLOW_HOME) MODE=$(1) CORNER=$(2) \
 	LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$(FLAT_LANE_SPEF) \
 	TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SPEF=$(FLAT_SPEF) \
+	LANE_VIEWS=$(FLAT_LANE_VIEWS) \
 	TOP_SDC=$(or $(FLAT_TOP_SDC),constraints/waxwing_cmp_$(1).sdc) \
 	LANE_SDC=$(or $(FLAT_LANE_SDC),constraints/cmp_lane_$(1).sdc)
 
@@ -103,6 +105,8 @@ test-flat-spef:
 	  { echo "the stitcher did not name the missing port net"; exit 1; }
 	@echo "the stitcher joined tests/cases/flat_spef_block.spef and failed on flat_spef_block_missing.spef"
 
+# The pin faults run on a copy of the SS view of the lane that lacks the
+# limit of one pin, which tests/cases/flat_pin_fault.sdc names.
 test-flat-timing: $(FLAT_SPEF)
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/absent.spef
@@ -122,7 +126,31 @@ test-flat-timing: $(FLAT_SPEF)
 	@for check in setup hold; do \
 	  tail -n 1 $(CHECKS_DIR)/flat_timing_fault.log | grep -q "^FAIL.*$$check WNS -[0-9]" || \
 	  { echo "flat timing did not report the planted $$check failure"; exit 1; }; done
-	@echo "flat timing failed without a SPEF, on an unstitched SPEF and on tests/cases/flat_timing_fault.sdc"
+	@if $(call flat_env,func,ss) LANE_VIEWS=$(CHECKS_DIR)/absent $(STA_CHECK) tests/flat_timing.tcl \
+	  > $(CHECKS_DIR)/flat_timing_no_view.log 2>&1; then \
+	  echo "flat timing passed without the lane's view"; exit 1; fi
+	@tail -n 1 $(CHECKS_DIR)/flat_timing_no_view.log | grep -q '^FAIL LANE_VIEWS: .* does not exist' || \
+	  { echo "flat timing did not report the missing view"; exit 1; }
+	@unlimited=$$(sed -n 's/^# no limit: //p' tests/cases/flat_pin_fault.sdc); \
+	  mkdir -p $(CHECKS_DIR)/views_fault; \
+	  awk -v pin="$$unlimited" '$$0 ~ "pin\\(\"?" pin "\"?\\)" {inside = 1; depth = 0} \
+	    inside {depth += gsub(/{/, "{"); depth -= gsub(/}/, "}"); if ($$1 == "max_transition") next; if (depth == 0) inside = 0} \
+	    {print}' $(FLAT_LANE_VIEWS)/cmp_lane_ss.lib > $(CHECKS_DIR)/views_fault/cmp_lane_ss.lib; \
+	  [ $$(grep -c max_transition $(CHECKS_DIR)/views_fault/cmp_lane_ss.lib) -lt $$(grep -c max_transition $(FLAT_LANE_VIEWS)/cmp_lane_ss.lib) ] || \
+	  { echo "no max_transition of $$unlimited was removed from the view copy"; exit 1; }
+	@if $(call flat_env,func,ss) TOP_SDC=tests/cases/flat_pin_fault.sdc LANE_VIEWS=$(CHECKS_DIR)/views_fault \
+	  $(STA_CHECK) tests/flat_timing.tcl > $(CHECKS_DIR)/flat_pin_fault.log 2>&1; then \
+	  echo "flat timing passed with a planted slow lane input"; exit 1; fi
+	@slow=$$(sed -n 's/^# slow: //p' tests/cases/flat_pin_fault.sdc); \
+	  tail -n 1 $(CHECKS_DIR)/flat_pin_fault.log | grep -qF "slew over max_transition at" || \
+	  { echo "flat timing did not fail on the slew at the lane inputs"; exit 1; }; \
+	  tail -n 1 $(CHECKS_DIR)/flat_pin_fault.log | grep -qF "(worst $$slow " || \
+	  { echo "flat timing did not name $$slow as the worst slew"; exit 1; }
+	@unlimited=$$(sed -n 's/^# no limit: //p' tests/cases/flat_pin_fault.sdc); \
+	  tail -n 1 $(CHECKS_DIR)/flat_pin_fault.log | grep -qF "(first: u_lane0/$$unlimited has no max_transition)" || \
+	  { echo "flat timing did not name u_lane0/$$unlimited, which has no limit"; exit 1; }
+	@echo "flat timing failed without a SPEF, on an unstitched SPEF, on tests/cases/flat_timing_fault.sdc," \
+	  "without the lane's view, and on tests/cases/flat_pin_fault.sdc"
 
 test-clock-report: $(FLAT_SPEF)
 	@mkdir -p $(CHECKS_DIR)
@@ -134,6 +162,14 @@ test-clock-report: $(FLAT_SPEF)
 	  { echo "clock report missed $$fault"; exit 1; }; done
 	@grep -q '^latest sink u_lane2/' $(CHECKS_DIR)/clock_report_fault.log || \
 	  { echo "clock report did not find the slowed lane 2 latest"; exit 1; }
+	@grep -q '^tap spread .* to u_lane3 at ' $(CHECKS_DIR)/clock_report_fault.log || \
+	  { echo "clock report did not find the slowed tap of lane 3"; exit 1; }
+	@awk '$$1 ~ /^u_lane[0-3]$$/ && NF == 6 && $$5 > spread {spread = $$5; lane = $$1} END {exit lane != "u_lane2"}' \
+	  $(CHECKS_DIR)/clock_report_fault.log || \
+	  { echo "clock report did not give lane 2 the largest spread"; exit 1; }
+	@awk 'NF == 5 && $$3 ~ /^(earliest|latest)$$/ {rows++; if ($$3 == "latest" && $$4 > last) {last = $$4; level = $$1}} \
+	  END {exit rows != 10 || level != "u_lane2"}' $(CHECKS_DIR)/clock_report_fault.log || \
+	  { echo "clock report did not list the flops of every level with the latest in lane 2"; exit 1; }
 	@echo "clock report failed on tests/cases/clock_report_fault.sdc"
 
 test-partition-checks:

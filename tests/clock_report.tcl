@@ -20,8 +20,14 @@ if {[catch {
   # OpenSTA counts only an SRAM's read clock as a register clock, so the
   # SRAMs' clock pins are added one by one.
   set sinks {}
+  set registers {}
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    dict set sinks [get_full_name $pin] [arrival $pin]
+    set name [get_full_name $pin]
+    set time [arrival $pin]
+    dict set sinks $name $time
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni {fakeram7_128x64 fakeregfile_128x64}} {
+      dict set registers $name $time
+    }
   }
   set rams {}
   set lane_rams 0
@@ -63,7 +69,27 @@ if {[catch {
     if {![llength $inside]} {
       error "clk reaches no sink inside $lane"
     }
-    lappend taps [list $lane $tap [tcl::mathfunc::min {*}$inside] [tcl::mathfunc::max {*}$inside] [llength $inside]]
+    set first [tcl::mathfunc::min {*}$inside]
+    set last [tcl::mathfunc::max {*}$inside]
+    lappend taps [list $lane $tap $first $last [expr {$last - $first}] [llength $inside]]
+  }
+  set taps_by_time [lsort -real -index 1 $taps]
+  set tap_spread [expr {[lindex $taps_by_time end 1] - [lindex $taps_by_time 0 1]}]
+
+  # FLOPS BY LEVEL
+  # Flop clock pins only, SRAMs left out, at the top and in each lane.
+  set levels {}
+  foreach level [list top {*}$::lanes] {
+    if {$level eq "top"} {
+      set inside [dict filter $registers script {name time} {expr {![string match u_lane*/* $name]}}]
+    } else {
+      set inside [dict filter $registers key $level/*]
+    }
+    if {![dict size $inside]} {
+      error "clk reaches no flop at level $level"
+    }
+    set order [lsort -real -stride 2 -index 1 $inside]
+    lappend levels [list $level [dict size $inside] {*}[lrange $order 0 1] {*}[lrange $order end-1 end]]
   }
 
   set earliest ""
@@ -87,9 +113,18 @@ if {[catch {
 # REPORT
 puts "clk at $corner, [dict size $sinks] sinks, arrivals in ps"
 puts ""
-puts [format "%-8s %8s %12s %12s %8s" lane tap "first sink" "last sink" sinks]
+puts [format "%-8s %8s %12s %12s %8s %8s" lane tap "first sink" "last sink" spread sinks]
 foreach row $taps {
-  puts [format "%-8s %8.1f %12.1f %12.1f %8d" {*}$row]
+  puts [format "%-8s %8.1f %12.1f %12.1f %8.1f %8d" {*}$row]
+}
+puts [format "tap spread %.1f, from %s at %.1f to %s at %.1f" $tap_spread \
+  {*}[lrange [lindex $taps_by_time 0] 0 1] {*}[lrange [lindex $taps_by_time end] 0 1]]
+puts ""
+puts [format "%-8s %6s %-8s %8s  %s" level flops flop arrival pin]
+foreach row $levels {
+  lassign $row level count first_flop first_time last_flop last_time
+  puts [format "%-8s %6d %-8s %8.1f  %s" $level $count earliest $first_time $first_flop]
+  puts [format "%-8s %6d %-8s %8.1f  %s" $level $count latest $last_time $last_flop]
 }
 puts ""
 puts [format "%-56s %8s" "SRAM clock pin" arrival]

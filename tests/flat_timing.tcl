@@ -1,8 +1,14 @@
 source tests/flat_design.tcl
+source tests/lane_pins.tcl
 
 if {[catch {
   set mode $::env(MODE)
   set corner $::env(CORNER)
+  set view [input_file LANE_VIEWS]/cmp_lane_$corner.lib
+  if {![file readable $view]} {
+    error "LANE_VIEWS: $view does not exist"
+  }
+  set limits [read_lane_limits $view]
   read_flat_design $corner
 
   set rows {}
@@ -36,6 +42,35 @@ puts [format "%-6s %-6s %-6s %10s %12s %6s %-6s %s" check mode corner "WNS (ps)"
 foreach row $rows {
   puts [format "%-6s %-6s %-6s %10s %12s %6s %-6s %s" {*}$row]
 }
+
+# LANE PINS
+if {[catch {
+  lassign [check_lane_pins $limits $::env(TOP_SPEF)] slews loads unlimited
+} message]} {
+  lappend failures "lane pins not checked: $message"
+} else {
+  puts ""
+  puts "lane pins against $view"
+  set failed [report_lane_pins slew $slews {"lane input pin" "slew (ps)" "worst load" limit result} \
+    "%-32s %10s  %-48s %6s %s" "%-32s %10.1f  %-48s %6.1f %s" ps max_transition]
+  if {$failed ne ""} {
+    lappend failures $failed
+  }
+  set failed [report_lane_pins "top load" $loads {"lane output pin" "load (fF)" "wire (fF)" "pins (fF)" limit result} \
+    "%-32s %10s %10s %10s %6s %s" "%-32s %10.2f %10.2f %10.2f %6.1f %s" fF max_capacitance]
+  if {$failed ne ""} {
+    lappend failures $failed
+  }
+  if {[llength $unlimited]} {
+    puts ""
+    puts "[llength $unlimited] lane pins without a limit in the view"
+    foreach line [lrange $unlimited 0 9] {
+      puts $line
+    }
+    lappend failures "[llength $unlimited] lane pins without a limit in the view (first: [lindex $unlimited 0])"
+  }
+}
+
 if {[llength $failures]} {
   puts "FAIL [join $failures {; }]"
   exit 1
