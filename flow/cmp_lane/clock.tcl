@@ -2,6 +2,7 @@ source flow/cmp_lane/setup.tcl
 source flow/cmp_lane/corners.tcl
 open_stage 4_place
 set_dont_use $dont_use
+limit_clock_slew
 
 # CLOCK WIRES
 # The tree is estimated on M5, where it is routed, rather than on the
@@ -31,8 +32,14 @@ foreach inst [$block getInsts] {
 # TREE
 # With the fast corner loaded the tree builder finds no layout for its
 # dummy load cell (CTS-0118), so leaves are balanced without dummy loads.
+# Its wire segments are sized to the clock slew limit rather than to the
+# Liberty's 320 ps. Levels are balanced across the clock gates, because a
+# gated subtree added two levels below its gate, and the active tables
+# behind them launched 41 ps after the requantizer captured (signoff-2,
+# the worst setup path).
+configure_cts_characterization -max_slew $clock_slew_limit
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 
 foreach {name flops} $ram_clocks {
   set ram [$block findInst $name]
@@ -54,10 +61,55 @@ foreach {name flops} $ram_clocks {
   puts "clock of $name joins the leaf of [$nearest getName]"
 }
 
+# LEAF BUFFERS
+# In the gated subtrees the tree builder leaves some leaf buffers at the
+# branch points of its H-tree, up to 45 um from the few registers that
+# they drive. In run eco-3 80 leaves stood over 10 um from their sinks,
+# and the longest such wire gave 94 ps of clock slew at TT. Each leaf is
+# moved to the centre of its sinks here, and legalization follows below.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_buffers} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set leaf [llength $sinks]
+  foreach iterm $sinks {
+    if {[[[$iterm getInst] getMaster] getName] in $clock_buffers} {
+      set leaf 0
+    }
+  }
+  if {!$leaf} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $sinks]}]
+  set centre_y [expr {$sum_y / [llength $sinks]}]
+  lassign [$output getAvgXY] found x y
+  if {abs($x - $centre_x) + abs($y - $centre_y) > $leaf_distance * $dbu} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+    incr moved
+  }
+}
+puts "clock leaf buffers moved to the centre of their sinks: $moved"
+
 # PROPAGATED CLOCKS
 # Port budgets now count from the built tree's mean arrival.
 set ::clock_tree_built 1
 read_constraints
+limit_clock_slew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -77,6 +129,7 @@ set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin 10
 set sdc_files {constraints/cmp_lane_func.sdc}
 read_constraints
+limit_clock_slew
 set_propagated_clock [all_clocks]
 
 # LEGALIZATION

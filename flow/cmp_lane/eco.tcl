@@ -3,6 +3,7 @@ source flow/cmp_lane/corners.tcl
 source flow/eco_route.tcl
 set ::clock_tree_built 1
 open_stage 7_route
+limit_clock_slew
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 foreach corner $corners {
@@ -48,9 +49,69 @@ set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.1
 remove_fillers
 global_route -start_incremental
-if {[catch {repair_timing -setup} message]} {
+
+# SRAM CLOCK LEAVES
+# The clock stage joins each SRAM's clock pin to the leaf of its nearest
+# flop. In run route-5 one such leaf ran from four requantizer flops round
+# an SRAM to u_store.rd_data[127], whose clock slew read 62.2 ps at TT
+# against 60. An SRAM on a leaf with a clock pin over the limit at TT gets
+# a buffer of its own beside its clock pin, fed from the leaf buffer's
+# input, so it keeps about the leaf's latency and the leaf only its flops.
+proc worst_slew {pin corner} {
+  sta::redirect_string_begin
+  report_slews -scenes $corner -digits 2 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+    error "no slew read at [get_full_name $pin] at $corner: $text"
+  }
+  return [expr {max($rise, $fall)}]
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set ram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_pin [$inst findITerm clk]
+  set leaf [$clock_pin getNet]
+  set worst 0.0
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set worst [expr {max($worst, [worst_slew [sta::find_pin $name] tt])}]
+  }
+  if {$worst <= $clock_slew_limit} continue
+  if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+    error "the clock leaf of [$inst getName] has no buffer to feed a new one from"
+  }
+  set parent [[$driver findITerm A] getNet]
+  set net [odb::dbNet_create $block [$leaf getName]_ram]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $ram_buffer [$driver getName]_ram]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $clock_pin disconnect
+  $clock_pin connect $net
+  set box [$inst getBBox]
+  lassign [$clock_pin getAvgXY] found x y
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set x [expr {[$box xMin] - $ram_halo * $dbu - [$ram_buffer getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $ram_halo * $dbu}]
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "eco: %s had %.1f ps of clock slew at TT on its leaf, now on %s" [$inst getName] $worst [$buffer getName]]
+}
+# Slew is repaired with the top's 10% margin, because extraction read one
+# clock gate's enable 7.6 ps over the limit where the flow had it under
+# (signoff-2).
+repair_design -slew_margin 10
+if {[catch {repair_timing -setup -setup_margin 3} message]} {
   puts "eco: setup repair stopped ($message), repeated without rebuffering"
-  repair_timing -setup -skip_buffering
+  repair_timing -setup -setup_margin 3 -skip_buffering
 }
 repair_timing -hold -hold_margin 5
 foreach inst [$block getInsts] {

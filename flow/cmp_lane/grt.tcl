@@ -32,7 +32,11 @@ global_route -congestion_report_file $congestion -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_corners 6_grt_before_repair
 repair_design
-repair_timing -setup
+# Setup is repaired with a margin, because detailed routing and extraction
+# took it from -7.6 to -9.2 ps before (runs grt-1 and eco-3), and the
+# ECO's repair can only size cells where the resizer cannot follow the
+# routes (RSZ-0074).
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

@@ -11,9 +11,12 @@ set sdc_files {constraints/cmp_lane_func.sdc}
 
 # FLOORPLAN
 # Die and core as derived in the floorplan notes, on a 0.432 um grid in x
-# (sites and M5 tracks) and a 2.16 um grid in y (rows and M4 tracks).
-set die_area {0 0 136.944 138.24}
-set core_area {0.864 1.08 136.08 137.16}
+# (sites and M5 tracks) and a 2.16 um grid in y (rows and M4 tracks). The
+# core is one grid step wider than 52% of the placed cells asked for,
+# because the tree, hold repair and the ECO left the routed lane at 52.03%
+# (run eco-3).
+set die_area {0 0 137.376 138.24}
+set core_area {0.864 1.08 136.512 137.16}
 set utilization_target 52
 set top_layer M5
 
@@ -41,3 +44,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQNx1* *_
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
+# The specification's clock slew limit binds at TT. The tree is built and
+# repaired to it at SS, which also covers TT and FF.
+set clock_slew_limit 60.0      ;# ps
+set leaf_distance 10.0         ;# um, leaf buffer to the centre of its sinks

@@ -6,6 +6,19 @@ if {![info exists ::env(CORNER)] || $::env(CORNER) ni {ss tt ff}} {
 }
 set corner $::env(CORNER)
 set corners [list $corner]
+
+# PIN SLEW AND LOAD
+# The views are timed with a fixed slew at every input pin, which is also
+# the most that the top may deliver there, and they carry the 5 fF load
+# of the lane's own sign-off as the most that the top may put on an
+# output pin. The BUFx4 driver of that sign-off gives 15 to 26 ps at the
+# data pins at SS (run eco-3), so the views session checks that the port
+# paths still meet setup at SS and hold at FF with these slews. The clock
+# pins are driven by the top's tap buffers beside them.
+set lane_pin_slew {ss 40.0 tt 32.0 ff 28.0}        ;# ps
+set lane_clock_pin_slew {ss 30.0 tt 24.0 ff 21.0}  ;# ps, clk and ring_clk
+set lane_pin_load 5.0                              ;# fF
+
 foreach input [list [stage_file 6_final] $block_dir/6_final.spef $block_dir/6_final.v] {
   if {![file exists $input]} {
     error "missing $input, run the lane's final stage first"
@@ -16,7 +29,7 @@ foreach input [list [stage_file 6_final] $block_dir/6_final.spef $block_dir/6_fi
 # The views are timed from a copy of the function SDC without its
 # set_driving_cell, because write_timing_model counts the port's driving
 # cell into every arc (about 25 ps), which the top would then see twice.
-# Removing the line leaves every input ideal, the clocks included.
+# The inputs get the stated slews instead.
 set view_sdc $block_dir/views_func.sdc
 set kept {}
 set removed 0
@@ -30,8 +43,12 @@ foreach line [split [read_text constraints/cmp_lane_func.sdc] \n] {
 if {!$removed} {
   error "constraints/cmp_lane_func.sdc has no set_driving_cell line to remove"
 }
+set clock_ports {clk ring_clk}
+lappend kept "" "# Input slews of the views" \
+  "set_input_transition [dict get $lane_pin_slew $corner] \[all_inputs\]" \
+  "set_input_transition [dict get $lane_clock_pin_slew $corner] \[get_ports {$clock_ports}\]"
 set channel [open $view_sdc w]
-puts -nonewline $channel [join $kept \n]
+puts $channel [join $kept \n]
 close $channel
 set sdc_files [list $view_sdc]
 
@@ -42,10 +59,63 @@ open_stage 6_final
 set_propagated_clock [all_clocks]
 read_spef $block_dir/6_final.spef
 
+# PORT PATHS AT THE STATED SLEWS
+# Setup is judged at SS and hold at FF, as in the lane's own sign-off.
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend data_inputs $port
+  }
+}
+foreach {judged check} {ss max ff min} {
+  if {$corner ne $judged} continue
+  set path [lindex [find_timing_paths -from $data_inputs -path_delay $check -group_path_count 1] 0]
+  if {$path eq ""} {
+    error "no $check path from the lane's inputs at $corner"
+  }
+  set slack [get_property $path slack]
+  puts [format "port paths at %s, %s: worst slack %.1f ps from %s to %s" $corner $check $slack \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  if {$slack < 0} {
+    error [format "the lane's port paths miss %s by %.1f ps at %s with the stated input slews" $check $slack $corner]
+  }
+}
+
 # TIMING VIEW
 file mkdir $block_dir/views
 set library $block_dir/views/cmp_lane_$corner.lib
 write_timing_model -library_name cmp_lane_$corner $library
+
+# PIN LIMITS
+# The model carries no slew or load limit on the lane's pins, so the top
+# would leave long nets into the lanes slow. Each signal pin gets its
+# limit after its direction line. The supply pins get none.
+set limited {input 0 output 0}
+set lines {}
+set pin ""
+foreach line [split [read_text $library] \n] {
+  lappend lines $line
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
+  if {$pin eq "" || $pin in {VDD VSS}} continue
+  if {[regexp {^(\s*)direction\s*:\s*(input|output)\s*;} $line -> indent direction]} {
+    if {$direction eq "input"} {
+      set slews [expr {$pin in $clock_ports ? $lane_clock_pin_slew : $lane_pin_slew}]
+      lappend lines "${indent}max_transition : [dict get $slews $corner];"
+    } else {
+      lappend lines "${indent}max_capacitance : $lane_pin_load;"
+    }
+    dict incr limited $direction
+    set pin ""
+  }
+}
+set ports [llength [get_ports *]]
+if {[dict get $limited input] + [dict get $limited output] + 2 != $ports} {
+  error "$library: limits on [dict get $limited input] inputs and [dict get $limited output] outputs, the lane has $ports ports with its supplies"
+}
+set channel [open $library w]
+puts -nonewline $channel [join $lines \n]
+close $channel
+puts "pin limits at $corner: max_transition on [dict get $limited input] inputs, max_capacitance on [dict get $limited output] outputs"
 
 # CLOCK TO OUTPUT
 # The arcs must carry the lane's clock insertion, which was 240 to 370 ps
