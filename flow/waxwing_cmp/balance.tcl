@@ -34,79 +34,89 @@ if {$step eq "" || $step <= 0} {
 # TAPS
 # The routed trunk differs from the estimates that the clock stage
 # balanced, so every tap earlier than the latest is padded on its input.
-set pads {}
+# A pad's effect is read again from the routed and extracted result,
+# because one pad on each outer tap added 3.8 ps to lane 0 and 20.5 ps to
+# lane 3 in run balance-top-2, where a pad had measured 24.2 ps, and the
+# taps stayed 20 ps apart. Rounds go on until every tap is within half a
+# pad of the latest.
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
-set latest 0.0
-foreach lane $lanes {
-  set latest [expr {max($latest, [clock_arrival $lane/clk ss max])}]
-}
-set tap_mean 0.0
-foreach lane $lanes {
-  set arrival [clock_arrival $lane/clk ss max]
-  set count [expr {round(($latest - $arrival) / $step)}]
-  if {$count > 0} {
-    lappend pads [$block findInst clk_tap_$lane] $count
-  }
-  set tap_mean [expr {$tap_mean + ($arrival + $count * $step) / 4.0}]
-  puts [format "%s: tap at %.1f ps, latest tap %.1f ps, %d pads" $lane $arrival $latest $count]
-}
-
-# REGISTER AND SRAM TREES
-# Each is padded at its root to the taps' new mean plus the lane's mean
-# insertion, the register files earlier by their advance.
-lassign [lane_insertion clk ss] first last
-set target [expr {$tap_mean + ($first + $last) / 2}]
-set flops {}
-set ram_pins {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  set master [get_property $cell ref_name]
-  if {$master eq "fakeregfile_128x64"} {
-    lappend ram_pins $pin
-  } elseif {$master ni $macros} {
-    lappend flops [sta::sta_to_db_inst $cell]
-  }
-}
-set roots [list clk_rams_root $ram_pins [expr {$target - $ram_clock_advance}]]
-foreach {group root} {centre clk_registers_root west clk_channel_west_root east clk_channel_east_root} {
-  set pins {}
-  foreach flop [dict get [register_groups $flops] $group] {
-    lappend pins [sta::find_pin [$flop getName]/CLK]
-  }
-  if {[llength $pins]} {
-    lappend roots $root $pins $target
-  }
-}
-foreach {root pins goal} $roots {
-  set mean [mean_arrival $pins]
-  set count [expr {max(0, round(($goal - $mean) / $step))}]
-  if {$count > 0} {
-    lappend pads [$block findInst $root] $count
-  }
-  puts [format "%s: mean %.1f ps, target %.1f ps, %d pads" $root $mean $goal $count]
-}
-
-# REROUTE
-# The pads go in once the incremental route has started, or their new nets
-# are never routed (one stayed open in a trial).
 set padded 0
-if {[llength $pads]} {
+set rounds 0
+set spef $block_dir/7_route.spef
+while {1} {
+  set latest 0.0
+  foreach lane $lanes {
+    set latest [expr {max($latest, [clock_arrival $lane/clk ss max])}]
+  }
+  set pads {}
+  set tap_mean 0.0
+  foreach lane $lanes {
+    set arrival [clock_arrival $lane/clk ss max]
+    set count [expr {round(($latest - $arrival) / $step)}]
+    if {$count > 0} {
+      lappend pads [$block findInst clk_tap_$lane] $count
+    }
+    set tap_mean [expr {$tap_mean + ($arrival + $count * $step) / 4.0}]
+    puts [format "round %d, %s: tap at %.1f ps, latest tap %.1f ps, %d pads" $rounds $lane $arrival $latest $count]
+  }
+
+  # REGISTER AND SRAM TREES
+  # Each is padded at its root to the taps' new mean plus the lane's mean
+  # insertion, the register files earlier by their advance.
+  lassign [lane_insertion clk ss] first last
+  set target [expr {$tap_mean + ($first + $last) / 2}]
+  set flops {}
+  set ram_pins {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {$master eq "fakeregfile_128x64"} {
+      lappend ram_pins $pin
+    } elseif {$master ni $macros} {
+      lappend flops [sta::sta_to_db_inst $cell]
+    }
+  }
+  set roots [list clk_rams_root $ram_pins [expr {$target - $ram_clock_advance}]]
+  foreach {group root} {centre clk_registers_root west clk_channel_west_root east clk_channel_east_root} {
+    set pins {}
+    foreach flop [dict get [register_groups $flops] $group] {
+      lappend pins [sta::find_pin [$flop getName]/CLK]
+    }
+    if {[llength $pins]} {
+      lappend roots $root $pins $target
+    }
+  }
+  foreach {root pins goal} $roots {
+    set mean [mean_arrival $pins]
+    set count [expr {max(0, round(($goal - $mean) / $step))}]
+    if {$count > 0} {
+      lappend pads [$block findInst $root] $count
+    }
+    puts [format "round %d, %s: mean %.1f ps, target %.1f ps, %d pads" $rounds $root $mean $goal $count]
+  }
+  if {![llength $pads] || $rounds == $balance_rounds} break
+
+  # REROUTE
+  # The pads go in once the incremental route has started, or their new
+  # nets are never routed (one stayed open in a trial).
   set before [snapshot]
   remove_fillers
-  global_route -start_incremental
+  global_route -start_incremental -critical_nets_percentage 0
   foreach {inst count} $pads {
     pad_input $inst $count 0
     incr padded $count
   }
   legalize_and_reroute $before 7_balance
-  save_stage 7_balance
   extract_stage 7_balance
-} else {
-  save_stage 7_balance
-  file copy -force $block_dir/7_route.spef $block_dir/7_balance.spef
+  set spef $block_dir/7_balance.spef
+  incr rounds
+}
+save_stage 7_balance
+if {$spef ne "$block_dir/7_balance.spef"} {
+  file copy -force $spef $block_dir/7_balance.spef
   file copy -force $block_dir/7_route.drc.rpt $block_dir/7_balance.drc.rpt
 }
-puts "7_balance: $padded pads"
+puts "7_balance: $padded pads in $rounds rounds"
 
 report_stage_timing 7_balance
 report_corners 7_balance

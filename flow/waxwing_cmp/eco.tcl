@@ -17,14 +17,16 @@ set setup [sta::worst_slack_scene [sta::find_scene ss] max]
 set hold [sta::worst_slack_scene [sta::find_scene ff] min]
 set markers [regexp -all -line {^violation type} [read_text $block_dir/7_balance.drc.rpt]]
 set slews [sta::max_slew_violation_count]
-if {$setup >= 0 && $hold >= 0 && !$markers && !$slews} {
-  puts "eco: setup, hold and slew met and no routing violations, nothing to repair"
+set loads [sta::max_capacitance_violation_count]
+if {$setup >= 0 && $hold >= 0 && !$markers && !$slews && !$loads} {
+  puts "eco: setup, hold, slew and load met and no routing violations, nothing to repair"
   save_stage 8_eco
   file copy -force $block_dir/7_balance.spef $block_dir/8_eco.spef
   file copy -force $block_dir/7_balance.drc.rpt $block_dir/8_eco.drc.rpt
   report_stage_timing 8_eco
   report_corners 8_eco
   report_clock_insertion 8_eco
+  report_reset_paths 8_eco
   exit
 }
 
@@ -38,7 +40,7 @@ if {$setup >= 0 && $hold >= 0 && !$markers && !$slews} {
 # endpoint 0.07 ps short of setup.
 set before [snapshot]
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -critical_nets_percentage 0
 repair_design -slew_margin 10
 # The resizer can stop on a net whose global routes it cannot follow
 # (RSZ-0074, seen on the lane). Setup repair then goes on without
@@ -65,5 +67,6 @@ extract_stage 8_eco
 report_stage_timing 8_eco
 report_corners 8_eco
 report_clock_insertion 8_eco
+report_reset_paths 8_eco
 set markers [regexp -all -line {^violation type} [read_text $block_dir/8_eco.drc.rpt]]
 puts "8_eco: $markers routing violations, see $block_dir/8_eco.drc.rpt"

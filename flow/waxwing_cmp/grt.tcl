@@ -16,16 +16,20 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # GLOBAL ROUTE
 # Congestion is allowed here so that the database and the map are kept
 # for diagnosis. The stage fails afterwards if any overflow is left.
+# No net is routed as timing-critical. With the default share of critical
+# nets the router took the west trunk from M6 into 280 um of M7 jogs over
+# lane 1 in a trial, lane 0's tap came 150 ps late and hold repair put in
+# 1,778 buffers.
 set congestion $block_dir/6_grt.congestion.rpt
 file delete $congestion
-global_route -congestion_report_file $congestion -allow_congestion -verbose
+global_route -congestion_report_file $congestion -allow_congestion -verbose -critical_nets_percentage 0
 
 # TIMING REPAIR
 # Wire delays from the global routes exceed the placement estimates, so
 # setup and hold are repaired again, and the moved nets rerouted.
 estimate_parasitics -global_routing
 report_corners 6_grt_before_repair
-global_route -start_incremental
+global_route -start_incremental -critical_nets_percentage 0
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 10

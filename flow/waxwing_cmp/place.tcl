@@ -47,26 +47,7 @@ report_stage_timing 4_place
 check_top_constraints
 
 # RESET FAN-OUT
-# The lane's reset budgets assume the register behind each lane's reset
-# pins stands next to that lane's east edge.
-set report $block_dir/4_place.reset.txt
-set stream [open $report w]
-foreach lane [get_cells -filter "ref_name == cmp_lane"] {
-  set name [get_full_name $lane]
-  foreach pin {rst_n rst_early_n} {
-    set iterm [[ord::get_db_block] findITerm $name/$pin]
-    set box [$iterm getBBox]
-    lassign [net_source [$iterm getNet]] kind driver
-    if {$kind ne "inst"} {
-      error "$name/$pin is driven by no register"
-    }
-    lassign [$driver getLocation] x y
-    set distance [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)) / double($dbu)}]
-    puts $stream [format "%-18s %-30s %8.1f um" $name/$pin [$driver getName] $distance]
-  }
-}
-close $stream
-puts [read_text $report]
+report_reset_paths 4_place
 
 # TOP REGION
 # Utilization between lanes 1 and 2, channels included, counted as the

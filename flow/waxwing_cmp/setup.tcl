@@ -49,10 +49,14 @@ set scan_chains {16 clk}
 # signoff-top-2 flagged the 1.6 um pads). Long M8 straps need 1.0 um
 # spacing. The denser M5 and M6 straps and the band of M8 pairs across the
 # lanes' middle bring the static drop estimate from 4.7% to 1.7% (grid
-# trials in the power grid record).
-set m5_pitch 2.88
+# trials in the power grid record). Sign-off then read 2.48% in the top
+# region (signoff-top-4), where the sixteen register files draw 8.9 mW
+# each. There 1.7 points fell between the mesh and the M5 via stacks and
+# 0.8 along one 1.5 um rail from the only stack in a register file pair's
+# channel to the FIFO clock buffer, so M5 and M7 have half the pitch.
+set m5_pitch 1.44
 set m6_pitch 4.32
-set m7_pitch 10.8
+set m7_pitch 5.4
 set m8_width 0.608
 set m8_spacing 1.0
 set m8_pitch 10.8
@@ -115,9 +119,15 @@ set clock_pad_buffer BUFx2_ASAP7_75t_L
 # registers at SS, because their inputs need 50 ps of hold, which repair
 # would otherwise meet with several buffers on each of 2,300 pins. Their
 # branch is mostly pads, which speed up more than the register tree at FF,
-# and 30 ps at SS left them 8 ps after the registers at FF. More than
-# about 70 ps would break the flat skew limit.
-set ram_clock_advance 60.0     ;# ps
+# and 30 ps at SS left them 8 ps after the registers at FF. At 60 ps the
+# flat skew was 115.8 ps (run eco-top-3): the lanes' latest SRAM clock
+# pins stand about 90 ps after the top's mean arrival, so the advance is
+# the part of the 100 ps that they leave (skew budget in the floorplan
+# notes).
+set ram_clock_advance 45.0     ;# ps
+# Routed rounds of tap and root padding at most, each with its own
+# detailed route and extraction.
+set balance_rounds 2
 set insertion_limit 595.0       ;# ps, flat over both levels
 
 # SLOW AND FAST CORNERS
@@ -239,6 +249,46 @@ proc report_clock_insertion {stage} {
   }
   set stream [open $report w]
   puts $stream [join $lines \n]
+  close $stream
+  puts [read_text $report]
+}
+
+# RESET PATHS
+# Distance from each lane's reset registers to its reset pins, and the
+# arrival at those pins against the lane's 200 ps budget, counted from
+# the mean clock arrival at the lane's registers (tap plus the view's
+# mean insertion) at SS, or from the ideal clock before the tree.
+proc report_reset_paths {stage} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  lassign [lane_insertion clk ss] first last
+  set report $::block_dir/$stage.reset.txt
+  set stream [open $report w]
+  puts $stream [format "%-20s %-34s %9s %9s %9s %7s" pin register distance arrival budget slack]
+  set lanes {}
+  foreach cell [get_cells -filter "ref_name == cmp_lane"] {
+    lappend lanes [get_full_name $cell]
+  }
+  foreach lane [lsort $lanes] {
+    set mean 0.0
+    if {$built} {
+      set mean [expr {[clock_arrival $lane/clk ss max] + ($first + $last) / 2.0}]
+    }
+    foreach pin {rst_n rst_early_n} {
+      set iterm [[ord::get_db_block] findITerm $lane/$pin]
+      set box [$iterm getBBox]
+      lassign [net_source [$iterm getNet]] kind driver
+      if {$kind ne "inst"} {
+        error "$lane/$pin is driven by no register"
+      }
+      lassign [$driver getLocation] x y
+      set distance [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)) / double($dbu)}]
+      set pin_object [get_pins $lane/$pin]
+      set arrival [expr {max([get_property $pin_object arrival_max_rise], [get_property $pin_object arrival_max_fall]) - $mean}]
+      puts $stream [format "%-20s %-34s %6.1f um %6.1f ps %6.1f ps %6.1f" $lane/$pin [$driver getName] \
+        $distance $arrival 200.0 [expr {200.0 - $arrival}]]
+    }
+  }
   close $stream
   puts [read_text $report]
 }
