@@ -41,11 +41,21 @@ over the core, as the placement check counts it.
 The plan's estimate was 9,800 um2 (94 x 104 um) from 26,000 cells. The RTL
 synthesized to twice that, so the lane is about twice the plan's size. We
 keep the lane close to square, because four lanes and the top region then
-still make a strip of about 5:1 (see below). The core is 135.216 x 136.08
-um (18,400 um2), on a 0.432 um grid in x (sites and M5 tracks) and a 2.16
-um grid in y (rows and M4 tracks), with margins of 0.864 um at the sides and
-1.08 um at the top and bottom for the supply ring. The die is 136.944 x
-138.24 um.
+still make a strip of about 5:1 (see below). The core is on a 0.432 um grid
+in x (sites and M5 tracks) and a 2.16 um grid in y (rows and M4 tracks),
+with margins of 0.864 um at the sides and 1.08 um at the top and bottom for
+the supply ring.
+
+The first outline had a core of 135.216 x 136.08 um (18,400 um2). After the
+clock tree, hold repair and the ECO the routed lane counted 52.03% (run
+eco-3), so the core is one grid step wider: 135.648 x 136.08 um (18,459
+um2), and the die 137.376 x 138.24 um (18,991 um2, within the 19,000 um2
+of the outline goal). The step gives 59 um2, about 0.17 points of
+utilization.
+
+Utilization is counted as the partition check counts it: the area of
+every instance but the fillers (logic, buffers, tap and end cells and the
+four SRAMs), over the core area.
 
 The placed lane has a utilization of 49.7% (run record *Lane placement*),
 so the floorplan check accepts 46% to 52% at placement: the remaining
@@ -172,7 +182,7 @@ grid, placement, the clock trunk and routing (run record *Top to GDS*).
    * - Item
      - Value
    * - Lane (abstract)
-     - 136.944 x 138.24 um
+     - 137.376 x 138.24 um
    * - Channel between neighbours
      - 8.208 um
    * - Top region
@@ -180,10 +190,10 @@ grid, placement, the clock trunk and routing (run record *Top to GDS*).
    * - Bands above and below the lanes
      - 3.24 um each, for the top's port buffers and repeaters
    * - Core
-     - 692.928 x 144.72 um, margins 0.864 um at the sides and 1.08 um at
+     - 694.656 x 144.72 um, margins 0.864 um at the sides and 1.08 um at
        the top and bottom
    * - Die
-     - 694.656 x 146.88 um (102,031 um2), 4.7 to 1
+     - 696.384 x 146.88 um (102,285 um2), 4.7 to 1
 
 The lanes stand 4.32 um above the die's edge, a multiple of 2.16 um, so
 their M4 pins lie on the top's M4 tracks. With 4.32 um bands they stood
@@ -225,13 +235,13 @@ The rails are on M1 and M2. Straps of the strip (``flow/waxwing_cmp/pdn.tcl``):
      - Straps
      - Where
    * - M5
-     - 0.12 um, pairs every 2.88 um
+     - 0.12 um, pairs every 1.44 um
      - top region, channels and bands; the register files' M4 pins
    * - M6
      - 0.288 um, pairs every 4.32 um
      - off the lanes
    * - M7
-     - 0.544 um, pairs every 10.8 um
+     - 0.544 um, pairs every 5.4 um
      - off the lanes
    * - M8
      - 0.608 um, 1.0 um apart; a band of three pairs at the lanes'
@@ -248,6 +258,18 @@ most 640 nm tall and at no even multiple of 32 nm, and long M8 straps need
 current at the middle of its supply pins, where the band crosses them; the
 denser M5 and M6 straps serve the register files (record *Top power grid
 trials*).
+
+The top region carries the sixteen register files, each drawing 8.9 mW in
+the sign-off's drop analysis, on 14,000 um2, about three times the power
+density of a lane. With M5 pairs every 2.88 um and M7 pairs every 10.8 um
+sign-off read 2.48% on VDD there (signoff-top-4), against the top's share of
+2%. Of the 17.4 mV at the worst cell, 11.7 mV fell between the mesh and
+the M5 via stack at the west end of its row, and 5.7 mV along 1.5 um of
+rail from that stack to the FIFO clock buffer. A register file pair's
+channel is 4.6 um wide and its rows only 2.43 um long, so at 2.88 um they
+get one M5 stack at one end. M5 and M7 have half the pitch since, which
+gives each channel row a stack at both ends and halves the M7 and M6
+current paths to the mesh.
 
 Top clock
 ---------
@@ -275,15 +297,55 @@ Every branch is padded with ``BUFx2`` buffers, one at a time, at SS:
 - each register tree to the taps' mean plus the mean of the lane's
   earliest and latest insertion (its timing view), so the top's
   flip-flops sit at the centre of the lanes' register arrivals;
-- the register files 60 ps earlier than that, because their inputs need
-  50 ps of hold. Their branch is mostly pads, which speed up more than
-  the register tree at FF, so a smaller advance leaves them late there,
-  and a larger one breaks the 100 ps flat skew limit.
+- the register files 45 ps earlier than that, because their inputs need
+  50 ps of hold. Their branch is mostly pads, which speed up more than the
+  register tree at FF, so a smaller advance leaves them late there, and a
+  larger one breaks the flat skew limit (see below).
 
 The clock stage pads on placement estimates. After detailed routing, the
-tap balance stage reads the extracted parasitics and pads every tap that
-is earlier than the latest, and each tree to its target again. The ECO
-stage then repairs setup and hold on the routed database.
+tap balance stage reads the extracted parasitics, pads every tap that is
+earlier than the latest, and each tree to its target, then routes and
+extracts again and repeats, two rounds at most. A single round left the
+taps 20 ps apart in run balance-top-2, because a pad on an outer tap, at
+the end of a wire of 145 um, added 3.8 ps to lane 0 and 20.5 ps to lane 3
+where a pad had measured 24.2 ps. The ECO stage then repairs setup and
+hold on the routed database.
+
+Skew budget
+~~~~~~~~~~~
+
+The specification's 100 ps of skew counts every sink of ``clk`` over both
+levels, the SRAM clock pins included. At SS on runs eco-top-3 and eco-3 the
+clock report read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Measured (ps)
+     - Budget (ps)
+   * - Tap spread, latest minus earliest lane tap
+     - 20.1
+     - 10, half a pad
+   * - Lane spread, the lane's earliest flop to its latest SRAM clock pin
+     - 49.1
+     - 50
+   * - Register file advance, below the lanes' earliest sink
+     - 46.7 (380.6 against 427.3)
+     - 30
+   * - Margin
+     -
+     - 10
+   * - Flat skew
+     - 115.8
+     - 100
+
+The top's flip-flops (422.1 to 474.9 ps) lie inside the lanes' range and
+add nothing. The lane spread is the lane's own tree, from its clock pin to
+its latest sink, and its SRAM clock pins are the latest sinks, so the
+register files must stand no more than the margin and the tap spread
+below the lanes' earliest flop. An advance of 45 ps against the top's
+register mean puts them about 30 ps below the lanes' earliest flop.
 
 Checks
 ------
