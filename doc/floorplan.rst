@@ -11,6 +11,12 @@ lane's east edge, where its lane word leaves, faces the top region.
 Lane partition
 --------------
 
+.. image:: ../runs/lane_final.png
+   :width: 480
+
+The routed lane of run eco-1, 136.9 x 138.2 um: the four plane-store SRAMs
+as two facing pairs in the middle, M4 wires in blue and M5 in green.
+
 Size
 ~~~~
 

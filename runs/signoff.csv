@@ -2,19 +2,19 @@ name,figure,value
 cmp_lane,bench_cycles,3591
 cmp_lane,bench_input_stall_cycles,0
 cmp_lane,bench_pixels_per_cycle,32
-cmp_lane,cell_area_um2,8050.54
-cmp_lane,core_area_um2,18400.2
-cmp_lane,die_area_um2,18931.1
+cmp_lane,cell_area_um2,8101.6
+cmp_lane,core_area_um2,18459
+cmp_lane,die_area_um2,18990.9
 cmp_lane,excepted_endpoints,2940
 cmp_lane,exceptions,18
-cmp_lane,hold_slack_ns,0.005308
+cmp_lane,hold_slack_ns,0.000591
 cmp_lane,max_delays_ns,0.941
 cmp_lane,period_ns,0.941
-cmp_lane,power_mw,41.4774
-cmp_lane,setup_slack_ns,-0.002555
+cmp_lane,power_mw,41.5405
+cmp_lane,setup_slack_ns,0.003753
 cmp_lane,synth_cells,54306
 cmp_lane,timed_endpoints,38200
-cmp_lane,wire_length_um,309793
+cmp_lane,wire_length_um,310347
 waxwing_cmp,bench_cycles,3591
 waxwing_cmp,bench_input_stall_cycles,0
 waxwing_cmp,bench_pixels_per_cycle,32

@@ -1,0 +1,199 @@
+Lane closure runs
+=================
+
+These runs take the lane of the clean-checkout build (eco-3, judged by
+signoff-2) through the fixes for its four open items: setup at SS, the
+slew of one clock-gate enable, the clock slew at TT and the utilization.
+They ran through make on the RTL of commit 1508d8a and the synthesis of
+run synth-3, which is unchanged, with 4 threads and 8 for detailed route
+and the ECO. The flow of commit dcfadc4 made runs place-7 to eco-4.
+
+Causes
+------
+
+Setup. The worst path of signoff-2 (-2.6 ps) runs from
+``u_config.g_active[13].threshold[1]`` through 16 cells of the
+requantizer's segment compare to ``u_requant.step1[5][1]``. Its logic and
+wire fit the period. The loss is clock skew: the launching register sits
+behind a clock gate and two more levels of its gated subtree and was
+clocked at 301.7 ps, the capturing one at 260.3 ps::
+
+    0.2949 ^ clkbuf_2_2_0_u_config.g_active[13].segment_clock/Y (BUFx12_ASAP7_75t_L)
+    0.3017 ^ u_config.g_active[13].threshold[1]/CLK (SDFHx1_ASAP7_75t_L)
+    ...
+    1.2013 ^ u_requant.step1[5][1]/CLK (SDFHx1_ASAP7_75t_L)
+    -0.0026   slack (VIOLATED)
+
+The ECO's setup repair stopped on RSZ-0074 and went on by sizing alone,
+which left the last 2.6 ps.
+
+Clock slew at TT. The worst pin, ``u_transpose.g_slot[3].bank[0][0]/CLK``,
+is one of 12 flops on a leaf whose ``BUFx12`` stood at (86.9, 83.7) um,
+about 43 um from the centre of its flops at (57 to 65, 60 to 73) um. The
+tree builder had left it at a branch point of the gated subtree's H-tree.
+The net carried 17.7 fF of wire, and the slew at its far end read 97.5,
+93.8 and 93.9 ps at SS, TT and FF: the wire, not the driver, sets it. 80
+leaves of the lane stood more than 10 um from the centre of their sinks.
+The flow loaded only SS and FF, so nothing read the limit, which the
+specification sets at TT.
+
+Utilization. The partition check counted 52.03% after the ECO: the tree,
+hold repair and the ECO had added more than the floorplan allowed for.
+
+Fixes
+-----
+
+- The core is one 0.432 um grid step wider: 135.648 x 136.08 um (18,459
+  um2), die 137.376 x 138.24 um (18,991 um2, goal 19,000 um2).
+- TT is loaded from the clock tree on. Every clock pin is held to 60 ps
+  (``set_max_transition -clock_path``), the tree builder's wire segments
+  are characterized to that slew, and levels are balanced across clock
+  gates (``-balance_levels``). After the tree, each leaf buffer more than
+  10 um from the centre of its sinks is moved there (83 moved in cts-4).
+- Setup is repaired at global route with a margin of 10 ps, and in the
+  ECO with 3 ps. The ECO repairs slew with a 10% margin.
+- Each stage reports the worst clock pin slew at SS, TT and FF.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Worst clock slew SS / TT / FF (ps)
+     - Notes
+   * - place-7
+     - detailed placement
+     - -0.4
+     -
+     -
+     - wider core
+   * - cts-4
+     - clock tree, repair
+     - -8.6 (TNS -178.8)
+     - +2.0
+     - 70.1 / 51.1 / 41.8
+     - 83 leaves moved, 2,864 hold buffers (2,760 in cts-3)
+   * - grt-6
+     - global route, repair
+     - +1.4
+     - -18.9 (TNS -1,898)
+     - 86.9 / 70.1 / 62.1
+     - 1,021 cells resized (762 by threshold), 487 hold buffers
+   * - route-5
+     - detailed route, extracted
+     - +2.1
+     - -15.1 (TNS -881)
+     - 79.5 / 62.2 / 54.0
+     - 0 routing violations
+   * - eco-4
+     - ECO, detailed route, extracted
+     - +3.8
+     - +0.6
+     - 61.7 / 43.8 / 36.8
+     - 551 hold buffers, one SRAM on its own clock buffer, 0 routing
+       violations
+   * - signoff-3
+     - sign-off of eco-4
+     - +3.8
+     - +0.6
+     - TT 43.8 (limit 60)
+     - SIGNOFF PASS, 28 checks passed
+
+The hold figures after global route count nets that the second global
+route left without a route to some pins (EST-0026, also in grt-5), so
+they read the repaired hold buffers with no wire. After detailed route
+hold is -15.1 ps at FF, which the ECO repairs.
+
+At route-5 the setup margin held: +2.1 ps where run eco-3 entered its
+ECO at -9.2 ps. The worst clock-gate path of signoff-2 is gone from the
+list. The new worst paths run from ``u_input.head_data`` into the
+requantizer, again with the capturing register about 40 ps earlier than
+the launching one. Balancing levels did not even out the tree: at cts-4
+the registers behind clock gates averaged 328.8 ps and the others 332.1
+ps, over a spread of 308.1 to 364.5 ps.
+
+One clock pin is over the limit at TT after route, ``u_store.rd_data[127]/CLK``
+at 62.2 ps (no other is above 55 ps). Its leaf, ``clknet_leaf_103_clk_regs``,
+drives four requantizer flops at (58 to 61, 78 to 80) um, the SRAM
+``u_store.g_side[1].u_ram1`` whose clock pin is 25 fF, and this flop at
+(61.1, 54.7) um, on the far side of the SRAM. The clock stage joins each
+SRAM's clock pin to the leaf of its nearest flop. The ECO now gives an
+SRAM whose leaf is over the limit at TT a buffer of its own, fed from the
+leaf buffer's input; a trial on route-5 split exactly this one.
+
+The SRAM clock pins also came later: 347.1 to 356.5 ps at SS after route,
+against 305.8 to 313.2 ps in eco-3, with the lane's earliest register at
+238.1 ps against 224.5 ps. That widens the lane's own spread from about
+89 to 118 ps as the flow's latency report reads it (early and late
+derates apart), which the flat skew pays for.
+
+ECO and sign-off
+----------------
+
+The ECO (eco-4) split the one SRAM leaf over the limit, repaired two slew
+pins with three buffers and hold with 551 buffers, and routed all 55,685
+signal nets again from their guides, clean after the router's iterations.
+
+Sign-off of eco-4 (signoff-3) ends **SIGNOFF PASS, 28 checks passed**,
+the first for the lane. Its figures (``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-2 (eco-3)
+     - signoff-3 (eco-4)
+   * - Setup at SS
+     - -2.6 ps
+     - +3.8 ps
+   * - Hold at FF
+     - +5.3 ps
+     - +0.6 ps
+   * - Clock slew at TT
+     - 93.8 ps, 22 pins over 60 ps
+     - 43.8 ps
+   * - Slew on ``u_config.g_active[0].u_gate.u_cell/ENA``
+     - 327.6 ps against 320 ps
+     - within the limit (electrical passes)
+   * - Lane clock skew at SS
+     - 46.4 ps
+     - 70.5 ps
+   * - Static drop
+     - 0.69%
+     - 0.86% (lane share 1%)
+   * - Die, utilization
+     - 18,931 um2, 52.03%
+     - 18,991 um2, 52.15%
+   * - Power on the workload
+     - 41.5 mW
+     - 41.5 mW
+
+What this leaves open:
+
+- Utilization went up, not down. The wider core gave 59 um2, but the
+  lane grew by about 53 um2: 560 more hold buffers (3,902 against 3,342,
+  284.5 against 243.6 um2) and about 10 um2 of setup repair. The ECO's
+  hold repair inserted 551 buffers where eco-3's inserted 23, because the
+  routed hold at FF read -15.1 ps against -5.6 ps. The outline goal
+  leaves no further grid step (137.808 um wide would be 19,050 um2). The
+  partition check's row stays in the pending list.
+- Hold at FF is +0.6 ps, although the ECO repaired with a 5 ps margin.
+  Flat timing has read a block's hold a few picoseconds worse than the
+  block alone, so the flat FF hold may miss with this lane.
+- The lane's own clock skew grew from 46.4 to 70.5 ps, and its timing
+  views give an insertion of 227.1 to 340.6 ps at SS (210.6 to 293.3 ps
+  for eco-3 written the same way). That widens the flat skew.
+
+A trial of the clock stage with a buffer of its own for every SRAM, fed
+beside the leaf of its nearest flop (cts-5, not in the flow of this
+commit), read the worst clock slew at cts 37.9, 28.3 and 25.4 ps at SS,
+TT and FF against 70.1, 51.1 and 41.8 ps for cts-4, setup -7.4 ps (TNS
+-144.7) against -8.6 ps (TNS -178.8), and the SRAM clock pins 348.9 to
+353.6 ps against 353.9 to 362.6 ps. The latest sink at cts-5 is a
+configuration register behind a clock gate (364.5 ps), so the SRAMs are
+not what sets the lane's spread there.
