@@ -574,6 +574,186 @@ stage.
      -
      - 54,131 cells, 8,327 um2
      - *Synthesis*
+   * - place-7
+     - lane
+     - detailed placement
+     - -0.4
+     - -0.4
+     -
+     -
+     -
+     - core 18,459 um2
+     - *Lane closure runs*
+   * - cts-4
+     - lane
+     - clock tree, setup and hold repair
+     - -8.6
+     - -178.8
+     - 2.0 (FF)
+     -
+     -
+     - 2,864 hold buffers
+     - *Lane closure runs*
+   * - grt-6
+     - lane
+     - global route and repair
+     - 1.4
+     - 0.0
+     - -18.9 (FF)
+     - 0
+     -
+     -
+     - *Lane closure runs*
+   * - route-5
+     - lane
+     - detailed route, extracted
+     - 2.1
+     - 0.0
+     - -15.1 (FF)
+     -
+     - 0
+     -
+     - *Lane closure runs*
+   * - eco-4
+     - lane
+     - ECO, detailed route, extracted
+     - 3.8
+     - 0.0
+     - 0.6 (FF)
+     -
+     - 0
+     - 52.15%
+     - *Lane closure runs*
+   * - signoff-3
+     - lane
+     - sign-off of eco-4: SIGNOFF PASS
+     - 3.8
+     -
+     - 0.6 (FF)
+     -
+     - 0
+     - 18,991 um2 die
+     - *Lane closure runs*
+   * - cts-5
+     - lane
+     - clock tree with a buffer for each SRAM (trial)
+     - -7.4
+     - -144.7
+     - 2.0 (FF)
+     -
+     -
+     - 2,774 hold buffers
+     - *Lane closure runs*
+   * - place-top-5
+     - top
+     - placement, reset registers moved after stitching (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Top closure trials*
+   * - place-top-6
+     - top
+     - placement
+     - 1.2
+     - 0.0
+     -
+     -
+     -
+     -
+     - *Top closure trials*
+   * - cts-top-4
+     - top
+     - clock tree and repair
+     - -4.3
+     - -24.4
+     - 7.3 (FF)
+     -
+     -
+     - 1,877 hold buffers
+     - *Top closure trials*
+   * - grt-top-4
+     - top
+     - global route and repair (stopped)
+     - -173.7
+     - -470.7
+     - -2.2 (FF)
+     - 0
+     -
+     - 1,778 hold buffers
+     - *Top closure trials*
+   * - grt-top-5
+     - top
+     - global route and repair
+     - -33.7
+     - -548.5
+     - -0.4 (FF)
+     - 0
+     -
+     - 430 hold buffers
+     - *Top closure trials*
+   * - route-top-6
+     - top
+     - detailed route, extracted
+     - -1.1
+     - -1.1
+     - -2.8 (FF)
+     -
+     - 0
+     -
+     - *Top closure trials*
+   * - balance-top-3
+     - top
+     - tap balance, two rounds
+     - -6.4
+     - -6.4
+     - 1.9 (FF)
+     -
+     - 0
+     - 3 pads
+     - *Top closure trials*
+   * - eco-top-4
+     - top
+     - ECO, detailed route (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Top closure trials*
+   * - place-top-7
+     - top
+     - placement on the lane of eco-4
+     - 2.8
+     - 0.0
+     -
+     -
+     -
+     -
+     - *Top closure trials*
+   * - cts-top-5
+     - top
+     - clock tree and repair
+     - -15.3
+     - -49.8
+     - 9.0 (FF)
+     -
+     -
+     - 2,207 hold buffers
+     - *Top closure trials*
+   * - grt-top-6
+     - top
+     - global route and repair
+     - -15.8
+     - -18.6
+     - -2.8 (FF)
+     - 0
+     -
+     - 268 hold buffers
+     - *Top closure trials*
 
 The placement runs come from the RTL of commit 32c0762 and the flow as
 committed in f0996f2. Run place-4 is what ``make place-lane`` rebuilds.
@@ -619,3 +799,15 @@ signoff-top-4 judge them.
 Runs synth-w2 and synth-w3 are ``make synth-lane`` at commit 18f1e49 on a
 copy of the lane package with another coder width, in a build folder of
 their own. No target builds them, and the RTL stays at a width of 4.
+
+Runs place-7 to eco-4 are ``make gds-lane views-lane-final`` at commit
+dcfadc4 in the working build, from the synthesis of synth-3, and
+signoff-3 judges them. Run cts-5 is the same clock stage with a buffer of
+its own for each SRAM, from the placement of place-7 in a build folder of
+its own; no commit's flow builds it.
+
+Runs place-top-5 to eco-top-4 build the top at commit bbd927f and the
+fixes recorded in *Top closure trials* on the lane of eco-3, with its
+views written anew, in a checkout and build folder of their own. Runs
+place-top-7 to grt-top-6 are ``make gds-top`` in the working build on the
+lane of eco-4, at commit 9e77473.

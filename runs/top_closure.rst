@@ -1,0 +1,203 @@
+Top closure trials
+==================
+
+These trials build the strip again on the lane of run eco-3, with its
+views written anew by the views stage of commit dcfadc4 (stated pin
+slews, ``max_transition`` on every input pin, ``max_capacitance`` of 5 fF
+on every output pin). They test the top's fixes before the lane of the
+closure runs is ready: the power grid, the reset fan-out, the global
+route of the clock trunk and the tap balance. They ran through make in a
+separate checkout and build folder, with 4 threads and 8 for detailed
+route, balance and the ECO, on the flow of commit bbd927f and the fixes
+below.
+
+Reset fan-out
+-------------
+
+Run eco-top-3 had the early reset registers of lanes 0 and 3 about 153 um
+from their lane pins. The placement stage first moved both reset
+registers of each lane beside the lane's reset pins (place-top-5). The
+report of the new stage read the early pins of lanes 0 and 3 still at
+315 and 320 ps against the 200 ps budget (ideal clocks): each early
+register's scan output fed the next flop of its chain in the top region,
+150 um away, because the chains had been stitched by location before the
+move (28 fF and 361 ps of slew on the register's output). The inverter
+that turns the scan flop's QN into the reset had also stayed behind.
+
+The move now happens in the global placement stage, before stitching,
+and takes the inverters and buffers between the register and the pin
+along (place-top-6)::
+
+    pin                  register                            distance   arrival    budget   slack
+    u_lane0/rst_n        u_reset.g_fanout.g_output\[0\].late_n    1.9 um  123.1 ps  200.0 ps   76.9
+    u_lane0/rst_early_n  u_reset.g_fanout.g_output\[0\].early_n    1.9 um  132.3 ps  200.0 ps   67.7
+    u_lane3/rst_n        u_reset.g_fanout.g_output\[3\].late_n    4.2 um  124.7 ps  200.0 ps   75.3
+    u_lane3/rst_early_n  u_reset.g_fanout.g_output\[3\].early_n    4.3 um  139.1 ps  200.0 ps   60.9
+
+All eight reset pins are within 60.9 ps of the budget at placement.
+
+Clock trunk in global route
+---------------------------
+
+The first global route of the trial (grt-top-4) took the west trunk,
+``clk_west``, from the top region over lane 1 to lane 0's tap through 274
+um of M6 and 280 um of M7 guides, where run grt-top-3 had 140 um of M6.
+Lane 0's tap came at 405.8 ps against 257.6 ps for lane 1, hold repair
+put in 1,778 buffers, and setup read -173.7 ps at SS and -44.6 ps at FF.
+
+A scratch session on the same clock-tree database reproduced the route
+only with the timing set-up loaded (Liberty, SDC, propagated clocks): the
+router then treats a share of nets as timing-critical and routes them
+otherwise. With ``-critical_nets_percentage 0`` the same session gave 154
+um of M6 and 29 um of M7, and lane 0's tap at 266.1 ps. Every global
+route of the top now names no critical nets (grt-top-5).
+
+Power grid
+----------
+
+Sign-off read 2.48% of static drop on VDD (signoff-top-4), worst at the
+register files' clock buffers in the pair channels of the top region.
+The sixteen register files draw 8.9 mW each in that analysis, about three
+times the power density of a lane. At the worst cell 11.7 mV fell between
+the M9 sources and the M5 via stack at the west end of its row, and 5.7
+mV along 1.5 um of M1 rail from that stack to the buffer::
+
+    362.4480 0.688257 PHY_EDGE_ROW_439_8_Left_6399
+    363.0420 0.685773 FILLER_439_6706
+    364.0140 0.682608 clk_fifo2_buffer
+
+A pair channel is 4.6 um wide and its rows 2.43 um long, so with M5 pairs
+every 2.88 um a row gets one stack at one end. M5 and M7 now have pairs
+every 1.44 and 5.4 um in the top region, channels and bands. The flow's
+drop estimate on the placed strip, which has no clock tree and counts 3
+mW over each register file's Liberty power, read 1.67% on VDD and 1.14%
+on VSS (1.70% and 1.56% on place-top-4), with the worst cells now at the
+lanes' centres.
+
+Sign-off's drop check alone (``signoff run --only ir``) on the routed and
+balanced trial (balance-top-3, copied as the final database of that
+build) read::
+
+    drop/VDD pass 0.962 % (at most 2), 6.73 mV at clk_fifo0_buffer (306.558, 119.61)
+    drop/VSS pass 1.3079 % (at most 2), 9.15 mV at clk_fifo0_buffer (306.558, 119.34)
+
+against 2.48% and 2.33% on eco-top-3. With the lane's 0.86% (signoff-3)
+the two levels add to 2.17% at most, within the specification's 3%. The
+worst cell is still a FIFO clock buffer in a pair channel. The pending row
+of the top's drop is removed. This was read on the trial's database
+before its ECO, and on the lane of eco-3.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Taps at SS (ps)
+     - Notes
+   * - place-top-5
+     - placement
+     -
+     -
+     -
+     - reset registers moved after stitching, stopped
+   * - place-top-6
+     - placement
+     - +1.2
+     -
+     -
+     - reset registers moved before stitching
+   * - cts-top-4
+     - clock tree
+     - -4.3
+     - +7.3
+     - 240.3, 252.1, 252.1, 242.2
+     - 1,877 hold buffers (1,840 in cts-top-3)
+   * - grt-top-4
+     - global route
+     - -173.7
+     - -2.2
+     - 405.8, 257.6, 254.6, 238.9
+     - west trunk in M7 jogs, stopped
+   * - grt-top-5
+     - global route
+     - -33.7
+     - -0.4
+     - 266.1, 255.4, 254.9, 239.1
+     - no critical nets; 430 hold buffers (77 in grt-top-3)
+   * - route-top-6
+     - detailed route
+     - -1.1
+     - -2.8
+     - 213.1, 220.1, 218.2, 188.3
+     - 0 routing violations
+   * - balance-top-3
+     - tap balance, two rounds
+     - -6.4
+     - +1.9
+     - 213.3, 220.2, 218.0, 224.1
+     - 3 pads, 0 routing violations
+   * - eco-top-4
+     - ECO
+     -
+     -
+     -
+     - detailed route crashed, then stopped (see below)
+   * - place-top-7
+     - placement, lane of eco-4
+     - +2.8
+     -
+     -
+     - reset pins 56.7 to 117.8 ps within budget
+   * - cts-top-5
+     - clock tree
+     - -15.3
+     - +9.0
+     - 241.1, 254.0, 251.8, 247.5
+     - 2,207 hold buffers
+   * - grt-top-6
+     - global route
+     - -15.8
+     - -2.8
+     - 247.1, 262.9, 258.3, 259.0
+     - 268 hold buffers, no overflow
+
+Tap balance in rounds
+---------------------
+
+The balance stage of the trial (balance-top-3) padded lane 3's tap in
+two rounds, each read back from the routed and extracted database::
+
+    round 0, u_lane3: tap at 188.3 ps, latest tap 220.1 ps, 1 pads
+    round 1, u_lane3: tap at 205.4 ps, latest tap 220.2 ps, 1 pads
+    round 2, u_lane3: tap at 224.1 ps, latest tap 224.1 ps, 0 pads
+
+The taps ended 10.8 ps apart, from 35.8 ps after route. The top's own
+register tree stayed 23 ps later than its target (484.3 ps against
+461.4), which padding cannot correct, and its registers spread from
+446.0 to 509.9 ps. The top's view of the flat insertion read 409.6 to
+509.9 ps, 100.4 ps of skew.
+
+ECO
+---
+
+The ECO of the trial (eco-top-4) repaired 13 slew and 37 load misses at
+the lane pins with 18 buffers, setup with 4 resized cells and hold with
+one buffer, and rerouted 38 nets. Its detailed route stopped with a
+segmentation fault after track assignment. Run again unchanged, its first
+pass read 224,392 violations at 20% and 252,581 at 30%, where the tap
+balance's reroute of the same strip read 4,764 at 20% and the ECO of
+eco-top-3 174. It was stopped. A listing of the 22 cells that the ECO
+adds, resizes or moves showed none outside the rows; the cause was not
+found.
+
+Not done
+--------
+
+- No final database, flat timing or clock report of the trial.
+- The strip on the lane of eco-4 (place-top-7 onward) was still in
+  detailed routing when this record was written.

@@ -10,57 +10,57 @@ onto one 256-bit stream to the DMA engine. It is implemented on ASAP7 at
 1.0625 GHz (941 ps) in two levels: the hardened lane `cmp_lane`, placed
 four times, and the top `waxwing_cmp`.
 
-The design is **not signed off**. `make signoff` has run from a clean
-checkout at both levels (record *Sign-off from a clean checkout*, runs
-eco-3 to eco-top-3). The lane's sign-off ends in SIGNOFF OPEN with 24
-checks passed (signoff-2). It misses setup at SS by 2.6 ps on 7 endpoints,
-slew on one clock-gate pin by 7.6 ps, and the clock slew limit at TT on
-22 clock pins. The top's sign-off ends in SIGNOFF OPEN with 27 checks
-passed, DRC, LVS, timing in every mode and corner and the clock checks
-among them (signoff-top-4). Its static drop is 2.48% on VDD and 2.33% on
-VSS against 2%, and it stays open while the lane is. Flat timing misses setup at SS by 12.3 ps on a scan input
-path into lane 0, flat skew is 115.8 ps against 100 ps, and the lane's
-utilization is 52.03% against 52%. The misses are listed below and in
-`signoff/pending`. The RTL is frozen at commit 1508d8a.
+The design is **not signed off**. The lane `cmp_lane` is: its sign-off
+ends in **SIGNOFF PASS** with 28 checks passed (run signoff-3 on eco-4,
+commit 9e77473). The strip `waxwing_cmp` has not been judged on that
+lane. Its last sign-off (signoff-top-4, on the lane of eco-3) ended in
+SIGNOFF OPEN with a static drop of 2.48% against the top's 2%, and the
+project's own flat checks on that build missed setup at SS by 12.3 ps and
+skew by 15.8 ps. The lane's utilization is 52.15% against 52%. The RTL
+is frozen at commit 1508d8a.
 
-![Routed lane, M4 and M5](runs/lane_final.png)
-
-The routed lane (run eco-1): 136.9 x 138.2 um, the four plane-store SRAMs
-as two facing pairs in the middle, M4 wires in blue and M5 in green.
+The sign-off is the installed `signoff` command, a tool that this project
+needs (see *Using the repository*). The misses are listed below and in
+`signoff/pending`.
 
 ![Routed top, M6 and M7](runs/top_final.png)
 
 The routed strip (run eco-top-3): 694.7 x 146.9 um, lanes 0 to 3 from west
 to east with the register files of the top region in the middle. The
 outer lanes' buses cross the inner lanes on M6 (orange), and M7 carries
-the grid's straps off the lanes.
+the grid's straps off the lanes. The routed lane is pictured in the
+floorplan document (*Waxwing-CMP floorplan*).
 
 ## Targets and results
 
-Figures come from the runs named in the table
-(*Runs*, in runs/). Paths through the SRAMs rest on their typical-only
-model, so they are estimates.
+Figures come from the runs named in the table (*Runs*, in runs/). The
+lane's are from eco-4 and signoff-3 (commit 9e77473). The strip's are
+from eco-top-3 and signoff-top-4 (commit 18f1e49), which were built on the
+lane of eco-3, so they do not yet describe the strip on the signed-off
+lane. Paths through the SRAMs rest on their typical-only model, so they
+are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | lane -2.6 ps (7 endpoints into the requantizer); top +3.6 ps, output budgets met; flat -12.3 ps at a lane 0 scan input pin | signoff-2, signoff-top-4, eco-top-3 |
-| Hold at FF, 8 ps uncertainty | WNS >= 0 | lane +5.3 ps; top +7.6 ps; flat +5.3 ps | signoff-2, signoff-top-4, eco-top-3 |
+| Main clock at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | lane +3.8 ps; top +3.6 ps on the lane of eco-3; flat -12.3 ps at a lane 0 scan input pin on eco-3 | signoff-3, signoff-top-4, eco-top-3 |
+| Hold at FF, 8 ps uncertainty | WNS >= 0 | lane +0.6 ps; top +7.6 ps; flat +5.3 ps on eco-3 | signoff-3, signoff-top-4, eco-top-3 |
 | Input stalls in the workload | 0 | 0 | bench `workload` |
 | Pixels per cycle, four lanes | >= 31.6 | 32.00 | bench `workload` |
-| Skew, flat, SRAM pins included | <= 100 ps | 115.8 ps at SS, from the top's register files (380.6 ps) to lane 2's SRAMs (496.4 ps); lane alone 46.4 ps | eco-top-3, signoff-2 |
-| Insertion delay | <= 595 ps | 496.4 ps at SS at a lane SRAM clock pin (taps 204.3 to 224.4 ps) | eco-top-3 |
-| Partition utilization | 52% | lane 52.03% (cells, taps and SRAMs over the core) | eco-3 |
+| Skew, flat, SRAM pins included | <= 100 ps | 115.8 ps at SS on eco-3; lane alone 70.5 ps on eco-4 | eco-top-3, signoff-3 |
+| Insertion delay | <= 595 ps | 496.4 ps at SS at a lane SRAM clock pin on eco-3 | eco-top-3 |
+| Clock slew at TT | <= 60 ps | lane 43.8 ps | signoff-3 |
+| Partition utilization | 52% | lane 52.15% (every instance but fillers over the core) | eco-4 |
 | Channels between partitions | <= 10 um | 8.208 um between lanes 0 and 1 and between lanes 2 and 3 | eco-top-3 |
-| Strip shape | about 5:1 | 694.656 x 146.88 um (102,031 um2), 4.7:1 | eco-top-3 |
-| Lane die at 52% utilization | | 136.944 x 138.24 um (18,931 um2) | eco-3 |
-| Cells | 26,000 a lane, 11,000 top | lane 55,128 placed (46,618 logic cells as the sign-off counts them, against 52,000 planned and 78,000 at most); top 7,846 in synthesis, 12,077 placed | signoff-2, signoff-top-4 |
-| SLVT share | <= 25% of cells | 0% (no SLVT cell is used) | eco-3, eco-top-3 |
-| Hold buffers | < 10% of cell area | lane 3.03% (3,342 buffers); top 8.51% (2,010 buffers) | eco-3, eco-top-3 |
-| Static IR drop | 1% lane, 2% top | lane 0.69%; top 2.48% VDD, 2.33% VSS | signoff-2, signoff-top-4 |
-| Power on the workload | | 41.5 mW a lane; 318.2 mW for the strip | signoff-2, signoff-top-4 |
-| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | `make test` |
-| Mutants caught | 26 of 30, 14 of 20 | lane 29/30 and 20/20; top passes with one survivor in control logic, as in signoff-top-2 (30/30, 19/20) | signoff-2, signoff-top-4 |
-| DRC, LVS | clean | clean at both levels | signoff-2, signoff-top-4 |
+| Strip shape | about 5:1 | 694.656 x 146.88 um (102,031 um2), 4.7:1; 696.384 x 146.88 um (102,285 um2) on the wider lane | eco-top-3 |
+| Lane die (goal 19,000 um2) | | 137.376 x 138.24 um (18,991 um2) | eco-4 |
+| Cells | 26,000 a lane, 11,000 top | lane 54,306 in synthesis, 55,800 placed; top 7,846 in synthesis, 12,077 placed | signoff-3, signoff-top-4 |
+| SLVT share | <= 25% of cells | 0% (no SLVT cell is used) | eco-4, eco-top-3 |
+| Hold buffers | < 10% of cell area | lane 3.51% (3,902 buffers); top 8.51% (2,010 buffers) | eco-4, eco-top-3 |
+| Static IR drop | 1% lane, 2% top | lane 0.86%; top 2.48% VDD, 2.33% VSS | signoff-3, signoff-top-4 |
+| Power on the workload | | 41.5 mW a lane; 318.2 mW for the strip | signoff-3, signoff-top-4 |
+| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | signoff-3, `make test` |
+| Mutants caught | 26 of 30, 14 of 20 | lane 29/30 and 20/20; top 30/30 and 19/20 | signoff-3, signoff-top-2 |
+| DRC, LVS | clean | clean at both levels | signoff-3, signoff-top-4 |
 
 ## Own checks and open items
 
@@ -69,34 +69,26 @@ model, so they are estimates.
 | Scan shift, lane (final netlist) | pass: chains of 2,830, 2,830, 2,830 and 782 flops | eco-3 |
 | Scan shift, top (final netlist, stand-in lanes) | pass: chain 16 of 2,331 flops, chains 0 to 15 through the lane pins | eco-top-3 |
 | Four-state simulation (Icarus) | pass: no control output unknown after reset | `make signoff` |
-| Partition checks | fail: lane utilization 52.03% against 52%; hold buffers (lane 3.03%, top 8.51%), channels and SLVT pass | eco-3, eco-top-3 |
-| Flat timing | fail: func SS setup -12.3 ps (TNS -23.6 ps) at `u_lane0/u_coder.buffer_word[740]/SI`; func FF hold +5.3 ps; shift passes at SS and FF. The sessions read one SPEF stitched at the lane pins | eco-top-3, eco-3 |
-| Clock report | fail: skew 115.8 ps against 100 ps at SS, insertion 496.4 ps | eco-top-3, eco-3 |
-| Clock-path slew | no script: no SDC limits clock-path slew | |
+| Partition checks | fail: lane utilization 52.15% against 52% | eco-4 |
+| Flat timing | fail on eco-top-3 with eco-3: func SS setup -12.3 ps at `u_lane0/u_coder.buffer_word[740]/SI`; the lane pin check, new since, reads 172 lane input pins over the views' slew limit there (lane views without limits). Not run on eco-4 | eco-top-3, eco-3 |
+| Clock report | fail on eco-top-3 with eco-3: skew 115.8 ps against 100 ps at SS, insertion 496.4 ps | eco-top-3, eco-3 |
+| Clock-path slew | no script: no SDC limits clock-path slew; the flow holds the lane's tree to 60 ps and reports it at SS, TT and FF | |
 
-All figures come from one `make signoff` in a fresh clone (record
-*Sign-off from a clean checkout*). The make run itself ended with failed
-steps, because both sign-off runs first read pending rows for checks that
-now pass (the lane's `rtl`, the top's `slack`, `clocks`, `electrical`
-and `drc`). The rows were removed and each level's sign-off was run again
-on the same build.
+The main open items, each with its figure in `signoff/pending` and its
+record in runs/:
 
-The main open items, each with its figure in `signoff/pending`:
-
-- The lane's timing view is written with an ideal input slew and has no
-  slew limit on its pins, so the top leaves long nets into the lanes
-  slow. Flat timing sees 12.3 ps of setup lost on `scan_in[1]` into
-  lane 0. A flat slew report on the previous top (eco-top-2) read 137
-  lane input cells over 320 ps, up to 988 ps, which no sign-off check at
-  either level reads.
-- Flat skew is 115.8 ps. The lane taps read 204.3 to 224.4 ps on the
-  stitched SPEF, where the tap balance had read them equal on the top's
-  own parasitics, and the register files stand 60 ps ahead.
-- Static drop at the top, 2.48% and 2.33%, at the register files' clock
-  buffers in the top region (record *Top power grid trials*).
-- Lane setup at SS (-2.6 ps), one clock-gate pin's slew, clock slew at TT
-  on 22 lane clock pins (the flow loads only SS and FF), and the lane's
-  utilization at 52.03%.
+- The strip on the signed-off lane. A trial on the lane of eco-3 with the
+  new views (record *Top closure trials*) reached the tap balance; its
+  ECO's detailed route stopped twice (a crash, then 252,581 violations in
+  its first pass) and was not diagnosed.
+- Flat skew. The tap balance now pads in measured rounds (taps within
+  10.8 ps in the trial, from 35.8 ps), but the lane's own spread grew with
+  the new tree (insertion 227.1 to 340.6 ps in its views), and the top's
+  registers spread over 64 ps.
+- Static drop at the top: the grid's M5 and M7 straps have half the pitch
+  in the top region; sign-off has not read it on a final database.
+- The lane's utilization, 52.15%, with no grid step left within the
+  outline goal. The hold buffers that the new tree brought are the cause.
 
 ## RTL freeze
 
@@ -122,9 +114,10 @@ project's sign-off and is needed for `make test` and `make signoff`.
 | `make help` | Every target |
 
 Build products go to `build/`, and every stage is redone when the content
-of its inputs changes. Detailed routing runs with 8 threads (`ROUTE_THREADS`)
-and the other stages with 4, and a stage repeats exactly at those counts.
-The clean-checkout run used 10 threads for the top's detailed routes.
+of its inputs changes. Detailed routing, the tap balance and the ECO
+stages run with 8 threads and the other stages with 4. The Makefile pins
+both counts, so a command line cannot change them, and a stage repeats
+exactly at those counts.
 
 ## Hand-off views
 
