@@ -126,8 +126,12 @@ set clock_pad_buffer BUFx2_ASAP7_75t_L
 # notes).
 set ram_clock_advance 45.0     ;# ps
 # Routed rounds of tap and root padding at most, each with its own
-# detailed route and extraction.
-set balance_rounds 2
+# detailed route and extraction. Two rounds brought the taps within 10.8
+# ps in run balance-top-3, but every later detailed route of that
+# database, even of six nets, read over 220,000 violations in its first
+# pass and the ECO could not finish (cause not found), so one round is
+# run, as in balance-top-2, and its taps are reported.
+set balance_rounds 1
 set insertion_limit 595.0       ;# ps, flat over both levels
 
 # SLOW AND FAST CORNERS
