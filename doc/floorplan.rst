@@ -311,11 +311,14 @@ Every branch is padded with ``BUFx2`` buffers, one at a time, at SS:
 The clock stage pads on placement estimates. After detailed routing, the
 tap balance stage reads the extracted parasitics, pads every tap that is
 earlier than the latest, and each tree to its target, then routes and
-extracts again and repeats, two rounds at most. A single round left the
-taps 20 ps apart in run balance-top-2, because a pad on an outer tap, at
-the end of a wire of 145 um, added 3.8 ps to lane 0 and 20.5 ps to lane 3
-where a pad had measured 24.2 ps. The ECO stage then repairs setup and
-hold on the routed database.
+extracts again and reports the taps. A pad on an outer tap, at the end of
+a wire of 145 um, adds less than a pad elsewhere (3.8 ps on lane 0 and
+20.5 ps on lane 3 in run balance-top-2, where a pad measured 24.2 ps), so
+one round leaves the taps up to about half a pad apart. The stage can
+repeat the round (``balance_rounds``): two rounds brought the taps within
+10.8 ps in run balance-top-3, but the ECO could not route that database
+(record *Top closure trials*), so the flow runs one. The ECO stage then
+repairs setup and hold on the routed database.
 
 Skew budget
 ~~~~~~~~~~~

@@ -644,6 +644,16 @@ stage.
      -
      - 2,774 hold buffers
      - *Lane closure runs*
+   * - grt-7
+     - lane
+     - global route after cts-5 (trial, stopped in detailed route)
+     - -5.9
+     - -11.9
+     - -5.1 (FF)
+     - 0
+     -
+     - 197 hold buffers
+     - *Lane closure runs*
    * - place-top-5
      - top
      - placement, reset registers moved after stitching (stopped)

@@ -197,3 +197,11 @@ TT and FF against 70.1, 51.1 and 41.8 ps for cts-4, setup -7.4 ps (TNS
 353.6 ps against 353.9 to 362.6 ps. The latest sink at cts-5 is a
 configuration register behind a clock gate (364.5 ps), so the SRAMs are
 not what sets the lane's spread there.
+
+Its global route (grt-7) read setup -5.9 ps (TNS -11.9) and hold -5.1 ps
+at FF (TNS -14.1), against +1.4 and -18.9 ps for grt-6, with 197 hold
+buffers at this stage against 487, and the worst clock pin slew 49.2,
+43.6 and 41.2 ps at SS, TT and FF against 86.9, 70.1 and 62.1 ps. The
+SRAM clock pins read 358.8 to 365.0 ps. The trial was stopped in detailed
+routing to free the machine for the top, so its routed hold and
+utilization were not read.

@@ -192,8 +192,19 @@ segmentation fault after track assignment. Run again unchanged, its first
 pass read 224,392 violations at 20% and 252,581 at 30%, where the tap
 balance's reroute of the same strip read 4,764 at 20% and the ECO of
 eco-top-3 174. It was stopped. A listing of the 22 cells that the ECO
-adds, resizes or moves showed none outside the rows; the cause was not
-found.
+adds, resizes or moves showed none outside the rows.
+
+Two trials of the ECO script on a copy of balance-top-3 narrowed it down.
+Without ``-critical_nets_percentage 0`` on the incremental route the first
+pass read the same 224,392 violations at 20%. With ``repair_design`` left
+out, so that only 6 nets were rerouted, it read 225,186 at 20% and
+253,384 at 30%. The database itself is the cause, not the ECO's edits:
+every later route of it starts with over 220,000 violations, although the
+balance stage's own second reroute ended with none and every net has its
+wires. The same database check on balance-top-2, which had one round,
+finds nothing different, and its ECO routed. The flow therefore runs one
+balance round (``balance_rounds`` 1). Why the second round leaves a
+database that the router cannot take up again was not found.
 
 Not done
 --------
