@@ -764,6 +764,16 @@ stage.
      -
      - 268 hold buffers
      - *Top closure trials*
+   * - route-top-7
+     - top
+     - detailed route, extracted, lane of eco-4
+     - -3.9
+     - -3.9
+     - 5.8 (FF)
+     -
+     - 0
+     -
+     - *Top closure trials*
 
 The placement runs come from the RTL of commit 32c0762 and the flow as
 committed in f0996f2. Run place-4 is what ``make place-lane`` rebuilds.
@@ -819,5 +829,6 @@ its own; no commit's flow builds it.
 Runs place-top-5 to eco-top-4 build the top at commit bbd927f and the
 fixes recorded in *Top closure trials* on the lane of eco-3, with its
 views written anew, in a checkout and build folder of their own. Runs
-place-top-7 to grt-top-6 are ``make gds-top`` in the working build on the
-lane of eco-4, at commit 9e77473.
+place-top-7 to route-top-7 are ``make gds-top`` in the working build on the
+lane of eco-4, at commit 9e77473; the run was stopped in its tap balance
+at the end of the session.

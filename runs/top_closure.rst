@@ -165,6 +165,12 @@ Runs
      - -2.8
      - 247.1, 262.9, 258.3, 259.0
      - 268 hold buffers, no overflow
+   * - route-top-7
+     - detailed route
+     - -3.9
+     - +5.8
+     - 194.1, 227.3, 222.0, 203.5
+     - 0 routing violations
 
 Tap balance in rounds
 ---------------------
@@ -210,5 +216,10 @@ Not done
 --------
 
 - No final database, flat timing or clock report of the trial.
-- The strip on the lane of eco-4 (place-top-7 onward) was still in
-  detailed routing when this record was written.
+- The strip on the lane of eco-4 reached detailed route (route-top-7:
+  setup -3.9 ps at SS, hold +5.8 ps at FF, no routing violations) and was
+  stopped in its tap balance. Its taps after route spread over 33.2 ps,
+  and the top's view of the flat insertion read 421.2 to 540.6 ps, 119.3
+  ps of skew, with the lane's wider insertion (227.1 to 313.2 ps from its
+  views). The flat skew is the class that this strip leaves furthest
+  from its limit.
