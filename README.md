@@ -77,10 +77,13 @@ are estimates.
 The main open items, each with its figure in `signoff/pending` and its
 record in runs/:
 
-- The strip on the signed-off lane. A trial on the lane of eco-3 with the
-  new views (record *Top closure trials*) reached the tap balance; its
-  ECO's detailed route stopped twice (a crash, then 252,581 violations in
-  its first pass) and was not diagnosed.
+- The strip on the signed-off lane. Built on the lane of eco-4 it reached
+  detailed route (route-top-7: setup -3.9 ps at SS, hold +5.8 ps at FF,
+  no routing violations) and no further. A trial on the lane of eco-3
+  with the new views (record *Top closure trials*) went through two tap
+  balance rounds, after which no detailed route of its database could
+  finish (over 220,000 violations in the first pass, cause not found), so
+  the flow now runs one round.
 - Flat skew. The tap balance now pads in measured rounds (taps within
   10.8 ps in the trial, from 35.8 ps), but the lane's own spread grew with
   the new tree (insertion 227.1 to 340.6 ps in its views), and the top's
