@@ -33,7 +33,7 @@ if {$step eq "" || $step <= 0} {
 
 # TAPS
 # The routed trunk differs from the estimates that the clock stage
-# balanced, so every tap earlier than the latest is padded on its input.
+# balanced, so every tap earlier than the latest is padded on its output.
 # A pad's effect is read again from the routed and extracted result,
 # because one pad on each outer tap added 3.8 ps to lane 0 and 20.5 ps to
 # lane 3 in run balance-top-2, where a pad had measured 24.2 ps, and the
@@ -103,7 +103,7 @@ while {1} {
   remove_fillers
   global_route -start_incremental -critical_nets_percentage 0
   foreach {inst count} $pads {
-    pad_input $inst $count 0
+    pad_output $inst $count
     incr padded $count
   }
   legalize_and_reroute $before 7_balance

@@ -338,9 +338,9 @@ proc beside_pin {lane pin offset} {
   return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
 }
 
-# Pads a buffer's input with delay buffers placed beside it. The ECO
-# stage keeps its extracted parasitics and asks for no estimate.
-proc pad_input {inst count {estimate 1}} {
+# Pads a buffer's input with delay buffers placed beside it, before
+# routing.
+proc pad_input {inst count} {
   set pin [$inst findITerm A]
   lassign [$inst getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
@@ -355,8 +355,29 @@ proc pad_input {inst count {estimate 1}} {
     add_clock_buffer $name $::clock_pad_buffer $input $net $x $y
     $pin connect $net
   }
-  if {$estimate} {
-    estimate_parasitics -placement
+  estimate_parasitics -placement
+}
+
+# Pads a buffer's output on a routed database. A pad on the input of an
+# outer lane's tap rerouted the whole side net that feeds both taps of its
+# side, and the new route added 8.5 and 11.3 fF to the west and east side
+# nets, which made lanes 0 and 3 later by 52 and 90 ps instead of one pad
+# (run balance-top-4). After the buffer only its own short output net is
+# routed again.
+proc pad_output {inst count} {
+  set pin [$inst findITerm Y]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set number 0
+    while {[[ord::get_db_block] findNet [$inst getName]_out$number] ne "NULL"} {
+      incr number
+    }
+    set name [$inst getName]_out$number
+    set output [$pin getNet]
+    $pin disconnect
+    set net [add_clock_net $name]
+    add_clock_buffer $name $::clock_pad_buffer $net $output $x $y
+    $pin connect $net
   }
 }
 
