@@ -363,7 +363,10 @@ proc pad_input {inst count} {
 # side, and the new route added 8.5 and 11.3 fF to the west and east side
 # nets, which made lanes 0 and 3 later by 52 and 90 ps instead of one pad
 # (run balance-top-4). After the buffer only its own short output net is
-# routed again.
+# routed again. Each pad is a copy of the buffer, so that the loads keep
+# their driver and slew. A BUFx2 pad behind a BUFx12 tap added 45 and 47
+# ps where the input pads had measured 25 ps, since it drove the lane's
+# clock pin with a slower edge (balance-top-5).
 proc pad_output {inst count} {
   set pin [$inst findITerm Y]
   lassign [$inst getLocation] x y
@@ -376,7 +379,7 @@ proc pad_output {inst count} {
     set output [$pin getNet]
     $pin disconnect
     set net [add_clock_net $name]
-    add_clock_buffer $name $::clock_pad_buffer $net $output $x $y
+    add_clock_buffer $name [[$inst getMaster] getName] $net $output $x $y
     $pin connect $net
   }
 }
