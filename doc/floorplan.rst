@@ -311,14 +311,20 @@ Every branch is padded with ``BUFx2`` buffers, one at a time, at SS:
 The clock stage pads on placement estimates. After detailed routing, the
 tap balance stage reads the extracted parasitics, pads every tap that is
 earlier than the latest, and each tree to its target, then routes and
-extracts again and reports the taps. A pad on an outer tap, at the end of
-a wire of 145 um, adds less than a pad elsewhere (3.8 ps on lane 0 and
-20.5 ps on lane 3 in run balance-top-2, where a pad measured 24.2 ps), so
-one round leaves the taps up to about half a pad apart. The stage can
-repeat the round (``balance_rounds``): two rounds brought the taps within
-10.8 ps in run balance-top-3, but the ECO could not route that database
-(record *Top closure trials*), so the flow runs one. The ECO stage then
-repairs setup and hold on the routed database.
+extracts again and reports the taps. On the routed strip a tap is padded
+on its output with a copy of the tap buffer. A pad on the input would
+move the end of the side net that feeds both taps of its side, and the
+router then lays that whole net again: in run balance-top-4 that added
+8.5 and 11.3 fF to the two side nets and made lanes 0 and 3 52 and 90 ps
+late. A smaller pad on the output drives the lane's clock pin with a
+slower edge, which the lane's insertion adds to: a ``BUFx2`` that
+measured 25 ps on a tap's input added 45 ps behind the ``BUFx12`` tap
+(balance-top-5). One round of copies brought the taps
+within 10.8 ps in balance-top-6 (22 and 24 ps a pad). The stage can
+repeat the round (``balance_rounds``), but two rounds of input pads left
+a database that the ECO could not route (record *Top closure trials*),
+so the flow runs one. The ECO stage then repairs setup and hold on the
+routed database.
 
 Skew budget
 ~~~~~~~~~~~

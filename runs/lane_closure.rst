@@ -205,3 +205,78 @@ buffers at this stage against 487, and the worst clock pin slew 49.2,
 SRAM clock pins read 358.8 to 365.0 ps. The trial was stopped in detailed
 routing to free the machine for the top, so its routed hold and
 utilization were not read.
+
+Area and spread trials
+----------------------
+
+These trials start from the placement of place-7 in build folders of
+their own, each with a change to the clock stage, and are judged at the
+clock tree and global route against cts-4 and grt-6.
+
+Where the hold buffers go. A listing of the 3,902 hold buffers of eco-4
+by the pin that each chain ends on gave 2,530 on scan inputs of flops
+(``SDFH/SI``), 68 on SRAM write data and the rest spread over logic
+inputs. Every one is a ``BUFx2`` (0.073 um2), because the kit's list of
+cells not to use bars every ``xp`` cell, the hold cells ``HB1xp67`` to
+``HB4xp67`` among them. The clock stage inserts most of them (2,864 for
+2,331 endpoints in cts-4, with 10 ps of margin).
+
+Where the spread comes from. The register clock pins of eco-4 at SS,
+grouped by the clock gate above them (if any), showed that the lane's
+spread of 279 to 357 ps comes from both ends. The plane store's two state
+gates (262 registers at 279 to 287 ps) and the transpose's holding gate
+(640 registers, 280 to 316 ps) are early, and four active-table gates
+(335 to 338 ps on average) and the SRAM clock pins (351 to 357 ps) are
+late, against a median free register at 316 ps.
+
+- cts-6 padded early gates and moved late gates one tree level up, in
+  three rounds read from placement estimates. The offsets swung from
+  -26 to +25 ps between rounds on gates that had not been touched,
+  because each move shifts the load on shared tree nets, and the result
+  at global route was worse than grt-6 (hold at FF -9.7 ps, TNS -190.3
+  ps before repair, against -7.4 and -26.6). It was stopped there and
+  is not in the flow.
+- cts-7 and grt-9 give each SRAM a buffer of its own beside its clock
+  pin, fed from the tree above its nearest flop's leaf, moved up one
+  level at a time until the pin is 25 ps before the median register at
+  placement. The SRAM pins read 268.6 to 319.9 ps at the clock stage
+  against 353.9 to 362.6, and 297 to 349 ps at global route. The clock
+  stage inserted 2,562 hold buffers against 2,864, and the lane's cell
+  area at global route was 9,559 um2 against 9,585 um2.
+- cts-8 and grt-10 add the smallest hold cell, ``HB1xp67`` (0.058 um2,
+  a fifth smaller than ``BUFx2``), to the cells that hold repair may use,
+  on top of cts-7. The clock stage inserted 2,479 hold buffers, all of
+  that cell, and the cell area was 9,464 um2 after the tree and 9,512 um2
+  after global route, 73 um2 less than grt-6. Setup at global route was
+  -34.1 ps on two SRAM write-data pins, each driven by an ``HB1xp67``
+  through 15 fF of wire (341 ps of slew, 184 ps of delay): the hold cell
+  is too weak to drive a long net, which the ECO's slew repair has to
+  resize.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cell area after the tree (um2)
+     - Hold buffers in the tree stage
+     - Cell area at global route (um2)
+     - Setup SS / hold FF at global route (ps)
+   * - cts-4, grt-6
+     - 9,530
+     - 2,864
+     - 9,585
+     - +1.4 / -18.9
+   * - cts-7, grt-9
+     - 9,507
+     - 2,562
+     - 9,559
+     - -3.8 / -8.1
+   * - cts-8, grt-10
+     - 9,464
+     - 2,479
+     - 9,512
+     - -34.1 / +2.7
+
+The partition check counts cells, taps and macros over the core, which
+is the design area that these reports print: 52% of the 18,459 um2 core
+is 9,598.7 um2, and eco-4 ended at 9,625 um2 (52.15%).

@@ -212,6 +212,82 @@ finds nothing different, and its ECO routed. The flow therefore runs one
 balance round (``balance_rounds`` 1). Why the second round leaves a
 database that the router cannot take up again was not found.
 
+Tap pads on the routed strip
+----------------------------
+
+The strip on the lane of eco-4 (route-top-7) reached its tap balance with
+the taps at 194.1, 227.3, 222.0 and 203.5 ps at SS. The balance stage
+(commit d3bfbd5) put one pad on the inputs of lane 0's and lane 3's taps,
+and its measurement after the reroute read them far later than one pad's
+25.4 ps (balance-top-4)::
+
+    round 0, u_lane0: tap at 194.1 ps, latest tap 227.3 ps, 1 pads
+    round 0, u_lane3: tap at 203.5 ps, latest tap 227.3 ps, 1 pads
+    round 1, u_lane0: tap at 246.2 ps, latest tap 293.7 ps, 2 pads
+    round 1, u_lane3: tap at 293.7 ps, latest tap 293.7 ps, 0 pads
+    ss max worst -86.2 total -162.0
+    ff min worst -46.7 total -6359.5
+
+A comparison of the extracted nets before and after showed the cause.
+Only 4 nets were rerouted, but two of them were the side nets
+``clk_west`` and ``clk_east``, which feed both taps of their side from the
+repeater beside the inner lane. A pad on an outer tap's input moves that
+net's end pin, so the whole side net was routed again, and it came back
+with 8.5 and 11.3 fF more wire (17.2 to 25.7 fF and 20.4 to 31.7 fF). The
+east channel's register tree, on the same side net, was 71 ps later too.
+
+The pads now go after the tap buffer, so that only the tap's short
+output net is routed again. A first version used the pad buffer of the
+clock stage (BUFx2) for this (balance-top-5). The side nets kept their
+wire, but each pad added 44.9 and 46.5 ps, because the BUFx2 drove the
+lane's clock pin with a slower edge than the BUFx12 tap. The taps ended
+at 239.0, 225.0, 221.0 and 250.0 ps, setup at -42.5 ps. Each output pad
+is now a copy of the tap buffer (balance-top-6, commit b85751a)::
+
+    round 1, u_lane0: tap at 216.3 ps, latest tap 227.1 ps, 0 pads
+    round 1, u_lane1: tap at 225.0 ps, latest tap 227.1 ps, 0 pads
+    round 1, u_lane2: tap at 221.0 ps, latest tap 227.1 ps, 0 pads
+    round 1, u_lane3: tap at 227.1 ps, latest tap 227.1 ps, 0 pads
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Pads on lanes 0 and 3
+     - Taps at SS (ps)
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Flat skew, top view, SS / FF (ps)
+   * - route-top-7
+     - none
+     - 194.1 to 227.3
+     - -3.9
+     - +5.8
+     - 119.3 / 68.4
+   * - balance-top-4
+     - BUFx2 on the tap input
+     - 221.6 to 293.7
+     - -86.2
+     - -46.7
+     - 158.2 / 134.9
+   * - balance-top-5
+     - BUFx2 on the tap output
+     - 221.0 to 250.0
+     - -42.5
+     - +1.3
+     - 115.1 / 87.9
+   * - balance-top-6
+     - copy of the tap on its output
+     - 216.3 to 227.1
+     - -19.6
+     - +6.2
+     - 97.0 / 78.7
+
+The setup loss at balance-top-6 comes from the later outer taps, and the
+ECO repairs it. The flat skew in this table is the top's own view, which
+adds the lane's insertion range from its timing views to each tap. The
+register trees' roots were not padded in any of the three runs.
+
 Not done
 --------
 
