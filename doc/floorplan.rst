@@ -321,9 +321,8 @@ slower edge, which the lane's insertion adds to: a ``BUFx2`` that
 measured 25 ps on a tap's input added 45 ps behind the ``BUFx12`` tap
 (balance-top-5). One round of copies brought the taps
 within 10.8 ps in balance-top-6 (22 and 24 ps a pad). The stage can
-repeat the round (``balance_rounds``), but two rounds of input pads left
-a database that the ECO could not route (record *Top closure trials*),
-so the flow runs one. The ECO stage then repairs setup and hold on the
+repeat the round (``balance_rounds``). The flow runs one, since a second
+round has not been tried with the pads on the outputs. The ECO stage then repairs setup and hold on the
 routed database.
 
 Skew budget

@@ -208,9 +208,17 @@ out, so that only 6 nets were rerouted, it read 225,186 at 20% and
 every later route of it starts with over 220,000 violations, although the
 balance stage's own second reroute ended with none and every net has its
 wires. The same database check on balance-top-2, which had one round,
-finds nothing different, and its ECO routed. The flow therefore runs one
-balance round (``balance_rounds`` 1). Why the second round leaves a
-database that the router cannot take up again was not found.
+finds nothing different, and its ECO routed. The flow therefore ran one
+balance round (``balance_rounds`` 1).
+
+The ECO of balance-top-6, which had one round, met the same thing
+(``Completing 20% with 218646 violations``), so the number of rounds was
+not the cause. The balance stage of commit bbd927f saves its database
+after the extraction of its last round, while the route and final
+stages, and the balance stage before that commit, save it ahead of
+extraction, which drops the router's patches. Balance-top-2 came from the
+earlier stage. The stage now saves the database ahead of each
+extraction.
 
 Tap pads on the routed strip
 ----------------------------

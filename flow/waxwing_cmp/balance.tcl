@@ -107,12 +107,18 @@ while {1} {
     incr padded $count
   }
   legalize_and_reroute $before 7_balance
+
+  # The database is saved ahead of each extraction, which drops the
+  # router's patches, as in the route stage. Saved after it, every later
+  # detailed route of the database started with over 218,000 violations
+  # (the ECOs of balance-top-3 and balance-top-6).
+  save_stage 7_balance
   extract_stage 7_balance
   set spef $block_dir/7_balance.spef
   incr rounds
 }
-save_stage 7_balance
 if {$spef ne "$block_dir/7_balance.spef"} {
+  save_stage 7_balance
   file copy -force $spef $block_dir/7_balance.spef
   file copy -force $block_dir/7_route.drc.rpt $block_dir/7_balance.drc.rpt
 }
