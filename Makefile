@@ -23,7 +23,7 @@ TOP_RTL ?= $(shell jq -r '.files[]' designs/waxwing_cmp.json)
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
-.PHONY: help synth-lane floorplan-lane pdn-lane global-lane place-lane clock-lane views-place-lane \
+.PHONY: picture-lane picture-top help synth-lane floorplan-lane pdn-lane global-lane place-lane clock-lane views-place-lane \
 	synth-top floorplan-top check-floorplan test-check-floorplan test-flow-checks \
 	early-lane early-top \
 	ci clean FORCE
@@ -242,6 +242,10 @@ picture-lane: $(LANE)/4_place.odb
 	$(OPENROAD) $(LANE)/picture.tcl
 	$(PYTHON_EXE) flow/picture.py $(LANE)/4_place.def runs/lane_placement.png 480 \
 	  $(KIT)/lef/fakeram7_128x64.lef
+
+picture-top: $(TOP)/6_final.odb
+	PICTURE_LAYERS="M6 M7 OUTLINE" $(PYTHON_EXE) flow/picture.py $(TOP)/6_final.def runs/top_final.png 700 \
+	  $(KIT)/lef/fakeregfile_128x64.lef $(LANE)/views/cmp_lane.lef
 
 # OWN CHECKS
 # Both simulations run in Icarus. Each bench prints BENCH PASS only when

@@ -774,6 +774,176 @@ stage.
      - 0
      -
      - *Top closure trials*
+   * - cts-6
+     - lane
+     - clock tree with gate pads and moves (stopped)
+     -
+     -
+     -
+     -
+     -
+     - 2,832 hold buffers
+     - *Lane closure runs*
+   * - grt-8
+     - lane
+     - global route before repair (stopped)
+     - -53.5
+     - -13,115.7
+     - -9.7 (FF)
+     -
+     -
+     -
+     - *Lane closure runs*
+   * - cts-7
+     - lane
+     - clock tree, SRAM clock feeds
+     - -8.1
+     - -165.5
+     - 2.0 (FF)
+     -
+     -
+     - 9,507 um2, 2,562 hold buffers
+     - *Lane closure runs*
+   * - grt-9
+     - lane
+     - global route and repair, SRAM clock feeds
+     - -3.8
+     - -11.0
+     - -8.1 (FF)
+     - 0
+     -
+     - 9,559 um2, 272 hold buffers
+     - *Lane closure runs*
+   * - cts-8
+     - lane
+     - clock tree, SRAM clock feeds and HB1xp67
+     - -6.6
+     - -155.3
+     - 2.5 (FF)
+     -
+     -
+     - 9,464 um2, 2,479 hold buffers
+     - *Lane closure runs*
+   * - grt-10
+     - lane
+     - global route and repair, SRAM clock feeds and HB1xp67
+     - -34.1
+     - -84.1
+     - 2.7 (FF)
+     - 0
+     -
+     - 9,512 um2, 550 hold buffers
+     - *Lane closure runs*
+   * - balance-top-4
+     - top
+     - tap balance, pads on the tap inputs
+     - -86.2
+     - -162.0
+     - -46.7 (FF)
+     -
+     - 0
+     - 2 pads
+     - *Top closure trials*
+   * - balance-top-5
+     - top
+     - tap balance, BUFx2 pads on the tap outputs
+     - -42.5
+     - -72.1
+     - 1.3 (FF)
+     -
+     - 0
+     - 2 pads
+     - *Top closure trials*
+   * - balance-top-6
+     - top
+     - tap balance, copies of the tap on its output
+     - -19.6
+     - -26.3
+     - 6.2 (FF)
+     -
+     - 0
+     - 2 pads
+     - *Top closure trials*
+   * - eco-top-5
+     - top
+     - ECO on balance-top-6 (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Top closure trials*
+   * - balance-top-7
+     - top
+     - tap balance, saved ahead of extraction
+     - -19.6
+     - -26.3
+     - 6.2 (FF)
+     -
+     - 0
+     - 2 pads
+     - *Top closure trials*
+   * - route-6
+     - lane
+     - detailed route, extracted, SRAM clock feeds and HB1xp67
+     - -13.3
+     - -153.8
+     - 5.4 (FF)
+     -
+     - 0
+     - 9,512 um2
+     - *Lane closure runs*
+   * - eco-5
+     - lane
+     - ECO (killed for memory in detailed route)
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Lane closure runs*
+   * - cts-9
+     - lane
+     - clock tree, HB1xp67
+     - -9.4
+     - -194.3
+     - 2.5 (FF)
+     -
+     -
+     - 9,482 um2, 2,754 hold buffers
+     - *Lane closure runs*
+   * - grt-11
+     - lane
+     - global route and repair, HB1xp67
+     - -1.3
+     - -3.9
+     - 3.6 (FF)
+     - 0
+     -
+     - 9,532 um2, 467 hold buffers
+     - *Lane closure runs*
+   * - eco-top-6
+     - top
+     - ECO, detailed route, final database
+     - 8.6
+     - 0.0
+     - 6.2 (FF)
+     -
+     - 0
+     - 2,916 hold buffers (11.61%)
+     - *Top closure trials*
+   * - signoff-top-5
+     - top
+     - sign-off of eco-top-6 with the lane of eco-4
+     - 6.7
+     - 0.0
+     - 6.2 (FF)
+     -
+     - 0
+     - SIGNOFF FAIL (electrical)
+     - *Top closure trials*
 
 The placement runs come from the RTL of commit 32c0762 and the flow as
 committed in f0996f2. Run place-4 is what ``make place-lane`` rebuilds.
@@ -832,3 +1002,23 @@ views written anew, in a checkout and build folder of their own. Runs
 place-top-7 to route-top-7 are ``make gds-top`` in the working build on the
 lane of eco-4, at commit 9e77473; the run was stopped in its tap balance
 at the end of the session.
+
+Runs cts-6 to grt-10 are trials of the lane's clock stage from the
+placement of place-7, each in a build folder of its own with the change
+described in *Lane closure runs*; no commit's flow builds them. Runs
+balance-top-4 to balance-top-7 and eco-top-5 continue route-top-7 in the
+working build with the balance stage of commits d3bfbd5, 2f27368, b85751a
+and 71264b8 in turn. Run eco-top-5 was stopped in its detailed route,
+whose first pass read 218,646 violations at 20%. Run eco-top-6 is ``make
+gds-top`` on balance-top-7, and the flat timing, clock report and
+partition checks of *Top closure trials* read it with the lane of eco-4.
+Runs route-6 and eco-5 continue cts-8, and cts-9 and grt-11 are a clock
+stage trial like cts-8 without the SRAM clock feeds.
+
+Two runs of ``make signoff`` from clean clones, with an empty build
+folder and HOME, were stopped in the lane's stages once a trial on the
+working build had shown that their tap balance would fail: the clone of
+commit d3bfbd5 after balance-top-4, in global route, and the clone of
+commit 2f27368 after balance-top-5, in detailed route. The synthesis,
+placement, clock tree and global route reports of the second were
+identical to those of synth-3 and place-7 to grt-6.

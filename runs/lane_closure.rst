@@ -277,6 +277,49 @@ late, against a median free register at 316 ps.
      - 9,512
      - -34.1 / +2.7
 
+cts-8 went on through detailed route (route-6): setup -13.3 ps at SS
+(TNS -153.8 ps), hold +5.4 ps at FF, worst clock pin slew 43.0, 35.9 and
+33.6 ps at SS, TT and FF, and no routing violations, against +2.1 ps,
+-15.1 ps and 79.5, 62.2 and 54.0 ps for route-5. The SRAM clock pins,
+chosen on placement estimates, read 241.5 to 291.8 ps after extraction,
+so two of them stood 38 ps before the lane's earliest register, which
+would widen the flat skew. Its ECO (eco-5) repaired slew on two nets and
+setup with 74 threshold swaps and was killed by the kernel for memory in
+its detailed route, while the strip's own checks ran beside it, so its
+routed utilization was not read.
+
+cts-9 and grt-11 add only ``HB1xp67`` to the flow of eco-4, with the SRAM
+clock pins joined to their flops' leaves as before. The clock stage
+inserted 2,754 hold buffers for 2,333 endpoints, and global route 467:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cell area (um2)
+     - Setup SS (ps)
+     - Hold FF (ps)
+   * - cts-4
+     - 9,530
+     - -8.6
+     - +2.0
+   * - cts-9
+     - 9,482
+     - -9.4
+     - +2.5
+   * - grt-6
+     - 9,585
+     - +1.4
+     - -18.9
+   * - grt-11
+     - 9,532
+     - -1.3
+     - +3.6
+
+At grt-11 the area is 53 um2 below grt-6 and 66.7 um2 below the 52%
+line. The worst clock pin at TT is again ``u_store.rd_data[127]/CLK``
+(60.2 ps), which the ECO splits off its SRAM as in eco-4.
+
 The partition check counts cells, taps and macros over the core, which
 is the design area that these reports print: 52% of the 18,459 um2 core
 is 9,598.7 um2, and eco-4 ended at 9,625 um2 (52.15%).

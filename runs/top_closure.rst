@@ -296,14 +296,82 @@ ECO repairs it. The flat skew in this table is the top's own view, which
 adds the lane's insertion range from its timing views to each tap. The
 register trees' roots were not padded in any of the three runs.
 
+The strip on the lane of eco-4
+------------------------------
+
+The ECO of balance-top-7 (eco-top-6) started its detailed route with 54
+violations at 20% and ended with none. It inserted 12 buffers on 41 nets
+for 12 slew and 29 load misses, swapped 2 cells' thresholds for setup,
+found no hold miss and rerouted 28 nets. The final stage and the GDS
+followed. The project's own checks then ran on this strip with the lane
+of eco-4 (commit 71264b8, working build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Top timing, top's view (eco-top-6, final)
+     - setup +8.6 ps at SS, hold +6.2 ps at FF, no routing violations
+   * - Clock report at SS
+     - skew 96.2 ps, insertion 548.9 ps: pass. Taps 223.9 to 233.7 ps,
+       each lane's sinks over 76.3 ps, top flops 479.2 to 527.5 ps,
+       register files from 452.6 ps
+   * - Clock report at FF
+     - skew 74.1 ps, insertion 348.6 ps (information)
+   * - Flat timing, func SS
+     - setup -18.5 ps at ``u_lane0/u_coder.buffer_word[330]/SI`` from
+       ``scan_in[1]``: fail
+   * - Flat timing, func FF and shift
+     - hold +1.9 ps (func FF), +3.5 ps (shift FF); shift setup passes
+   * - Lane pin slew and load
+     - 11 input pins over ``max_transition`` at SS and 12 at FF, 15 and
+       18 output pins over 5 fF: fail
+   * - Partition checks
+     - lane utilization 52.1% (eco-4): fail; top hold buffers 11.61% of
+       cell area (2,916) against 10%: fail
+   * - Sign-off (signoff-top-5)
+     - SIGNOFF FAIL, 28 checks passed, electrical failed: 6 lane input
+       pins over their slew limit (worst ``u_lane2/ring_clk`` 93.2 ps
+       against 30 ps at SS) and 6 to 8 lane ring outputs over 5 fF (up to
+       6.7 fF). Setup +6.7 ps, hold +6.2 ps, drop 1.67% VDD and 1.47%
+       VSS, DRC (210 of 1,050 windows) and LVS clean, mutants 30/30 and
+       19/20, power 318.6 mW
+
+The flat setup miss is the path of item 6 again. The port's 400 ps of
+input delay and about 280 ps of the top's buffered wire reach the lane's
+``scan_in[1]`` pin at 1,185.7 ps, and five buffers inside the lane (four
+of them the lane's own hold buffers on that input) add 164.9 ps before
+the scan input. The top's view of the same path met setup, so the lane
+view's setup arc for ``scan_in[1]`` is at least 27 ps kinder than flat
+timing. That was not traced further.
+
+The slew failures are at the lanes' clock pins (``clk`` 38.0 to 38.2 ps
+and ``ring_clk`` 75.1 to 87.4 ps at FF, against 21 ps) and at two data
+pins within 2.5 ps of their limit. The check reads the slew at the first
+cell inside the lane, because OpenSTA gives a hierarchical pin no slew of
+its own, so the lane's own wire from its pin to its root buffer counts
+against a limit that the views state at the pin. For the clock pins that
+is most of the figure. The check should compare the flat slew at that
+cell with the slew that the lane's own sign-off saw there, and was not
+changed in this session. The load failures are the top's wire on ring
+outputs (up to 5.5 fF of wire and 0.6 fF of pins against 5 fF), which the
+top's ECO repairs with no capacitance margin.
+
+The top's hold buffers came to 2,916 (2,207 of them in the clock stage
+of cts-top-5), against 2,010 in eco-top-3 on the lane of eco-3. The
+cause was not looked into.
+
 Not done
 --------
 
-- No final database, flat timing or clock report of the trial.
-- The strip on the lane of eco-4 reached detailed route (route-top-7:
-  setup -3.9 ps at SS, hold +5.8 ps at FF, no routing violations) and was
-  stopped in its tap balance. Its taps after route spread over 33.2 ps,
-  and the top's view of the flat insertion read 421.2 to 540.6 ps, 119.3
-  ps of skew, with the lane's wider insertion (227.1 to 313.2 ps from its
-  views). The flat skew is the class that this strip leaves furthest
-  from its limit.
+- No final database, flat timing or clock report of the trial on the
+  lane of eco-3.
+- The strip on the lane of eco-4 was built in the working build, stage
+  by stage and with two stages redone, not by one ``make signoff`` from a
+  clean checkout.
+- The ``ring_clk`` drive at the lanes' pins, the top's load on the lane
+  ring outputs, the flat setup miss at ``scan_in[1]`` and the top's hold
+  buffer share were found on eco-top-6 and not fixed.
+- The lane pin slew check of the flat timing reads the slew inside the
+  lane, and was not changed to compare against the lane's own figure.
