@@ -355,8 +355,12 @@ against a limit that the views state at the pin. For the clock pins that
 is most of the figure. The check should compare the flat slew at that
 cell with the slew that the lane's own sign-off saw there, and was not
 changed in this session. The load failures are the top's wire on ring
-outputs (up to 5.5 fF of wire and 0.6 fF of pins against 5 fF), which the
-top's ECO repairs with no capacitance margin.
+outputs (up to 5.5 fF of wire and 0.6 fF of pins against 5 fF). The top's
+own timing of its final database reads them as well (``u_lane2/ring_out_data[9]``
+at 6.57 fF at FF), so the ECO's ``repair_design``, which repaired 29 other
+load misses, left these nets, whose drivers are the lanes' output pins.
+A buffer beside each such pin, placed by the flow, is the likely fix and
+was not tried.
 
 The top's hold buffers came to 2,916 (2,207 of them in the clock stage
 of cts-top-5), against 2,010 in eco-top-3 on the lane of eco-3. The

@@ -95,8 +95,8 @@ in runs/:
 - The top's electrical check: `ring_clk` reaches the lanes' pins at up to
   93 ps against the 30 ps that the lane views allow at SS, and the top's
   wire loads some lane ring outputs with up to 6.7 fF against 5 fF. The
-  top's clock stage gives `ring_clk` no driver beside each lane, and its
-  ECO repairs load with no margin.
+  top's clock stage gives `ring_clk` no driver beside each lane, and the
+  ECO's load repair leaves nets driven by the lanes' output pins.
 - Flat setup at a lane 0 scan input (-18.5 ps), where the top's view of
   the same path met setup by at least 27 ps.
 - The lane's utilization, 52.15%. Allowing the hold cell `HB1xp67` left
