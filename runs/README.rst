@@ -924,6 +924,26 @@ stage.
      -
      - 9,532 um2, 467 hold buffers
      - *Lane closure runs*
+   * - route-7
+     - lane
+     - detailed route, extracted, HB1xp67
+     - -12.3
+     - -77.9
+     - -1.3 (FF)
+     -
+     - 0
+     - 9,532 um2
+     - *Lane closure runs*
+   * - eco-6
+     - lane
+     - ECO, detailed route, extracted, HB1xp67
+     - -12.6
+     - -22.9
+     - 3.8 (FF)
+     -
+     - 0
+     - 9,534 um2, 51.65%
+     - *Lane closure runs*
    * - eco-top-6
      - top
      - ECO, detailed route, final database
@@ -1012,8 +1032,9 @@ and 71264b8 in turn. Run eco-top-5 was stopped in its detailed route,
 whose first pass read 218,646 violations at 20%. Run eco-top-6 is ``make
 gds-top`` on balance-top-7, and the flat timing, clock report and
 partition checks of *Top closure trials* read it with the lane of eco-4.
-Runs route-6 and eco-5 continue cts-8, and cts-9 and grt-11 are a clock
-stage trial like cts-8 without the SRAM clock feeds.
+Runs route-6 and eco-5 continue cts-8. Runs cts-9 to eco-6 are a clock
+stage trial like cts-8 without the SRAM clock feeds, taken on through
+``make eco-lane`` in their own build folder.
 
 Two runs of ``make signoff`` from clean clones, with an empty build
 folder and HOME, were stopped in the lane's stages once a trial on the

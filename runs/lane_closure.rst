@@ -320,6 +320,17 @@ At grt-11 the area is 53 um2 below grt-6 and 66.7 um2 below the 52%
 line. The worst clock pin at TT is again ``u_store.rd_data[127]/CLK``
 (60.2 ps), which the ECO splits off its SRAM as in eco-4.
 
+grt-11 went on through detailed route (route-7: setup -12.3 ps, TNS
+-77.9 ps, hold -1.3 ps at FF) and the ECO (eco-6: 4 slew buffers, 18
+resized cells, 27 hold buffers, 0 routing violations). The lane ended at
+9,534 um2, 51.65% of the core, against 9,625 um2 and 52.15% for eco-4,
+with hold +3.8 ps at FF and the worst clock pin at TT 59.5 ps. Setup
+stayed at -12.6 ps (TNS -22.9 ps) at SS, on the active-table registers
+into the requantizer (``u_config.g_active[8].threshold[1]`` to
+``u_requant.base1[1][11]``), the path of item 1, against +3.8 ps for
+eco-4. The ECO did not reopen the placement around that path. Views and
+sign-off were not run on eco-6.
+
 The partition check counts cells, taps and macros over the core, which
 is the design area that these reports print: 52% of the 18,459 um2 core
 is 9,598.7 um2, and eco-4 ended at 9,625 um2 (52.15%).

@@ -99,9 +99,9 @@ in runs/:
   ECO's load repair leaves nets driven by the lanes' output pins.
 - Flat setup at a lane 0 scan input (-18.5 ps), where the top's view of
   the same path met setup by at least 27 ps.
-- The lane's utilization, 52.15%. Allowing the hold cell `HB1xp67` left
-  the lane 53 um2 smaller at global route (grt-11, 66.7 um2 below the
-  line); its routed figure is not yet read.
+- The lane's utilization, 52.15%. A trial that allows the hold cell
+  `HB1xp67` ended at 51.65% after its ECO (eco-6), but with setup -12.6
+  ps at SS, so it is not in the flow.
 - The top's hold buffers, 11.61% of its cell area on the lane of eco-4.
 
 ## RTL freeze
