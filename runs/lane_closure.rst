@@ -327,7 +327,7 @@ resized cells, 27 hold buffers, 0 routing violations). The lane ended at
 with hold +3.8 ps at FF and the worst clock pin at TT 59.5 ps. Setup
 stayed at -12.6 ps (TNS -22.9 ps) at SS, on the active-table registers
 into the requantizer (``u_config.g_active[8].threshold[1]`` to
-``u_requant.base1[1][11]``), the path of item 1, against +3.8 ps for
+``u_requant.base1[1][11]``), the worst path of signoff-2, against +3.8 ps for
 eco-4. The ECO did not reopen the placement around that path. Views and
 sign-off were not run on eco-6.
 

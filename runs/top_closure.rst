@@ -338,7 +338,7 @@ of eco-4 (commit 71264b8, working build):
        VSS, DRC (210 of 1,050 windows) and LVS clean, mutants 30/30 and
        19/20, power 318.6 mW
 
-The flat setup miss is the path of item 6 again. The port's 400 ps of
+The flat setup miss is on the same port path as on eco-top-3. The port's 400 ps of
 input delay and about 280 ps of the top's buffered wire reach the lane's
 ``scan_in[1]`` pin at 1,185.7 ps, and five buffers inside the lane (four
 of them the lane's own hold buffers on that input) add 164.9 ps before
