@@ -142,7 +142,7 @@ test-flat-timing: $(FLAT_SPEF)
 	  $(STA_CHECK) tests/flat_timing.tcl > $(CHECKS_DIR)/flat_pin_fault.log 2>&1; then \
 	  echo "flat timing passed with a planted slow lane input"; exit 1; fi
 	@slow=$$(sed -n 's/^# slow: //p' tests/cases/flat_pin_fault.sdc); \
-	  tail -n 1 $(CHECKS_DIR)/flat_pin_fault.log | grep -qF "slew over max_transition at" || \
+	  tail -n 1 $(CHECKS_DIR)/flat_pin_fault.log | grep -qF "slew over the lane's own figure at" || \
 	  { echo "flat timing did not fail on the slew at the lane inputs"; exit 1; }; \
 	  tail -n 1 $(CHECKS_DIR)/flat_pin_fault.log | grep -qF "(worst $$slow " || \
 	  { echo "flat timing did not name $$slow as the worst slew"; exit 1; }

@@ -9,6 +9,7 @@ if {[catch {
     error "LANE_VIEWS: $view does not exist"
   }
   set limits [read_lane_limits $view]
+  set lane_slews [read_lane_slews [input_file LANE_VIEWS]/cmp_lane_pin_slews_$corner.tsv]
   read_flat_design $corner
 
   set rows {}
@@ -45,14 +46,14 @@ foreach row $rows {
 
 # LANE PINS
 if {[catch {
-  lassign [check_lane_pins $limits $::env(TOP_SPEF)] slews loads unlimited
+  lassign [check_lane_pins $limits $lane_slews $::env(TOP_SPEF)] slews loads unlimited
 } message]} {
   lappend failures "lane pins not checked: $message"
 } else {
   puts ""
   puts "lane pins against $view"
-  set failed [report_lane_pins slew $slews {"lane input pin" "slew (ps)" "worst load" limit result} \
-    "%-32s %10s  %-48s %6s %s" "%-32s %10.1f  %-48s %6.1f %s" ps max_transition]
+  set failed [report_lane_pins slew $slews {"lane input pin" "slew (ps)" "cell inside" "lane's" result} \
+    "%-32s %10s  %-48s %6s %s" "%-32s %10.1f  %-48s %6.1f %s" ps "the lane's own figure"]
   if {$failed ne ""} {
     lappend failures $failed
   }

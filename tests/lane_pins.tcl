@@ -133,15 +133,47 @@ proc read_top_wires {path lanes} {
   return $wires
 }
 
+# LANE SLEWS
+# The lane's views session writes, for each input pin, the slew at every
+# cell that the pin drives with the pin at its stated slew: one line of
+# pin, cell pin and slew in ps, separated by tabs.
+proc read_lane_slews {path} {
+  set slews {}
+  set number 0
+  foreach line [split [read_text_file $path] \n] {
+    incr number
+    if {$line eq ""} continue
+    set fields [split $line \t]
+    if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 2]]} {
+      error "$path line $number: cannot read '$line'"
+    }
+    dict set slews [lindex $fields 0] [lindex $fields 1] [lindex $fields 2]
+  }
+  if {![dict size $slews]} {
+    error "$path lists no input pin"
+  }
+  return $slews
+}
+
+proc read_text_file {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
 # LANE PINS
-# Slew at every lane input pin against its max_transition, and the top's
-# load on every lane output pin against its max_capacitance, in each copy.
-# A hierarchical pin has no slew of its own in OpenSTA, so the worst slew
-# at the cells inside the lane that the pin drives stands for it. The load
+# Slew behind every lane input pin against the lane's own figure, and the
+# top's load on every lane output pin against its max_capacitance, in each
+# copy. A hierarchical pin has no slew of its own in OpenSTA, so the slew
+# is read at the cells inside the lane that the pin drives and compared
+# with the slew that the lane's views session read at the same cells with
+# the pin at its max_transition. The lane's wire from the pin to those
+# cells counts in both, and the worst excess stands for the pin. The load
 # on an output pin is the top's wire from the top's SPEF, the top's cell
 # pins on the net and, where the net goes on to another lane, that lane's
 # view capacitance, which is what the top's own timing sees.
-proc check_lane_pins {limits top_spef} {
+proc check_lane_pins {limits lane_slews top_spef} {
   set wires [read_top_wires $top_spef $::lanes]
   set slews {}
   set loads {}
@@ -156,6 +188,9 @@ proc check_lane_pins {limits top_spef} {
           lappend unlimited "$name has no max_transition"
           continue
         }
+        if {![dict exists $lane_slews $port]} {
+          error "the lane's slews list no cell behind $port"
+        }
         set worst ""
         foreach load [get_pins -quiet -of_objects [[$pin term] net]] {
           if {[get_property $load is_hierarchical] || [get_property $load direction] ne "input"} continue
@@ -163,14 +198,19 @@ proc check_lane_pins {limits top_spef} {
           if {![string is double -strict $slew] || abs($slew) > 1e9} {
             error "no slew at [get_full_name $load] behind $name"
           }
-          if {$worst eq "" || $slew > [lindex $worst 0]} {
-            set worst [list $slew [get_full_name $load]]
+          set inside [string range [get_full_name $load] [string length $lane/] end]
+          if {![dict exists $lane_slews $port $inside]} {
+            error "the lane's slews give no figure at $inside behind $port"
+          }
+          set own [dict get $lane_slews $port $inside]
+          if {$worst eq "" || $slew - $own > [lindex $worst 0] - [lindex $worst 2]} {
+            set worst [list $slew [get_full_name $load] $own]
           }
         }
         if {$worst eq ""} {
           error "$name drives no cell inside $lane"
         }
-        lappend slews [list $name {*}$worst [dict get $limits $port max_transition]]
+        lappend slews [list $name {*}$worst]
       } elseif {$direction eq "output"} {
         if {![dict exists $limits $port max_capacitance]} {
           lappend unlimited "$name has no max_capacitance"

@@ -86,6 +86,28 @@ file mkdir $block_dir/views
 set library $block_dir/views/cmp_lane_$corner.lib
 write_timing_model -library_name cmp_lane_$corner $library
 
+# SLEW BEHIND THE INPUT PINS
+# The slew at each cell that an input pin drives, with the pin at its
+# stated slew, goes beside the view. Flat timing compares its own reading
+# at those cells with these figures, since the lane's wire from the pin
+# to its first cells counts in both.
+set pin_slews $block_dir/views/cmp_lane_pin_slews_$corner.tsv
+set channel [open $pin_slews w]
+set rows 0
+foreach port [all_inputs] {
+  foreach load [get_pins -quiet -of_objects [get_nets [get_full_name $port]]] {
+    if {[get_property $load direction] ne "input"} continue
+    set slew [get_property $load slew_max]
+    if {![string is double -strict $slew] || abs($slew) > 1e9} {
+      error "no slew at [get_full_name $load] behind [get_full_name $port]"
+    }
+    puts $channel [format "%s\t%s\t%.2f" [get_full_name $port] [get_full_name $load] $slew]
+    incr rows
+  }
+}
+close $channel
+puts "slews behind the input pins at $corner: $rows cells in $pin_slews"
+
 # PIN LIMITS
 # The model carries no slew or load limit on the lane's pins, so the top
 # would leave long nets into the lanes slow. Each signal pin gets its

@@ -169,9 +169,12 @@ clock_tree_synthesis -clk_nets $register_nets -buf_list $clock_buffers -root_buf
 # ring_clk enters on the west edge. An entry buffer in the nearest row and
 # a repeater drive a root at the strip's centre in the north band, and two
 # branch buffers halfway between the ring pins of lanes 0 and 1 and of
-# lanes 2 and 3 drive those pins, so all four lanes see the same wire and
-# load. The top's own ring registers (the ring reset synchronizer) hang on
-# a buffer of their own at the entry, padded like the register tree below.
+# lanes 2 and 3 drive a tap beside each lane's pin, so all four lanes see
+# the same wire and load. The branch buffers had driven the lane pins
+# themselves, over 72 um each, and the pins saw 81 to 93 ps of slew at SS
+# against the view's 30 ps (run signoff-top-5). The top's own ring
+# registers (the ring reset synchronizer) hang on a buffer of their own at
+# the entry, padded like the register tree below.
 proc nearest_row_point {x y} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set nearest ""
@@ -226,7 +229,9 @@ foreach {side first second} {west u_lane0 u_lane1 east u_lane2 u_lane3} {
   set net [add_clock_net ring_clk_$side]
   add_clock_buffer ring_clk_$side $clock_tap_buffer $ring_trunk $net [expr {($x1 + $x2) / 2}] $ring_y
   foreach lane [list $first $second] {
-    [dict get $ring_pins $lane] connect $net
+    set tap_net [add_clock_net ring_clk_$lane]
+    [dict get $ring_pins $lane] connect $tap_net
+    add_clock_buffer ring_clk_tap_$lane $clock_tap_buffer $net $tap_net {*}[beside_pin [$block findInst $lane] ring_clk 0.5]
   }
 }
 foreach net {ring_clk_entry ring_clk_repeat ring_clk_trunk ring_clk_west ring_clk_east} {
@@ -304,7 +309,7 @@ report_corners 5_cts_before_repair
 # The fast corner needs hold margin at the register files' inputs, and
 # flat timing reads a block's hold a few picoseconds worse than its view.
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold 10 $hold_cells
 
 # SHIFT HOLD
 # Shift mode holds scan_en at 1, which times paths that the function SDC
@@ -313,7 +318,7 @@ repair_timing -hold -hold_margin 10
 set sdc_files {constraints/waxwing_cmp_shift.sdc}
 read_constraints
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 10
+repair_hold 10
 set sdc_files {constraints/waxwing_cmp_func.sdc}
 read_constraints
 set_propagated_clock [all_clocks]

@@ -10,15 +10,15 @@ read_routed_parasitics $block_dir/7_balance.spef
 report_corners 8_eco_before
 
 # NOTHING TO REPAIR
-# A routed top without timing, slew or routing misses passes through
-# unchanged, because a detailed route of even a few nets takes the
-# router's whole first pass (20 minutes).
+# A routed top with the setup margin and without hold, slew, load or
+# routing misses passes through unchanged, because a detailed route of
+# even a few nets takes the router's whole first pass (20 minutes).
 set setup [sta::worst_slack_scene [sta::find_scene ss] max]
 set hold [sta::worst_slack_scene [sta::find_scene ff] min]
 set markers [regexp -all -line {^violation type} [read_text $block_dir/7_balance.drc.rpt]]
 set slews [sta::max_slew_violation_count]
 set loads [sta::max_capacitance_violation_count]
-if {$setup >= 0 && $hold >= 0 && !$markers && !$slews && !$loads} {
+if {$setup >= $setup_margin && $hold >= 0 && !$markers && !$slews && !$loads} {
   puts "eco: setup, hold, slew and load met and no routing violations, nothing to repair"
   save_stage 8_eco
   file copy -force $block_dir/7_balance.spef $block_dir/8_eco.spef
@@ -35,25 +35,26 @@ if {$setup >= 0 && $hold >= 0 && !$markers && !$slews && !$loads} {
 # the limit after the tap balance. Hold is repaired in the function mode
 # and then in shift mode, whose SDC times the scan paths that the
 # function SDC turns off.
-# Slew and setup are repaired with a small margin: after this stage, run
-# signoff-top-3 read two pins up to 35 ps over the slew limit and one
-# endpoint 0.07 ps short of setup.
+# Slew is repaired with a small margin, since after this stage run
+# signoff-top-3 read two pins up to 35 ps over the slew limit, and setup
+# with the margin that covers flat timing (setup.tcl).
 set before [snapshot]
 remove_fillers
 global_route -start_incremental -critical_nets_percentage 0
+buffer_lane_pins $lane_pin_reach
 repair_design -slew_margin 10
 # The resizer can stop on a net whose global routes it cannot follow
 # (RSZ-0074, seen on the lane). Setup repair then goes on without
 # rebuffering.
-if {[catch {repair_timing -setup -setup_margin 3} message]} {
+if {[catch {repair_timing -setup -setup_margin $setup_margin} message]} {
   puts "eco: setup repair stopped ($message), repeated without rebuffering"
-  repair_timing -setup -setup_margin 3 -skip_buffering
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering
 }
-repair_timing -hold -hold_margin 5
+repair_hold 5
 set sdc_files {constraints/waxwing_cmp_shift.sdc}
 read_constraints
 set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 5
+repair_hold 5
 set sdc_files {constraints/waxwing_cmp_func.sdc}
 read_constraints
 set_propagated_clock [all_clocks]

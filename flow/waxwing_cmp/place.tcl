@@ -28,6 +28,7 @@ foreach inst [$block getInsts] {
 # As in the lane, scan_en is freed for the electrical repair alone, so its
 # fan-out to the top's SE pins and the four lanes gets buffered.
 buffer_ports -inputs -outputs
+buffer_lane_pins $lane_pin_reach
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

@@ -71,6 +71,18 @@ set v8_cut_pitch 0.114
 set place_density 0.60
 set scan_band_height 5.4
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQNx1* *_SL}
+set lane_pin_buffer BUFx4_ASAP7_75t_R
+set lane_pin_reach 15.0        ;# um
+# The kit's list bars every xp cell, the delay cells among them. Hold
+# repair alone may use them: 1,815 of the top's 2,916 BUFx2 hold buffers
+# delayed the register files' inputs, which need 50 ps of hold, and the
+# buffers came to 11.61% of the cell area (run eco-top-6).
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Setup is repaired at global route and in the ECO with this margin,
+# because flat timing read the path from scan_in[1] into lane 0 32.8 ps
+# worse than the top did on the lane's views (-18.5 ps against +14.3 ps,
+# run eco-top-6). 23 of the top's endpoints lay within 30 ps then.
+set setup_margin 35.0           ;# ps
 
 # CHECKS
 # OpenSTA lists a flop whose only arrival comes from an unclocked port as
@@ -382,6 +394,80 @@ proc pad_output {inst count} {
     add_clock_buffer $name [[$inst getMaster] getName] $net $output $x $y
     $pin connect $net
   }
+}
+
+# Hold repair, first with the delay cells where they are given and then
+# with the buffers that remain for whatever those left. The resizer takes
+# one cell for a whole repair, and with the delay cells free at global
+# route it took HB4xp67, whose 70 ps at SS no path near its setup limit
+# could carry, and inserted nothing (959 endpoints left, trial of this
+# session).
+proc repair_hold {margin {delay_cells {}}} {
+  if {[llength $delay_cells]} {
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $delay_cells
+  }
+  repair_timing -hold -hold_margin $margin
+}
+
+# LANE PIN BUFFERS
+# A lane pin whose net reaches farther than the given distance gets a
+# buffer just outside the lane, so that the top's wire ends or starts at a
+# cell that the resizer repairs. The lane views limit each input pin's
+# slew and each output pin's load. Repair had put the first buffer on the
+# lanes' ring outputs 20 to 40 um from the pin, which the placement
+# estimate took for under 5 fF and the routed wire loaded with up to 6.7
+# fF, and it drove two lane scan inputs from 40 um away with 57 ps of slew
+# against 40 ps (run signoff-top-5). Clock and reset pins have their own
+# drivers beside the lane.
+proc buffer_lane_pins {distance} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::lane_pin_buffer]
+  set count 0
+  foreach lane [lsort [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "cmp_lane" ? [$inst getName] : [continue]}}]] {
+    foreach iterm [[$block findInst $lane] getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[regexp {^(clk|ring_clk|rst_n|rst_early_n|ring_rst_n)$} $pin]} continue
+      lassign [pin_centre $iterm] x y
+      set far 0
+      foreach other [$net getITerms] {
+        if {$other eq $iterm} continue
+        lassign [pin_centre $other] ox oy
+        set far [expr {max($far, abs($ox - $x) + abs($oy - $y))}]
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set far [expr {max($far, abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y))}]
+      }
+      if {$far <= $distance * $dbu} continue
+      regsub -all {[^A-Za-z0-9_]} ${lane}_$pin _ name
+      set name [string trimright $name _]
+      set inner [odb::dbNet_create $block $name]
+      set inst [odb::dbInst_create $block $master ${name}_buffer]
+      $iterm disconnect
+      $iterm connect $inner
+      if {[$iterm isOutputSignal]} {
+        [$inst findITerm A] connect $inner
+        [$inst findITerm Y] connect $net
+      } else {
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $inner
+      }
+      lassign [beside_pin [$block findInst $lane] $pin 0.5] bx by
+      $inst setLocation [expr {int($bx)}] [expr {int($by)}]
+      $inst setPlacementStatus PLACED
+      # Setup repair removed such buffers again (the path from scan_in[0]
+      # into lane 0 at global route in a trial), so they are kept.
+      $inst setDoNotTouch 1
+      incr count
+    }
+  }
+  puts "lane pin buffers: $count pins with nets longer than $distance um"
 }
 
 # The top's flops by place: the channel west of lane 1, the channel east
