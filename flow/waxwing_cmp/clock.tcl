@@ -308,7 +308,7 @@ report_corners 5_cts_before_repair
 # TIMING REPAIR
 # The fast corner needs hold margin at the register files' inputs, and
 # flat timing reads a block's hold a few picoseconds worse than its view.
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 repair_hold 10 $hold_cells
 
 # SHIFT HOLD

@@ -46,9 +46,9 @@ repair_design -slew_margin 10
 # The resizer can stop on a net whose global routes it cannot follow
 # (RSZ-0074, seen on the lane). Setup repair then goes on without
 # rebuffering.
-if {[catch {repair_timing -setup -setup_margin $setup_margin} message]} {
+if {[catch {repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin} message]} {
   puts "eco: setup repair stopped ($message), repeated without rebuffering"
-  repair_timing -setup -setup_margin $setup_margin -skip_buffering
+  repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -skip_buffering
 }
 repair_hold 5
 set sdc_files {constraints/waxwing_cmp_shift.sdc}

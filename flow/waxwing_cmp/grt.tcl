@@ -31,7 +31,7 @@ estimate_parasitics -global_routing
 report_corners 6_grt_before_repair
 global_route -start_incremental -critical_nets_percentage 0
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
 repair_hold 10
 detailed_placement
 check_placement -verbose

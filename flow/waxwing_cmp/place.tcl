@@ -32,7 +32,7 @@ buffer_lane_pins $lane_pin_reach
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 global_connect
 check_supplies
 

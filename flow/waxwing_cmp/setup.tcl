@@ -420,7 +420,11 @@ proc repair_hold {margin {delay_cells {}}} {
 # estimate took for under 5 fF and the routed wire loaded with up to 6.7
 # fF, and it drove two lane scan inputs from 40 um away with 57 ps of slew
 # against 40 ps (run signoff-top-5). Clock and reset pins have their own
-# drivers beside the lane.
+# drivers beside the lane. Setup repair runs without buffer removal at
+# every stage, since it had taken such a buffer out again (the path from
+# scan_in[0] into lane 0 in a trial), and the buffers cannot be marked
+# dont_touch, because repair_design then stops on the nets that they load
+# (RSZ-3006 on scan_en).
 proc buffer_lane_pins {distance} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -461,9 +465,6 @@ proc buffer_lane_pins {distance} {
       lassign [beside_pin [$block findInst $lane] $pin 0.5] bx by
       $inst setLocation [expr {int($bx)}] [expr {int($by)}]
       $inst setPlacementStatus PLACED
-      # Setup repair removed such buffers again (the path from scan_in[0]
-      # into lane 0 at global route in a trial), so they are kept.
-      $inst setDoNotTouch 1
       incr count
     }
   }
