@@ -133,6 +133,7 @@ test-flat-timing: $(FLAT_SPEF)
 	  { echo "flat timing did not report the missing view"; exit 1; }
 	@unlimited=$$(sed -n 's/^# no limit: //p' tests/cases/flat_pin_fault.sdc); \
 	  mkdir -p $(CHECKS_DIR)/views_fault; \
+	  cp $(FLAT_LANE_VIEWS)/cmp_lane_pin_slews_ss.tsv $(CHECKS_DIR)/views_fault/; \
 	  awk -v pin="$$unlimited" '$$0 ~ "pin\\(\"?" pin "\"?\\)" {inside = 1; depth = 0} \
 	    inside {depth += gsub(/{/, "{"); depth -= gsub(/}/, "}"); if ($$1 == "max_transition") next; if (depth == 0) inside = 0} \
 	    {print}' $(FLAT_LANE_VIEWS)/cmp_lane_ss.lib > $(CHECKS_DIR)/views_fault/cmp_lane_ss.lib; \
