@@ -34,35 +34,54 @@ if {$setup >= $setup_margin && $hold >= 0 && !$markers && !$slews && !$loads} {
 # Slew is repaired first, since five pins on long repair wires were over
 # the limit after the tap balance. Hold is repaired in the function mode
 # and then in shift mode, whose SDC times the scan paths that the
-# function SDC turns off.
-# Slew is repaired with a small margin, since after this stage run
-# signoff-top-3 read two pins up to 35 ps over the slew limit, and setup
-# with the margin that covers flat timing (setup.tcl).
-set before [snapshot]
-remove_fillers
-global_route -start_incremental -critical_nets_percentage 0
-buffer_lane_pins $lane_pin_reach
-repair_design -slew_margin 10
-# The resizer can stop on a net whose global routes it cannot follow
-# (RSZ-0074, seen on the lane). Setup repair then goes on without
-# rebuffering.
-if {[catch {repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin} message]} {
-  puts "eco: setup repair stopped ($message), repeated without rebuffering"
-  repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -skip_buffering
-}
-repair_hold 5
-set sdc_files {constraints/waxwing_cmp_shift.sdc}
-read_constraints
-set_propagated_clock [all_clocks]
-repair_hold 5
-set sdc_files {constraints/waxwing_cmp_func.sdc}
-read_constraints
-set_propagated_clock [all_clocks]
+# function SDC turns off. Each round reroutes what it changed, saves the
+# database and extracts it again.
+proc eco_round {slew_margin margin} {
+  set before [snapshot]
+  remove_fillers
+  global_route -start_incremental -critical_nets_percentage 0
+  buffer_lane_pins $::lane_pin_reach
+  repair_design -slew_margin $slew_margin
+  # The resizer can stop on a net whose global routes it cannot follow
+  # (RSZ-0074, seen on the lane). Setup repair then goes on without
+  # rebuffering.
+  if {[catch {repair_timing -setup -skip_buffer_removal -setup_margin $margin} message]} {
+    puts "eco: setup repair stopped ($message), repeated without rebuffering"
+    repair_timing -setup -skip_buffer_removal -setup_margin $margin -skip_buffering
+  }
+  repair_hold 5
+  set ::sdc_files {constraints/waxwing_cmp_shift.sdc}
+  read_constraints
+  set_propagated_clock [all_clocks]
+  repair_hold 5
+  set ::sdc_files {constraints/waxwing_cmp_func.sdc}
+  read_constraints
+  set_propagated_clock [all_clocks]
 
-# REROUTE
-legalize_and_reroute $before 8_eco
-save_stage 8_eco
-extract_stage 8_eco
+  legalize_and_reroute $before 8_eco
+  save_stage 8_eco
+  extract_stage 8_eco
+}
+
+# The first round repairs slew with a small margin, since after this
+# stage run signoff-top-3 read two pins up to 35 ps over the slew limit,
+# and setup with the margin that covers flat timing (setup.tcl).
+eco_round 10 $setup_margin
+
+# A second round takes what the extracted database still misses, with a
+# larger slew margin and no setup margin, so that it changes as little as
+# it can. After the first round of eco-top-7, a net of 140 um across lane
+# 1, driven by a BUFx2 that the round's own repair had inserted, read
+# 342.8 ps of slew at SS against 320 ps once extracted.
+set setup [sta::worst_slack_scene [sta::find_scene ss] max]
+set hold [sta::worst_slack_scene [sta::find_scene ff] min]
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+if {$setup < 0 || $hold < 0 || $slews || $loads} {
+  puts [format "eco: second round for setup %.1f ps, hold %.1f ps, %d slew and %d load misses" \
+    $setup $hold $slews $loads]
+  eco_round 20 0
+}
 
 # REPORTS
 report_stage_timing 8_eco
