@@ -51,7 +51,7 @@ are estimates for budgeting, not results of a layout.
 Distances in the strip
 ----------------------
 
-Read from the strip's final database (run eco-top-3). Lanes 2 and 3 are
+Read from the strip's final database (run eco-top-7). Lanes 2 and 3 are
 mirrored, so their east-edge pins face the top region as those of lanes 0
 and 1 do.
 
@@ -61,20 +61,20 @@ and 1 do.
    * - Path
      - Length
    * - Strip pin of a pixel stream to the lane's north-edge pin
-     - 4.3 um, straight down through the band
+     - 4.24 um, straight down through the band
    * - East-edge pins of an outer lane to the edge of the top region
        (channel, inner lane, channel)
-     - 153.4 um
+     - 153.8 um
    * - East-edge pins of an inner lane to the edge of the top region
-     - 8.2 um
+     - 8.3 um
    * - West ring pins to lane 0's ring pins, and lane 3's to the east
        ring pins
-     - about 70 um across and 70 um up, 140 um
+     - about 62 um across and 59 to 78 um up, 136 to 141 um
    * - Ring pins of one lane to the next
-     - 145.2 um (lanes 0 to 1 and 2 to 3), 265.7 um (lanes 1 to 2, over
-       the top region)
+     - 145.3 to 145.8 um (lanes 0 to 1 and 2 to 3), 251 to 281 um (lanes
+       1 to 2, over the top region)
    * - Scan pins at the south centre to a lane's scan pins
-     - about 320 um (lane 0), 235 um (lane 3), 175 um (lane 1), 85 um
+     - about 320 um (lane 0), 235 um (lane 3), 180 um (lane 1), 90 um
        (lane 2)
    * - Ring reset synchronizer (south-west corner) to lane 3's
        ``ring_rst_n``
@@ -105,7 +105,7 @@ hold in ``func`` and ``shift`` alike.
      - ``clk``
      - 380 ps
      - top input delay 350 ps, and 30 ps for the top's port buffer and
-       the 4.3 um down to the lane's pin
+       the 4.24 um down to the lane's pin
    * - ``s_axis_tready`` (out)
      - ``clk``
      - 380 ps
@@ -168,29 +168,28 @@ report.
 
 Between two lanes the ring word runs from one lane's output register to
 the next lane's input register. The two 2 ns budgets split the 4 ns ring
-period between the lanes, so the wire (up to 266 um, from lane 1 to lane
+period between the lanes, so the wire (up to 281 um, from lane 1 to lane
 2) is paid from the slack that each lane leaves inside its budget.
 
-Two budgets are not covered by the strip as built:
+One budget is not covered by the strip as built. In ``func`` the scan
+ports carry no data, since ``scan_en`` = 0 selects D at every scan flop.
+They keep a budget because every port needs one in every mode, and the
+top and the lane both use 400 ps. Neither budget covers the wire of up to
+320 um from the strip's scan pins to lane 0, so a scan input reaches the
+lane pin at about 400 ps plus the wire, not at 400 ps. Flat timing meets
+setup on these paths (table below).
 
-- The early reset registers of lanes 0 and 3 stand about 153 um from
-  their lane pins (run eco-top-3), because they also drive the top's own
-  outputs. That wire costs about 130 ps against the 30 ps above. It is
-  listed in ``signoff/pending`` as ``reset_fanout``.
-- In ``func`` the scan ports carry no data, since ``scan_en`` = 0 selects
-  D at every scan flop. They keep a budget because every port needs one
-  in every mode, and the top and the lane both use 400 ps. Neither
-  budget covers the wire of up to 320 um from the strip's scan pins to
-  lane 0, so a scan input reaches the lane pin at about 400 ps plus the
-  wire, not at 400 ps. This is the path of the flat setup miss on
-  ``scan_in[1]`` (table below).
+The reset budget of 200 ps is covered. The top's reset registers of every
+lane stand 1.3 to 4.5 um from the lane's reset pins, and the resets reach
+the pins 84.0 to 144.0 ps after the lane's mean clock arrival at SS (run
+eco-top-7, the ECO's reset report). In run eco-top-3 those of lanes 0 and
+3 stood about 153 um away.
 
 Lane pin slew and load
 ----------------------
 
-From their next build, the lane's timing views (Liberty for SS, TT and
-FF) state the slew and load that the top must respect at the lane's
-pins:
+The lane's timing views (Liberty for SS, TT and FF, written from eco-4)
+state the slew and load that the top must respect at the lane's pins:
 
 - every data input is timed with a fixed input transition, and every
   input pin carries a ``max_transition`` of the same value, so the top's
@@ -222,24 +221,48 @@ pins:
 
 The lane's own sign-off drives its inputs with a ``BUFx4``, which gives
 15 to 26 ps at the data pins at SS (run eco-3), so 40 ps is a little
-slower than what the lane was closed with. The port paths must still meet
-setup at SS and hold at FF at these slews when the views are written.
-No view with these settings has been built yet.
+slower than what the lane was closed with. The views session times the
+port paths at these slews. On eco-4 the worst setup slack at SS is
++5.2 ps (from ``rst_n`` to a clock-gate enable of the active tables) and
+the worst hold slack at FF +17.0 ps (from ``s_axis_tdata[32]``).
 
-The views of the release (run eco-3) were written with an ideal input
-slew and carry no pin limits, so neither the top's repair nor its
-sign-off saw slow nets into the lanes. Flat timing shows the cost: the
-``scan_in[1]`` net into lane 0 reaches a lane buffer that takes 143.1 ps
-(run eco-top-3 with eco-3), and a flat slew report on the previous strip
-(run eco-top-2) read 137 lane input cells over 320 ps, up to 988 ps. The
-contract above holds only from the next build of the views and of the
-strip.
+Beside each view the session also writes the slew at every cell behind an
+input pin, with the pin at its ``max_transition`` (199 cells). That figure
+includes the lane's own wire from the pin to the cell. Flat timing reads
+the slew at the same cells and compares it with the lane's figure, not
+with the limit at the pin, so the lane's wire is not charged to the top.
+
+The top meets these limits with a ``BUFx12`` tap beside each lane's
+``clk`` and ``ring_clk`` pin and a ``BUFx4`` beside every lane pin whose
+top net reaches more than 15 um (310 pins). Flat timing of eco-top-7 with
+eco-4 reads 740 lane input pins and 708 lane output pins, and none is
+over its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Highest input slew at the cell inside (lane's figure)
+     - Highest output load (limit 5 fF)
+     - Run
+   * - SS
+     - ``u_lane2/scan_en``, 35.1 ps (43.3 ps)
+     - ``u_lane2/out_data[63]``, 2.69 fF
+     - eco-top-7 with eco-4
+   * - FF
+     - ``u_lane2/scan_en``, 22.4 ps (31.8 ps)
+     - ``u_lane2/out_data[63]``, 2.80 fF
+     - eco-top-7 with eco-4
+
+The electrical check of the strip's sign-off (signoff-top-6), which reads
+the views' limits at the lane pins, finds no lane pin over them. Its
+highest lane pin load is 3.02 fF on ``u_lane2/out_data[63]`` at FF.
 
 Measured at the lane pins
 -------------------------
 
 Flat timing in ``func`` on both levels' netlists and the stitched SPEF of
-run eco-top-3 with eco-3, with the top's port budgets at the strip's pins
+run eco-top-7 with eco-4, with the top's port budgets at the strip's pins
 and the lane's own exceptions under each copy. Each figure is the worst
 slack of any path through a pin of the group in any of the four lanes.
 It is a property of the whole path, not a check of the lane's budget on
@@ -253,59 +276,63 @@ its own.
      - Worst hold slack at FF
      - Run
    * - ``s_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``
-     - +193.1 ps
-     - +20.4 ps
-     - eco-top-3 with eco-3
+     - +121.1 ps
+     - +15.2 ps
+     - eco-top-7 with eco-4
    * - ``s_axis_tready``
-     - +350.0 ps
-     - +78.2 ps
-     - eco-top-3 with eco-3
+     - +288.0 ps
+     - +103.1 ps
+     - eco-top-7 with eco-4
    * - ``out_*``
-     - +459.1 ps
-     - +15.0 ps
-     - eco-top-3 with eco-3
+     - +540.6 ps
+     - +19.7 ps
+     - eco-top-7 with eco-4
    * - ``credit_return``
-     - +62.5 ps
-     - +68.8 ps
-     - eco-top-3 with eco-3
+     - +33.5 ps
+     - +64.4 ps
+     - eco-top-7 with eco-4
    * - ``sync_go``, ``sync_drop``
-     - +140.7 ps
-     - +62.6 ps
-     - eco-top-3 with eco-3
+     - +83.1 ps
+     - +58.5 ps
+     - eco-top-7 with eco-4
    * - ``sync_hold``, ``sync_frame``
-     - +304.6 ps
-     - +44.2 ps
-     - eco-top-3 with eco-3
+     - +322.0 ps
+     - +45.9 ps
+     - eco-top-7 with eco-4
    * - ``rst_n``, ``rst_early_n``
-     - +109.8 ps
-     - +36.8 ps
-     - eco-top-3 with eco-3
+     - +86.2 ps
+     - +22.4 ps
+     - eco-top-7 with eco-4
    * - ``ring_in_*``
-     - +1546.9 ps
-     - +86.8 ps
-     - eco-top-3 with eco-3
+     - +1545.1 ps
+     - +125.8 ps
+     - eco-top-7 with eco-4
    * - ``ring_out_*``
-     - +952.1 ps
-     - +105.5 ps
-     - eco-top-3 with eco-3
+     - +644.7 ps
+     - +131.7 ps
+     - eco-top-7 with eco-4
    * - ``ring_rst_n``
-     - +952.1 ps
-     - +112.1 ps
-     - eco-top-3 with eco-3
+     - +644.7 ps
+     - +117.0 ps
+     - eco-top-7 with eco-4
    * - ``scan_en``, ``scan_in``
-     - -12.3 ps (``scan_in[1]`` into lane 0)
-     - +52.6 ps
-     - eco-top-3 with eco-3
+     - +25.0 ps (``scan_in[0]`` of lane 0)
+     - +55.5 ps
+     - eco-top-7 with eco-4
    * - ``scan_out``
-     - +27.2 ps
-     - +104.2 ps
-     - eco-top-3 with eco-3
+     - +47.8 ps
+     - +100.9 ps
+     - eco-top-7 with eco-4
 
-The tightest data group is ``credit_return`` (+62.5 ps), from FIFO 0's
-last credit stage at the top region's edge across lane 1 into lane 0's
-credit count. ``shift`` was not measured by group, and neither were the
-setup at FF and the hold at SS. The flat runs of the release pass in
-``shift`` at both corners.
+Every group has positive slack. The tightest data group at SS is
+``credit_return`` (+33.5 ps), on lane 3, where the credit leaves the top
+region at its east edge and crosses lane 2 through the north band. Only
+the scan inputs are tighter, at +25.0 ps. They carry no data in ``func``,
+and the ``func`` budget does not cover their wire. At FF the tightest
+group is the pixel stream (+15.2 ps, ``s_axis_tdata[18]`` of lane 0).
+``shift`` was not measured by group, and neither were the setup at FF and
+the hold at SS. The flat runs of the same build pass in ``shift`` at both
+corners, with +3.5 ps of hold at FF.
 
 Top-level ports
 ---------------

@@ -1,7 +1,7 @@
 Waxwing-CMP integration notes
 =============================
 
-Waxwing-CMP is a strip of 694.656 x 146.88 um that the chip places between
+Waxwing-CMP is a strip of 696.384 x 146.88 um that the chip places between
 the link receiver to the north and the DMA engine to the south. Four lanes
 stand in a row, with the top region (lane FIFOs and merger) between the
 two middle lanes. Pixel streams enter the north edge above their own
@@ -10,12 +10,14 @@ the south edge, and the configuration ring runs from the west edge to the
 east edge.
 
 The release is **not signed off**. Every figure below names the run that
-gave it (*Runs*): the lane's final database is eco-3, judged by
-signoff-2, and the strip's is eco-top-3, judged by signoff-top-4. Flat
-figures come from both levels' netlists and the stitched SPEF of eco-top-3
-with eco-3. Pin positions were read from the strip's final database
-(eco-top-3). The misses that the release leaves open are listed at the
-end.
+gave it (*Runs*). The lane's final database is eco-4, and its sign-off
+signoff-3 ends in SIGNOFF PASS with 28 checks passed. The strip's final
+database is eco-top-7, built on that lane. Its sign-off signoff-top-6
+ends in SIGNOFF OPEN with 28 checks passed and the electrical check open.
+Flat figures come from both levels' netlists and the stitched SPEF of
+eco-top-7 with eco-4. Pin positions were read from the strip's final
+database (eco-top-7). The misses that the release leaves open are listed
+at the end.
 
 Outline and orientation
 -----------------------
@@ -32,20 +34,20 @@ flips north and south puts the pixel inputs on the DMA engine's side.
    * - Item
      - Value (um)
    * - Die, origin at the south-west corner
-     - 694.656 x 146.88 (102,031 um2)
+     - 696.384 x 146.88 (102,285 um2)
    * - Core
-     - x 0.864 to 693.792, y 1.08 to 145.8
+     - x 0.864 to 695.52, y 1.08 to 145.8
    * - ``u_lane0``, R0
-     - x 0.864 to 137.808
+     - x 0.864 to 138.24
    * - ``u_lane1``, R0
-     - x 146.016 to 282.96
+     - x 146.448 to 283.824
    * - Top region
-     - x 291.168 to 403.488, with the 16 register files at x 295.488 to
-       399.752 and y 69.12 to 139.44
+     - x 292.032 to 404.352, with the 16 register files at x 296.352 to
+       400.616 and y 69.12 to 139.44
    * - ``u_lane2``, MY
-     - x 411.696 to 548.64
+     - x 412.56 to 549.936
    * - ``u_lane3``, MY
-     - x 556.848 to 693.792
+     - x 558.144 to 695.52
    * - Lanes in y
      - 4.32 to 142.56, with bands of 3.24 um above and below for the top's
        port buffers and repeaters
@@ -58,7 +60,7 @@ the origin must fall on a multiple of 0.064 um of the chip's own grid.
 Pins
 ----
 
-Coordinates are pin centres along the edge, read from eco-top-3.
+Coordinates are pin centres along the edge, read from eco-top-7.
 
 .. list-table::
    :header-rows: 1
@@ -72,43 +74,43 @@ Coordinates are pin centres along the edge, read from eco-top-3.
    * - ``s0_axis_*`` (140)
      - north
      - M7
-     - x 2.256 to 136.4
+     - x 2.256 to 136.784
      - 0.768 to 0.896
      - 0.032 x 0.256
    * - ``s1_axis_*`` (140)
      - north
      - M7
-     - x 147.408 to 281.552
+     - x 147.856 to 282.384
      - 0.768 to 0.896
      - 0.032 x 0.256
    * - ``s2_axis_*`` (140)
      - north
      - M7
-     - x 413.136 to 547.216
+     - x 413.968 to 548.56
      - 0.768 to 0.896
      - 0.032 x 0.256
    * - ``s3_axis_*`` (140)
      - north
      - M7
-     - x 558.288 to 692.368
+     - x 559.568 to 694.096
      - 0.768 to 0.896
      - 0.032 x 0.256
    * - ``m_axis_*`` (261)
      - south
      - M7
-     - x 297.488 to 384.72
+     - x 298.384 to 385.616
      - 0.32 to 0.384
      - 0.032 x 0.128
    * - ``clk``, ``rst_n``, ``scan_en``
      - south
      - M7
-     - x 385.104, 385.424, 385.744
-     - 0.32
+     - x 385.936, 386.256, 386.64
+     - 0.32 to 0.384
      - 0.032 x 0.128
    * - ``scan_in``, ``scan_out`` (17 each, interleaved)
      - south
      - M7
-     - x 386.064 to 397.136
+     - x 386.96 to 398.032
      - 0.32 to 0.384
      - 0.032 x 0.128
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``
@@ -155,15 +157,15 @@ Routing layers
    * - Lane
      - M2 to M5
      - M4 to M5
-     - M2 70.4, M3 125.3, M4 83.5, M5 30.6
+     - M2 70.3, M3 126.1, M4 83.3, M5 30.7
      - rails on M1 and M2, M5 straps (the lane's pins)
-     - signoff-2
+     - signoff-3
    * - Strip
      - M2 to M7
      - M4 to M7, trunk at double spacing
-     - M2 35.7, M3 62.2, M4 30.7, M5 29.5, M6 81.9, M7 12.4
+     - M2 57.5, M3 61.2, M4 23.0, M5 28.9, M6 69.6, M7 13.1
      - rails, M5 to M7 straps off the lanes, M8 and M9 mesh
-     - signoff-top-4
+     - signoff-top-6
 
 Both sign-off runs found no signal net above the level's top layer. Over
 the lanes, M6 and M7 carry the buses of lanes 0 and 3, the clock wires to
@@ -217,33 +219,37 @@ for the strip from its M9 pins to the lanes' pins.
      - Limit
      - Run
    * - Lane (41.5 mW)
-     - 0.27% (1.92 mV)
-     - 0.69% (4.86 mV)
+     - 0.32% (2.23 mV)
+     - 0.86% (6.00 mV)
      - 1%
-     - signoff-2
-   * - Strip (318.2 mW)
-     - 2.48% (17.4 mV), at ``clk_fifo2_buffer``
-     - 2.33% (16.3 mV), at ``clk_fifo3_buffer``
+     - signoff-3
+   * - Strip (318.4 mW)
+     - 1.67% (11.7 mV), at ``u_lane0``
+     - 1.47% (10.3 mV), at ``clk_fifo3_buffer``
      - 2%
-     - signoff-top-4
+     - signoff-top-6
 
-The strip's worst points are clock buffers of the register files in the
-top region, not at a lane. Adding the two levels' worst figures gives
-2.76% on VDD and 3.03% on VSS. This is a bound, not a measurement, because
-the drop at the lanes' pins was not reported on its own. The SRAMs have
-only the power that their Liberty and the sign-off's per-macro figures
-give, so both drops are estimates.
+The strip's drop analysis draws each lane's current at the middle of the
+lane's supply pins. On VDD the worst point of the strip is that of
+lane 0, and the four lanes read 11.5 to 11.7 mV. On VSS the worst point is
+the clock buffer of FIFO 3's register files in the top region, and the
+lanes read 7.8 to 8.2 mV. Adding the two levels' worst figures gives 1.99%
+on VDD and 2.33% on VSS, within the 3% of the specification. This is a
+bound, not a measurement at one point. The SRAMs have only the power that
+their Liberty and the sign-off's per-macro figures give, so both drops
+are estimates.
 
 Clock
 -----
 
-``clk`` enters at the south centre (x 385.104) and drives a root buffer
+``clk`` enters at the south centre (x 385.936) and drives a root buffer
 in the top region, one repeater at each edge of the top region for the
-lane taps, the top's register tree and the register files' branch. Every
-port budget counts from the mean clock arrival at the strip's registers,
-not from the pin, so the chip's tree must treat the strip's ``clk`` pin
-as a sink with the insertion below and balance its own registers that
-exchange data with the strip against it.
+lane taps, the top's register tree and the register files' branch. A
+``BUFx12`` tap stands beside each lane's ``clk`` pin. Every port budget
+counts from the mean clock arrival at the strip's registers, not from the
+pin, so the chip's tree must treat the strip's ``clk`` pin as a sink with
+the insertion below and balance its own registers that exchange data
+with the strip against it.
 
 .. list-table::
    :header-rows: 1
@@ -253,42 +259,72 @@ exchange data with the strip against it.
      - FF
      - Run
    * - Mean arrival at the port registers, which the port budgets count from
-     - 421.7 ps (27.6 ps at most from it)
-     - 247.9 ps (TT 310.8 ps)
-     - signoff-top-4
+     - 469.5 ps (13.4 ps at most from it)
+     - 271.9 ps (TT 343.8 ps)
+     - signoff-top-6
    * - Lane taps ``u_lane0`` to ``u_lane3``
-     - 204.3, 223.3, 224.4, 216.8 ps
-     - 130.6, 134.5, 134.7, 140.8 ps
-     - eco-top-3 with eco-3
+     - 227.6, 230.0, 225.8, 230.6 ps
+     - 148.2, 135.5, 133.3, 150.6 ps
+     - eco-top-7 with eco-4
    * - Register files
-     - 380.6 to 402.9 ps
-     - 229.7 to 252.3 ps
-     - eco-top-3 with eco-3
+     - 448.4 to 481.4 ps
+     - 271.0 to 305.7 ps
+     - eco-top-7 with eco-4
+   * - Top flip-flops
+     - 482.3 to 526.2 ps
+     - 281.2 to 303.8 ps
+     - eco-top-7 with eco-4
    * - Lane flip-flops and SRAMs
-     - 427.3 to 496.4 ps
-     - 258.7 to 305.5 ps
-     - eco-top-3 with eco-3
+     - 464.7 to 545.8 ps
+     - 273.2 to 346.5 ps
+     - eco-top-7 with eco-4
    * - Flat insertion, earliest to latest
-     - 380.6 to 496.4 ps (limit 595 ps)
-     - 229.7 to 305.5 ps
-     - eco-top-3 with eco-3
+     - 448.4 to 545.8 ps (limit 595 ps)
+     - 271.0 to 346.5 ps
+     - eco-top-7 with eco-4
    * - Flat skew
-     - 115.8 ps (limit 100 ps)
-     - 75.8 ps
-     - eco-top-3 with eco-3
+     - 97.4 ps (limit 100 ps)
+     - 75.5 ps
+     - eco-top-7 with eco-4
    * - Load on the ``clk`` pin, with the SDC's ``BUFx4`` driver
-     - about 12 fF, 59.4 ps slew
+     - about 13.6 fF (11.4 fF of wire), 73.1 ps slew at the root buffer
      -
-     - eco-top-3 with eco-3
+     - eco-top-7
 
 The skew inside the strip is the strip's own concern and is charged to
-its port budgets. It stands at 115.8 ps against 100 ps (see Open misses).
+its port budgets. It stands at 97.4 ps against 100 ps, from a register
+file clock pin of FIFO 2 (448.4 ps) to an SRAM clock pin of lane 3
+(545.8 ps).
 
 ``ring_clk`` enters on the west edge and is balanced only to the four
-lanes' ring pins. Its insertion is 644.8 to 788.5 ps at SS and 436.5 to
-476.3 ps at FF, with the lanes' own insertion taken from their timing view
-(run eco-top-3, the strip's final clock report). It is asynchronous to
-``clk`` and is not timed against it. In shift both clocks run at 10 ns.
+lanes' ring pins. It reaches a root buffer at the north centre through
+an entry buffer and one repeater, and a branch buffer on each side feeds
+a ``BUFx12`` tap beside each lane's ``ring_clk`` pin. The figures below
+come from the top's final clock report of eco-top-7, with the lanes' own
+insertion taken from their timing view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Run
+   * - Lane taps
+     - 480.1 to 484.5 ps
+     - 341.2 to 345.2 ps
+     - eco-top-7
+   * - Lane ring registers
+     - 663.5 to 697.3 ps
+     - 451.3 to 471.8 ps
+     - eco-top-7
+   * - Ring reset synchronizer of the top (2 flip-flops)
+     - 799.7 ps
+     - 443.1 ps
+     - eco-top-7
+
+``ring_clk`` is asynchronous to ``clk`` and is not timed against it. In
+shift both clocks run at 10 ns.
 
 Resets
 ------
@@ -369,23 +405,23 @@ the top's own flip-flops. The synchronizer stages are in no chain. Every
      - ``clk``
      - 2,830 each
      - true
-     - eco-3
+     - eco-4
    * - 3 of each lane
      - ``scan_in``/``scan_out`` 3, 7, 11, 15
      - ``ring_clk``
      - 782 each
      - true
-     - eco-3
+     - eco-4
    * - 16
      - ``scan_in[16]``/``scan_out[16]``
      - ``clk``
      - 2,331
      - inverted
-     - eco-top-3
+     - eco-top-7
 
 Shift runs with ``scan_en`` = 1 and both clocks at 10 ns. The longest
 chain takes 2,830 cycles (28.3 us) to load. The shift simulations passed
-on the final netlists of eco-3 and eco-top-3; the top's run used stand-in
+on the final netlists of eco-4 and eco-top-7. The top's run used stand-in
 lanes for the lanes' chains. Capture was not simulated.
 
 Port budgets and boundary assumptions
@@ -447,17 +483,20 @@ minimum delay is 0 ps.
      -
      - both
 
-The strip's sign-off (signoff-top-4) closes both modes with these budgets
-on its own parasitics and the lanes' timing views, with +3.6 ps of worst
-setup at SS and +7.6 ps of worst hold at FF. Flat timing misses one scan
-input path into lane 0 (see below). The lanes' own budgets follow from
-these and are derived in *Waxwing-CMP budgets*, which also gives the
-flat slack at each lane pin group.
+The strip's sign-off (signoff-top-6) meets setup and hold in both modes
+with these budgets, on the strip's own parasitics and the lanes' timing
+views: the worst setup slack is +18.6 ps at SS and the worst hold slack
++8.3 ps at FF. Flat timing on both levels' netlists and parasitics
+(eco-top-7 with eco-4) passes in both modes at both corners, with +3.8 ps
+of setup at SS and +1.9 ps of hold at FF in ``func`` and +3.5 ps of hold
+at FF in ``shift``. The lanes' own budgets follow from these and are
+derived in *Waxwing-CMP budgets*, which also gives the flat slack at each
+lane pin group.
 
 Open misses
 -----------
 
-Each miss stands in ``signoff/pending`` with its figure.
+The first two misses stand in ``signoff/pending`` with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -466,48 +505,49 @@ Each miss stands in ``signoff/pending`` with its figure.
      - Figure
      - Limit
      - Run
-   * - Lane setup at SS
-     - -2.6 ps on 7 of 18,923 endpoints (TNS -8.8 ps), active tables into
-       the requantizer
-     - 0 ps
-     - signoff-2
-   * - Lane data slew at SS
-     - 327.6 ps at one clock-gate enable pin, in both modes
-     - 320 ps
-     - signoff-2
-   * - Lane clock slew at TT
-     - 93.8 ps on 22 of 9,282 clock pins; the flow loaded only SS and FF
-     - 60 ps
-     - signoff-2
    * - Lane utilization
-     - 52.03%
+     - 52.15%, after three attempts that are recorded in *Runs*: a core
+       one grid step wider (eco-4), SRAM clock feeds above the leaves
+       (grt-9), and the hold cell ``HB1xp67`` (eco-6, 51.65% but setup
+       -12.6 ps at SS, so not in the flow)
      - 52%
-     - eco-3
-   * - Strip static drop
-     - 2.48% on VDD, 2.33% on VSS, at the register files' clock buffers
-     - 2%
-     - signoff-top-4
-   * - Strip sign-off, levels
-     - open because the lane's sign-off is open
-     - lane signed off
-     - signoff-top-4
-   * - Flat setup at SS, ``func``
-     - -12.3 ps (TNS -23.6 ps), ``scan_in[1]`` into lane 0 over about
-       200 um of top wire; the lane's view has an ideal input slew and no
-       slew limit on its pins, so the top did not repair the net
-     - 0 ps
-     - eco-top-3 with eco-3
-   * - Flat skew at SS
-     - 115.8 ps, from the register files (380.6 ps) to lane 2's SRAMs
-       (496.4 ps)
-     - 100 ps
-     - eco-top-3 with eco-3
-   * - Early reset registers of lanes 0 and 3
-     - 152.8 and 154.7 um from their lane pins, against the channel beside
-       the lane that the lane's reset budget assumes
-     - in the channel
-     - eco-top-3
+     - eco-4
+   * - Strip electrical check, slew at SS in both modes
+     - 342.8 ps at one top pin, ``_07884_/A``, after the ECO, on a net of
+       140 um across lane 1 driven by a ``BUFx2`` that the ECO's own
+       repair inserted. The ECO now runs a second round when the first
+       leaves a miss, but no finished run has shown the result yet
+     - 320 ps
+     - signoff-top-6
+   * - Release
+     - no ``make signoff`` from a clean checkout had finished when these
+       notes were written
+     - one clean run with SIGNOFF PASS at every level and the project's
+       own checks passing
+     -
 
-Flat hold at FF (+5.3 ps) and flat timing in ``shift`` at both corners
-pass (eco-top-3 with eco-3). No check reads the slew at the lanes' input
-pins in the flat design.
+These misses of earlier builds are closed:
+
+- Lane setup at SS, lane data slew at SS and lane clock slew at TT:
+  signoff-3 passes on eco-4, with +3.8 ps of setup and 43.8 ps of clock
+  slew at TT against 60 ps.
+- Strip static drop: M5 and M7 straps at half the pitch in the top
+  region, 1.67% and 1.47% in signoff-top-6.
+- Flat setup at ``scan_in[1]`` into lane 0: a ``BUFx4`` beside every lane
+  pin whose top net reaches more than 15 um (310 pins) and setup repair
+  with a 35 ps margin at global route and in the ECO. Flat setup at SS
+  is +3.8 ps (eco-top-7 with eco-4).
+- Flat skew: 97.4 ps (eco-top-7 with eco-4), with the register files'
+  clock 45 ps ahead of the top's registers and the lane taps padded on
+  the routed strip.
+- Early reset registers of lanes 0 and 3: every lane's reset registers
+  stand 1.3 to 4.5 um from its reset pins, which they reach 84.0 to
+  144.0 ps after the lane's mean clock arrival, against 200 ps
+  (eco-top-7).
+- ``ring_clk`` slew at the lanes' pins: the ``BUFx12`` tap beside each
+  pin. Lane ring output loads over 5 fF: the ``BUFx4`` beside each lane
+  pin. The electrical check of signoff-top-6 passes every lane pin.
+- The top's hold buffers over 10% of its cell area: the clock stage's
+  first hold repair uses the delay cell ``HB4xp67`` (1,040 of the top's
+  1,499 hold buffers), and hold buffers are 7.81% of the top's cell area
+  (eco-top-7).

@@ -964,6 +964,116 @@ stage.
      - 0
      - SIGNOFF FAIL (electrical)
      - *Top closure trials*
+   * - place-top-8
+     - top
+     - placement, delay cells in every hold repair
+     - 2.6
+     - 0.0
+     -
+     -
+     -
+     - 310 lane pin buffers
+     - *Lane pins and hold cells at the top*
+   * - cts-top-6
+     - top
+     - clock tree and repair
+     - -61.0
+     - -473.4
+     - 9.3 (FF)
+     -
+     -
+     - 1,042 HB4xp67 and 17 BUFx2 hold cells
+     - *Lane pins and hold cells at the top*
+   * - grt-top-7
+     - top
+     - global route and repair (stopped)
+     - -21.7
+     - -21.7
+     - -22.7 (FF)
+     - 0
+     -
+     - no hold cell inserted, 959 misses left
+     - *Lane pins and hold cells at the top*
+   * - place-top-9
+     - top
+     - placement (stopped, RSZ-3006)
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Lane pins and hold cells at the top*
+   * - place-top-10
+     - top
+     - placement
+     - 2.6
+     - 0.0
+     -
+     -
+     -
+     - 310 lane pin buffers
+     - *Lane pins and hold cells at the top*
+   * - cts-top-7
+     - top
+     - clock tree and repair
+     - -12.2
+     - -56.4
+     - 9.3 (FF)
+     -
+     -
+     - 1,040 HB4xp67 and 17 BUFx2 hold cells
+     - *Lane pins and hold cells at the top*
+   * - grt-top-8
+     - top
+     - global route and repair
+     - -34.0
+     - -65.0
+     - -0.5 (FF)
+     - 0
+     -
+     -
+     - *Lane pins and hold cells at the top*
+   * - grt-top-9
+     - top
+     - global route, band repeaters (trial)
+     - -39.9
+     - -416.2
+     - 2.3 (FF)
+     - 0
+     -
+     - 307 band repeaters
+     - *Lane pins and hold cells at the top*
+   * - route-top-8
+     - top
+     - detailed route, extracted
+     - 19.9
+     - 0.0
+     - 8.5 (FF)
+     -
+     - 0
+     -
+     - *Lane pins and hold cells at the top*
+   * - balance-top-8
+     - top
+     - tap balance, extracted
+     - 24.0
+     - 0.0
+     - 7.9 (FF)
+     -
+     - 0
+     - 2 pads
+     - *Lane pins and hold cells at the top*
+   * - eco-top-7
+     - top
+     - ECO, final database
+     - 21.3
+     - 0.0
+     - 8.3 (FF)
+     -
+     - 0
+     - 1,499 hold buffers (7.81%)
+     - *Lane pins and hold cells at the top*
 
 The placement runs come from the RTL of commit 32c0762 and the flow as
 committed in f0996f2. Run place-4 is what ``make place-lane`` rebuilds.
@@ -1035,6 +1145,18 @@ partition checks of *Top closure trials* read it with the lane of eco-4.
 Runs route-6 and eco-5 continue cts-8. Runs cts-9 to eco-6 are a clock
 stage trial like cts-8 without the SRAM clock feeds, taken on through
 ``make eco-lane`` in their own build folder.
+
+Runs place-top-8 to grt-top-7 are ``make gds-top`` in the working build
+on the lane of eco-4, with the flow of commit 7af6c6a and the delay cells
+free in every hold repair, stopped after global route. Run place-top-9
+is commit 7af6c6a, stopped in placement. Runs place-top-10 to eco-top-7
+are ``make gds-top`` at commit ffffc5b in the working build on the lane
+of eco-4, and the own checks of *Lane pins and hold cells at the top*
+read them. Its tap balance ran while the setup file held the uncalled
+procedure of trial grt-top-9, and its stamps were renewed by hand after
+that file was restored. Run grt-top-9 repeats the placement, clock and
+global route stages of place-top-10 with repeaters on the band nets, in
+a build folder of its own; no commit's flow builds it.
 
 Two runs of ``make signoff`` from clean clones, with an empty build
 folder and HOME, were stopped in the lane's stages once a trial on the
