@@ -1074,6 +1074,16 @@ stage.
      - 0
      - 1,499 hold buffers (7.81%)
      - *Lane pins and hold cells at the top*
+   * - cts-10
+     - lane
+     - clock tree, HB4xp67 in the first hold repair (trial)
+     - -9.1
+     - -181.8
+     - 3.2 (FF)
+     -
+     -
+     - 9,546 um2, 2,190 HB4xp67
+     - *Lane closure runs*
 
 The placement runs come from the RTL of commit 32c0762 and the flow as
 committed in f0996f2. Run place-4 is what ``make place-lane`` rebuilds.
@@ -1156,7 +1166,10 @@ read them. Its tap balance ran while the setup file held the uncalled
 procedure of trial grt-top-9, and its stamps were renewed by hand after
 that file was restored. Run grt-top-9 repeats the placement, clock and
 global route stages of place-top-10 with repeaters on the band nets, in
-a build folder of its own; no commit's flow builds it.
+a build folder of its own; no commit's flow builds it. Run cts-10 is the
+lane's clock stage from the placement of place-7 with the delay cells free
+in its first hold repair, in a build folder of its own; no commit's flow
+builds it.
 
 Two runs of ``make signoff`` from clean clones, with an empty build
 folder and HOME, were stopped in the lane's stages once a trial on the

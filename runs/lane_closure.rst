@@ -334,3 +334,17 @@ sign-off were not run on eco-6.
 The partition check counts cells, taps and macros over the core, which
 is the design area that these reports print: 52% of the 18,459 um2 core
 is 9,598.7 um2, and eco-4 ended at 9,625 um2 (52.15%).
+
+Delay cells in the lane's clock stage
+-------------------------------------
+
+The top's clock stage now takes the delay cells for its first hold repair
+(record *Lane pins and hold cells at the top*). The same change in the
+lane's clock stage, from the placement of place-7 in a build folder of
+its own (cts-10), took HB4xp67 for 2,190 of 2,197 hold cells and ended at
+9,546 um2 of design area, against 9,530 um2 with 2,864 BUFx2 in the
+clock stage of eco-4. Setup read -9.1 ps at SS and hold +3.2 ps at FF. Most
+of the lane's hold misses need less delay than one BUFx2 gives, so a
+larger cell only adds area there, while the top's register file inputs
+need several. The trial was stopped after its clock stage and is not in
+the flow.
