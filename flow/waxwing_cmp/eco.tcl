@@ -41,7 +41,13 @@ proc eco_round {slew_margin margin} {
   remove_fillers
   global_route -start_incremental -critical_nets_percentage 0
   buffer_lane_pins $::lane_pin_reach
+  # The weakest buffers are kept out of this repair. Twice a BUFx2 that
+  # it inserted drove a net of 140 um across a lane, which the global
+  # route had estimated within the limit and extraction read with 41 fF
+  # and over 340 ps of slew (eco-top-7 and the release run).
+  set_dont_use $::weak_buffers
   repair_design -slew_margin $slew_margin
+  unset_dont_use $::weak_buffers
   # The resizer can stop on a net whose global routes it cannot follow
   # (RSZ-0074, seen on the lane). Setup repair then goes on without
   # rebuffering.

@@ -73,6 +73,7 @@ set scan_band_height 5.4
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQNx1* *_SL}
 set lane_pin_buffer BUFx4_ASAP7_75t_R
 set lane_pin_reach 15.0        ;# um
+set weak_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L}
 # The kit's list bars every xp cell, the delay cells among them. Hold
 # repair alone may use them: 1,815 of the top's 2,916 BUFx2 hold buffers
 # delayed the register files' inputs, which need 50 ps of hold, and the
