@@ -513,18 +513,24 @@ The first two misses stand in ``signoff/pending`` with their figures.
      - 52%
      - eco-4
    * - Strip electrical check, slew at SS in both modes
-     - 342.8 ps at one top pin, ``_07884_/A``, after the ECO, on a net of
-       140 um across lane 1 driven by a ``BUFx2`` that the ECO's own
-       repair inserted. The ECO now runs a second round when the first
-       leaves a miss, but no finished run has shown the result yet
+     - 342.8 ps at one top pin, ``_07884_/A``, after the ECO of
+       eco-top-7, and 346.2 ps at ``_06643_/A`` after the two ECO rounds
+       of the release run. Each pin sits on a net of 140 um across an
+       inner lane, driven by a ``BUFx2`` that the ECO's own repair
+       inserted. The ECO now keeps ``BUFx2`` out of that repair, and its
+       first round on the release run's database (eco-top-8) left no slew
+       miss, but no sign-off has run on that database
      - 320 ps
-     - signoff-top-6
+     - signoff-top-6, signoff-top-7
    * - Release
-     - no ``make signoff`` from a clean checkout had finished when these
-       notes were written
+     - one ``make signoff`` from a clean clone finished (the release run,
+       at the scripts of commit b53f1f4): SIGNOFF PASS for the lane,
+       SIGNOFF OPEN for the strip on the pin above, and the lane's
+       utilization failed the partition checks. Release 1.0 has not been
+       declared
      - one clean run with SIGNOFF PASS at every level and the project's
        own checks passing
-     -
+     - signoff-4, signoff-top-7
 
 These misses of earlier builds are closed:
 

@@ -1084,6 +1084,56 @@ stage.
      -
      - 9,546 um2, 2,190 HB4xp67
      - *Lane closure runs*
+   * - rel-lane
+     - lane
+     - ``make gds-lane views-lane-final`` in a clean clone
+     - 3.8
+     - 0.0
+     - 0.6 (FF)
+     -
+     - 0
+     - 9,625 um2, identical to eco-4
+     - *Release run*
+   * - signoff-4
+     - lane
+     - sign-off of rel-lane
+     - 3.8
+     - 0.0
+     - 0.6 (FF)
+     -
+     - 0
+     - SIGNOFF PASS, 27 checks (lock not applicable)
+     - *Release run*
+   * - rel-top
+     - top
+     - ``make signoff`` in the clean clone, ECO of two rounds
+     - 21.2
+     - 0.0
+     - 8.3 (FF)
+     -
+     - 0
+     - 1,499 hold buffers (7.80%)
+     - *Release run*
+   * - signoff-top-7
+     - top
+     - sign-off of rel-top
+     - 18.6
+     - 0.0
+     - 8.3 (FF)
+     -
+     - 0
+     - SIGNOFF OPEN (electrical, one pin)
+     - *Release run*
+   * - eco-top-8
+     - top
+     - ECO without BUFx2 on the tap balance of rel-top
+     - 17.2
+     - 0.0
+     - 8.4 (FF)
+     -
+     - 0
+     - no slew or load miss
+     - *Lane pins and hold cells at the top*
 
 The placement runs come from the RTL of commit 32c0762 and the flow as
 committed in f0996f2. Run place-4 is what ``make place-lane`` rebuilds.
@@ -1170,6 +1220,13 @@ a build folder of its own; no commit's flow builds it. Run cts-10 is the
 lane's clock stage from the placement of place-7 with the delay cells free
 in its first hold repair, in a build folder of its own; no commit's flow
 builds it.
+
+Runs rel-lane, signoff-4, rel-top and signoff-top-7 are the release run
+(record *Release run*): ``make gds-lane views-lane-final`` in a clean
+clone of commit 337c666, then ``make signoff`` in the same clone at commit
+ffffc5b, with commit b53f1f4 brought in before the top's ECO. Run
+eco-top-8 is the ECO of commit 97c4490 on the tap balance of rel-top, in
+a build folder of its own.
 
 Two runs of ``make signoff`` from clean clones, with an empty build
 folder and HOME, were stopped in the lane's stages once a trial on the

@@ -137,3 +137,25 @@ The strip at commit ffffc5b (eco-top-7)
 The top's own timing of route-top-8 reads ``u_lane2/ring_clk`` at 20.8
 ps, ``u_lane0/scan_in[1]`` at 7.6 ps and ``u_lane0/ring_out_data[6]`` at
 16.5 ps of slew at SS, and no lane pin over its load limit.
+
+Weak buffers in the ECO's repair
+--------------------------------
+
+The ECO of the release run (*Release run*) ran a second round for the one
+slew miss that its first round had left, as the first round of eco-top-7
+had left one. Each time the pin over its limit was fed by a BUFx2 that the
+round's own ``repair_design`` had inserted in the channel beside an outer
+lane, to drive a net of 140 um across the inner lane on M6 to the top
+region: ``wire9529`` in eco-top-7 (40.0 fF of wire, 342.8 ps at
+``_07884_/A``) and ``wire9555`` in the release run's second round (41.0 fF,
+346.2 ps at ``_06643_/A``). The ECO now keeps BUFx2 out of its design
+repair (commit 97c4490). Run eco-top-8 is that ECO on the tap balance of
+the release run, in a build folder of its own. Its first round inserted
+37 buffers on 29 slew misses and rerouted 76 nets, and the extracted
+database then read no slew or load miss, so no second round ran::
+
+    ss max worst 17.2 total 0.0
+    ff min worst 8.4 total 0.0
+
+The final stage, the GDS, the sign-off and the own checks were not run on
+eco-top-8.
