@@ -904,10 +904,13 @@ output pin, and a limit on a bus holds for its bits.
    * - Figure
      - Measured as
      - Limit
-   * - slew at a lane input pin
-     - worst slew at the cells inside the lane on the pin's net, because
-       OpenSTA gives a hierarchical pin no slew of its own
-     - ``max_transition`` of the pin
+   * - slew behind a lane input pin
+     - slew at each cell inside the lane on the pin's net, because OpenSTA
+       gives a hierarchical pin no slew of its own; the cell with the
+       largest excess over its limit stands for the pin
+     - the slew that the lane's views session read at the same cell with
+       the pin at its ``max_transition`` (written beside each view), so
+       the lane's own wire from the pin counts in both
    * - top load on a lane output pin
      - the top's part of the net, which is the net's total in the top's own
        SPEF plus the Liberty capacitance of the top's cells on it, and the
@@ -917,7 +920,8 @@ output pin, and a limit on a bus holds for its bits.
 
 The top's part is read from the top's SPEF, since the flat SPEF joins both
 parts into one network. The session prints the ten worst pins of each
-figure and fails on any pin over its limit. A missing view, or a lane pin
+figure and fails on any pin over its limit. A missing view or list of
+the lane's slews, a cell that the list does not name, or a lane pin
 without its limit in the view, fails the session too. A lane output that
 drives a top port directly would have a port load that the check does not
 count, so the session stops on one. The design has none.
