@@ -13,8 +13,9 @@ report_corners 8_eco_before
 # A routed top with the setup margin and without hold, slew, load or
 # routing misses passes through unchanged, because a detailed route of
 # even a few nets takes the router's whole first pass (20 minutes).
-set setup [sta::worst_slack_scene [sta::find_scene ss] max]
-set hold [sta::worst_slack_scene [sta::find_scene ff] min]
+# The slacks are read in seconds and compared in picoseconds.
+set setup [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]
+set hold [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}]
 set markers [regexp -all -line {^violation type} [read_text $block_dir/7_balance.drc.rpt]]
 set slews [sta::max_slew_violation_count]
 set loads [sta::max_capacitance_violation_count]
@@ -79,8 +80,8 @@ eco_round 10 $setup_margin
 # it can. After the first round of eco-top-7, a net of 140 um across lane
 # 1, driven by a BUFx2 that the round's own repair had inserted, read
 # 342.8 ps of slew at SS against 320 ps once extracted.
-set setup [sta::worst_slack_scene [sta::find_scene ss] max]
-set hold [sta::worst_slack_scene [sta::find_scene ff] min]
+set setup [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]
+set hold [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}]
 set slews [sta::max_slew_violation_count]
 set loads [sta::max_capacitance_violation_count]
 if {$setup < 0 || $hold < 0 || $slews || $loads} {
