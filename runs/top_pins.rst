@@ -157,5 +157,40 @@ database then read no slew or load miss, so no second round ran::
     ss max worst 17.2 total 0.0
     ff min worst 8.4 total 0.0
 
-The final stage, the GDS, the sign-off and the own checks were not run on
-eco-top-8.
+The final stage and the GDS were then run on eco-top-8 with the stage
+scripts of commit 97c4490, in a build folder of their own beside the lane
+of eco-4, and the sign-off read the result (signoff-top-8). Its electrical
+check, run first on its own, found nothing under the pending row of the
+slew miss::
+
+    FAIL  electrical   13 of 14 items passed, 188 s
+            fail pending/*: nothing fails under the pending row waxwing_cmp:electrical: remove the row
+
+The row was removed (commit 0b995d1) before the second release run
+started. The whole sign-off then ended::
+
+    SIGNOFF FAIL waxwing_cmp (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Both failures come from the folder, not from the strip. No lane sign-off
+had run in it, so the levels check found no report of the lane's own. The
+record check read the power at 152.3 mW, which is the 318.4 mW on record
+less four lanes of 41.5 mW, and the drop read 1.47% against 1.67%. We take
+both as the lanes' share missing, so neither figure stands. Every check that judges the strip's own layout and timing
+passed: setup +18.6 ps at SS, hold +8.4 ps at FF, electrical, DRC on 210
+of 1,050 windows, LVS, and mutants 30 of 30 and 19 of 20.
+
+The own checks on eco-top-8 with eco-4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing
+     - pass: func SS setup +3.8 ps, func FF hold +1.9 ps, shift FF hold
+       +3.5 ps, shift SS hold +26.3 ps
+   * - Clock report
+     - pass: skew 97.4 ps, insertion 545.8 ps at SS
+   * - Partition checks
+     - fail only on the lane's 52.15%; top hold buffers 7.80% (1,499),
+       12,306 top cells

@@ -1,7 +1,7 @@
 # OWN SIGN-OFF CHECKS
 # Flat timing, the clock report and the partition targets on the final
 # databases. Each script prints its table and ends on PASS or FAIL.
-.PHONY: flat-timing clock-report partition-checks test-flat-spef test-flat-timing test-clock-report test-partition-checks
+.PHONY: flat-timing clock-report lane-pin-slack partition-checks test-flat-spef test-flat-timing test-clock-report test-partition-checks
 
 FLOW_HOME ?= /opt/orfs/flow
 CHECKS_DIR ?= build/flow/checks
@@ -72,6 +72,20 @@ $(CHECKS_DIR)/clock_report.%.log: $(FLAT_SPEF) FORCE
 
 clock-report: $(CLOCK_LOGS)
 	@$(call summarize,$(CLOCK_LOGS),the clock tree misses its skew or insertion limit)
+
+# SLACK AT THE LANE PINS
+# A report for the budgets document, not a check. SS is read for setup and
+# FF for hold, in func.
+PIN_SLACK_LOGS := $(CHECKS_DIR)/lane_pin_slack.ss.log $(CHECKS_DIR)/lane_pin_slack.ff.log
+
+$(CHECKS_DIR)/lane_pin_slack.%.log: $(FLAT_SPEF) FORCE
+	@mkdir -p $(@D)
+	-$(call flat_env,func,$*) $(STA_CHECK) tests/lane_pin_slack.tcl > $@ 2>&1
+
+lane-pin-slack: $(PIN_SLACK_LOGS)
+	@status=0; for log in $(PIN_SLACK_LOGS); do \
+	  sed -n '/^group /,$$p' $$log; tail -n 1 $$log | grep -qx DONE || { tail -n 3 $$log; status=1; }; \
+	done; exit $$status
 
 # PARTITION TARGETS
 partition-checks:

@@ -121,6 +121,7 @@ project's sign-off and is needed for `make test` and `make signoff`.
 | `make gds-lane views-lane-final` | The lane to GDS, with its abstract, Liberty per corner, netlist and SPEF in `build/flow/cmp_lane/views` |
 | `make gds-top` | The top to GDS, on the lane's views and GDS |
 | `make flat-timing clock-report partition-checks` | The project's own checks on the final databases |
+| `make lane-pin-slack` | A report for the budgets document: the worst flat slack through each lane pin group, setup at SS and hold at FF |
 | `make help` | Every target |
 
 Build products go to `build/`, and every stage is redone when the content
