@@ -1134,6 +1134,16 @@ stage.
      - 0
      - no slew or load miss
      - *Lane pins and hold cells at the top*
+   * - signoff-top-8
+     - top
+     - final stage and sign-off of eco-top-8, beside the lane of eco-4
+     - 18.6
+     - 0.0
+     - 8.4 (FF)
+     -
+     - 0
+     - SIGNOFF FAIL on levels and record only, both from the folder (no lane sign-off in it); electrical passes
+     - *Lane pins and hold cells at the top*
 
 The placement runs come from the RTL of commit 32c0762 and the flow as
 committed in f0996f2. Run place-4 is what ``make place-lane`` rebuilds.
@@ -1226,7 +1236,9 @@ Runs rel-lane, signoff-4, rel-top and signoff-top-7 are the release run
 clone of commit 337c666, then ``make signoff`` in the same clone at commit
 ffffc5b, with commit b53f1f4 brought in before the top's ECO. Run
 eco-top-8 is the ECO of commit 97c4490 on the tap balance of rel-top, in
-a build folder of its own.
+a build folder of its own. Run signoff-top-8 is its final stage and GDS,
+run by hand with the scripts of that commit in the same folder beside the
+lane of eco-4, and the sign-off and own checks on them.
 
 Two runs of ``make signoff`` from clean clones, with an empty build
 folder and HOME, were stopped in the lane's stages once a trial on the
