@@ -51,7 +51,7 @@ are estimates for budgeting, not results of a layout.
 Distances in the strip
 ----------------------
 
-Read from the strip's final database (run eco-top-7). Lanes 2 and 3 are
+Read from the strip's final database (run rel2-top). Lanes 2 and 3 are
 mirrored, so their east-edge pins face the top region as those of lanes 0
 and 1 do.
 
@@ -182,7 +182,7 @@ setup on these paths (table below).
 The reset budget of 200 ps is covered. The top's reset registers of every
 lane stand 1.3 to 4.5 um from the lane's reset pins, and the resets reach
 the pins 84.0 to 144.0 ps after the lane's mean clock arrival at SS (run
-eco-top-7, the ECO's reset report). In run eco-top-3 those of lanes 0 and
+rel2-top, the ECO's reset report). In run eco-top-3 those of lanes 0 and
 3 stood about 153 um away.
 
 Lane pin slew and load
@@ -234,8 +234,8 @@ with the limit at the pin, so the lane's wire is not charged to the top.
 
 The top meets these limits with a ``BUFx12`` tap beside each lane's
 ``clk`` and ``ring_clk`` pin and a ``BUFx4`` beside every lane pin whose
-top net reaches more than 15 um (310 pins). Flat timing of eco-top-7 with
-eco-4 reads 740 lane input pins and 708 lane output pins, and none is
+top net reaches more than 15 um (310 pins). Flat timing of rel2-top with
+rel2-lane reads 740 lane input pins and 708 lane output pins, and none is
 over its limit.
 
 .. list-table::
@@ -248,13 +248,13 @@ over its limit.
    * - SS
      - ``u_lane2/scan_en``, 35.1 ps (43.3 ps)
      - ``u_lane2/out_data[63]``, 2.69 fF
-     - eco-top-7 with eco-4
+     - rel2-top with rel2-lane
    * - FF
      - ``u_lane2/scan_en``, 22.4 ps (31.8 ps)
      - ``u_lane2/out_data[63]``, 2.80 fF
-     - eco-top-7 with eco-4
+     - rel2-top with rel2-lane
 
-The electrical check of the strip's sign-off (signoff-top-6), which reads
+The electrical check of the strip's sign-off (signoff-top-9), which reads
 the views' limits at the lane pins, finds no lane pin over them. Its
 highest lane pin load is 3.02 fF on ``u_lane2/out_data[63]`` at FF.
 
@@ -262,8 +262,11 @@ Measured at the lane pins
 -------------------------
 
 Flat timing in ``func`` on both levels' netlists and the stitched SPEF of
-run eco-top-7 with eco-4, with the top's port budgets at the strip's pins
-and the lane's own exceptions under each copy. Each figure is the worst
+run rel2-top with rel2-lane, with the top's port budgets at the strip's
+pins and the lane's own exceptions under each copy. ``make lane-pin-slack``
+ran on the final databases of signoff-top-8 and eco-4, whose netlists,
+DEF and SPEF are the same as those of rel2-top and rel2-lane but for the
+SPEF's date line. Each figure is the worst
 slack of any path through a pin of the group in any of the four lanes.
 It is a property of the whole path, not a check of the lane's budget on
 its own.
@@ -276,60 +279,60 @@ its own.
      - Worst hold slack at FF
      - Run
    * - ``s_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``
-     - +121.1 ps
+     - +121.4 ps
      - +15.2 ps
-     - eco-top-7 with eco-4
+     - rel2-top with rel2-lane
    * - ``s_axis_tready``
-     - +288.0 ps
+     - +287.7 ps
      - +103.1 ps
-     - eco-top-7 with eco-4
+     - rel2-top with rel2-lane
    * - ``out_*``
-     - +540.6 ps
+     - +540.7 ps
      - +19.7 ps
-     - eco-top-7 with eco-4
+     - rel2-top with rel2-lane
    * - ``credit_return``
-     - +33.5 ps
+     - +34.3 ps
      - +64.4 ps
-     - eco-top-7 with eco-4
+     - rel2-top with rel2-lane
    * - ``sync_go``, ``sync_drop``
      - +83.1 ps
      - +58.5 ps
-     - eco-top-7 with eco-4
+     - rel2-top with rel2-lane
    * - ``sync_hold``, ``sync_frame``
-     - +322.0 ps
+     - +321.9 ps
      - +45.9 ps
-     - eco-top-7 with eco-4
+     - rel2-top with rel2-lane
    * - ``rst_n``, ``rst_early_n``
      - +86.2 ps
      - +22.4 ps
-     - eco-top-7 with eco-4
+     - rel2-top with rel2-lane
    * - ``ring_in_*``
      - +1545.1 ps
-     - +125.8 ps
-     - eco-top-7 with eco-4
+     - +125.6 ps
+     - rel2-top with rel2-lane
    * - ``ring_out_*``
      - +644.7 ps
-     - +131.7 ps
-     - eco-top-7 with eco-4
+     - +131.4 ps
+     - rel2-top with rel2-lane
    * - ``ring_rst_n``
      - +644.7 ps
-     - +117.0 ps
-     - eco-top-7 with eco-4
+     - +117.1 ps
+     - rel2-top with rel2-lane
    * - ``scan_en``, ``scan_in``
-     - +25.0 ps (``scan_in[0]`` of lane 0)
+     - +25.3 ps (``scan_in[0]`` of lane 0)
      - +55.5 ps
-     - eco-top-7 with eco-4
+     - rel2-top with rel2-lane
    * - ``scan_out``
-     - +47.8 ps
+     - +47.5 ps
      - +100.9 ps
-     - eco-top-7 with eco-4
+     - rel2-top with rel2-lane
 
 Every group has positive slack. The tightest data group at SS is
-``credit_return`` (+33.5 ps), on lane 3, where the credit leaves the top
+``credit_return`` (+34.3 ps), on lane 3, where the credit leaves the top
 region at its east edge and crosses lane 2 through the north band. Only
-the scan inputs are tighter, at +25.0 ps. They carry no data in ``func``,
+the scan inputs are tighter, at +25.3 ps. They carry no data in ``func``,
 and the ``func`` budget does not cover their wire. At FF the tightest
-group is the pixel stream (+15.2 ps, ``s_axis_tdata[18]`` of lane 0).
+group is the pixel stream (+15.2 ps, ``u_lane0/s_axis_tdata[18]``).
 ``shift`` was not measured by group, and neither were the setup at FF and
 the hold at SS. The flat runs of the same build pass in ``shift`` at both
 corners, with +3.5 ps of hold at FF.

@@ -9,15 +9,17 @@ lanes, the output stream and the clock leave and enter at the centre of
 the south edge, and the configuration ring runs from the west edge to the
 east edge.
 
-The release is **not signed off**. Every figure below names the run that
-gave it (*Runs*). The lane's final database is eco-4, and its sign-off
-signoff-3 ends in SIGNOFF PASS with 28 checks passed. The strip's final
-database is eco-top-7, built on that lane. Its sign-off signoff-top-6
-ends in SIGNOFF OPEN with 28 checks passed and the electrical check open.
-Flat figures come from both levels' netlists and the stitched SPEF of
-eco-top-7 with eco-4. Pin positions were read from the strip's final
-database (eco-top-7). The misses that the release leaves open are listed
-at the end.
+These notes describe release 1.0 (commit 0b995d1), which is **not signed
+off** because the lane misses the specification's utilization of 52%.
+Every figure below names the run that gave it (*Runs*). All of them come
+from the release 1.0 run, one ``make signoff`` from a clean clone, unless
+a row says otherwise. The lane's final database is rel2-lane (the same
+files as eco-4), and its sign-off signoff-5 ends in SIGNOFF PASS. The
+strip's final database is rel2-top, built on that lane, and its sign-off
+signoff-top-9 ends in SIGNOFF PASS. Flat figures come from both levels'
+netlists and the stitched SPEF of rel2-top with rel2-lane. Pin positions
+were read from the strip's final database. The miss that the release
+leaves open is listed at the end.
 
 Outline and orientation
 -----------------------
@@ -60,7 +62,7 @@ the origin must fall on a multiple of 0.064 um of the chip's own grid.
 Pins
 ----
 
-Coordinates are pin centres along the edge, read from eco-top-7.
+Coordinates are pin centres along the edge, read from rel2-top.
 
 .. list-table::
    :header-rows: 1
@@ -159,13 +161,13 @@ Routing layers
      - M4 to M5
      - M2 70.3, M3 126.1, M4 83.3, M5 30.7
      - rails on M1 and M2, M5 straps (the lane's pins)
-     - signoff-3
+     - signoff-5
    * - Strip
      - M2 to M7
      - M4 to M7, trunk at double spacing
      - M2 57.5, M3 61.2, M4 23.0, M5 28.9, M6 69.6, M7 13.1
      - rails, M5 to M7 straps off the lanes, M8 and M9 mesh
-     - signoff-top-6
+     - signoff-top-9
 
 Both sign-off runs found no signal net above the level's top layer. Over
 the lanes, M6 and M7 carry the buses of lanes 0 and 3, the clock wires to
@@ -222,12 +224,12 @@ for the strip from its M9 pins to the lanes' pins.
      - 0.32% (2.23 mV)
      - 0.86% (6.00 mV)
      - 1%
-     - signoff-3
+     - signoff-5
    * - Strip (318.4 mW)
      - 1.67% (11.7 mV), at ``u_lane0``
      - 1.47% (10.3 mV), at ``clk_fifo3_buffer``
      - 2%
-     - signoff-top-6
+     - signoff-top-9
 
 The strip's drop analysis draws each lane's current at the middle of the
 lane's supply pins. On VDD the worst point of the strip is that of
@@ -261,35 +263,35 @@ with the strip against it.
    * - Mean arrival at the port registers, which the port budgets count from
      - 469.5 ps (13.4 ps at most from it)
      - 271.9 ps (TT 343.8 ps)
-     - signoff-top-6
+     - signoff-top-9
    * - Lane taps ``u_lane0`` to ``u_lane3``
      - 227.6, 230.0, 225.8, 230.6 ps
      - 148.2, 135.5, 133.3, 150.6 ps
-     - eco-top-7 with eco-4
+     - rel2-top with rel2-lane
    * - Register files
      - 448.4 to 481.4 ps
      - 271.0 to 305.7 ps
-     - eco-top-7 with eco-4
+     - rel2-top with rel2-lane
    * - Top flip-flops
-     - 482.3 to 526.2 ps
+     - 482.3 to 526.1 ps
      - 281.2 to 303.8 ps
-     - eco-top-7 with eco-4
+     - rel2-top with rel2-lane
    * - Lane flip-flops and SRAMs
      - 464.7 to 545.8 ps
      - 273.2 to 346.5 ps
-     - eco-top-7 with eco-4
+     - rel2-top with rel2-lane
    * - Flat insertion, earliest to latest
      - 448.4 to 545.8 ps (limit 595 ps)
      - 271.0 to 346.5 ps
-     - eco-top-7 with eco-4
+     - rel2-top with rel2-lane
    * - Flat skew
      - 97.4 ps (limit 100 ps)
      - 75.5 ps
-     - eco-top-7 with eco-4
+     - rel2-top with rel2-lane
    * - Load on the ``clk`` pin, with the SDC's ``BUFx4`` driver
      - about 13.6 fF (11.4 fF of wire), 73.1 ps slew at the root buffer
      -
-     - eco-top-7
+     - eco-top-7, whose tap balance database is the same file as rel2-top's
 
 The skew inside the strip is the strip's own concern and is charged to
 its port budgets. It stands at 97.4 ps against 100 ps, from a register
@@ -300,7 +302,7 @@ file clock pin of FIFO 2 (448.4 ps) to an SRAM clock pin of lane 3
 lanes' ring pins. It reaches a root buffer at the north centre through
 an entry buffer and one repeater, and a branch buffer on each side feeds
 a ``BUFx12`` tap beside each lane's ``ring_clk`` pin. The figures below
-come from the top's final clock report of eco-top-7, with the lanes' own
+come from the top's final clock report of rel2-top, with the lanes' own
 insertion taken from their timing view.
 
 .. list-table::
@@ -311,17 +313,17 @@ insertion taken from their timing view.
      - FF
      - Run
    * - Lane taps
-     - 480.1 to 484.5 ps
-     - 341.2 to 345.2 ps
-     - eco-top-7
+     - 480.0 to 484.5 ps
+     - 341.1 to 345.2 ps
+     - rel2-top
    * - Lane ring registers
-     - 663.5 to 697.3 ps
-     - 451.3 to 471.8 ps
-     - eco-top-7
+     - 663.4 to 697.2 ps
+     - 451.2 to 471.8 ps
+     - rel2-top
    * - Ring reset synchronizer of the top (2 flip-flops)
      - 799.7 ps
      - 443.1 ps
-     - eco-top-7
+     - rel2-top
 
 ``ring_clk`` is asynchronous to ``clk`` and is not timed against it. In
 shift both clocks run at 10 ns.
@@ -405,23 +407,23 @@ the top's own flip-flops. The synchronizer stages are in no chain. Every
      - ``clk``
      - 2,830 each
      - true
-     - eco-4
+     - rel2-lane
    * - 3 of each lane
      - ``scan_in``/``scan_out`` 3, 7, 11, 15
      - ``ring_clk``
      - 782 each
      - true
-     - eco-4
+     - rel2-lane
    * - 16
      - ``scan_in[16]``/``scan_out[16]``
      - ``clk``
      - 2,331
      - inverted
-     - eco-top-7
+     - rel2-top
 
 Shift runs with ``scan_en`` = 1 and both clocks at 10 ns. The longest
 chain takes 2,830 cycles (28.3 us) to load. The shift simulations passed
-on the final netlists of eco-4 and eco-top-7. The top's run used stand-in
+on the final netlists of rel2-lane and rel2-top. The top's run used stand-in
 lanes for the lanes' chains. Capture was not simulated.
 
 Port budgets and boundary assumptions
@@ -483,20 +485,21 @@ minimum delay is 0 ps.
      -
      - both
 
-The strip's sign-off (signoff-top-6) meets setup and hold in both modes
+The strip's sign-off (signoff-top-9) meets setup and hold in both modes
 with these budgets, on the strip's own parasitics and the lanes' timing
 views: the worst setup slack is +18.6 ps at SS and the worst hold slack
-+8.3 ps at FF. Flat timing on both levels' netlists and parasitics
-(eco-top-7 with eco-4) passes in both modes at both corners, with +3.8 ps
++8.4 ps at FF. Flat timing on both levels' netlists and parasitics
+(rel2-top with rel2-lane) passes in both modes at both corners, with +3.8 ps
 of setup at SS and +1.9 ps of hold at FF in ``func`` and +3.5 ps of hold
 at FF in ``shift``. The lanes' own budgets follow from these and are
 derived in *Waxwing-CMP budgets*, which also gives the flat slack at each
 lane pin group.
 
-Open misses
------------
+Open miss
+---------
 
-The first two misses stand in ``signoff/pending`` with their figures.
+One target of the specification is missed, and it stands in
+``signoff/pending`` with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -506,54 +509,42 @@ The first two misses stand in ``signoff/pending`` with their figures.
      - Limit
      - Run
    * - Lane utilization
-     - 52.15%, after three attempts that are recorded in *Runs*: a core
+     - 52.15%, after four attempts that are recorded in *Runs*: a core
        one grid step wider (eco-4), SRAM clock feeds above the leaves
-       (grt-9), and the hold cell ``HB1xp67`` (eco-6, 51.65% but setup
-       -12.6 ps at SS, so not in the flow)
+       (grt-9), the hold cell ``HB1xp67`` (eco-6, 51.65% but setup -12.6
+       ps at SS, so not in the flow), and the delay cell ``HB4xp67`` in
+       the clock stage (cts-10, larger). The outline goal of 19,000 um2
+       leaves no further grid step
      - 52%
-     - eco-4
-   * - Strip electrical check, slew at SS in both modes
-     - 342.8 ps at one top pin, ``_07884_/A``, after the ECO of
-       eco-top-7, and 346.2 ps at ``_06643_/A`` after the two ECO rounds
-       of the release run. Each pin sits on a net of 140 um across an
-       inner lane, driven by a ``BUFx2`` that the ECO's own repair
-       inserted. The ECO now keeps ``BUFx2`` out of that repair, and its
-       first round on the release run's database (eco-top-8) left no slew
-       miss, but no sign-off has run on that database
-     - 320 ps
-     - signoff-top-6, signoff-top-7
-   * - Release
-     - one ``make signoff`` from a clean clone finished (the release run,
-       at the scripts of commit b53f1f4): SIGNOFF PASS for the lane,
-       SIGNOFF OPEN for the strip on the pin above, and the lane's
-       utilization failed the partition checks. Release 1.0 has not been
-       declared
-     - one clean run with SIGNOFF PASS at every level and the project's
-       own checks passing
-     - signoff-4, signoff-top-7
+     - rel2-lane
 
 These misses of earlier builds are closed:
 
+- Strip electrical check: twice a ``BUFx2`` that the ECO's own repair
+  inserted drove a net of 140 um across an inner lane and read over 340
+  ps of slew at SS against 320 ps (eco-top-7 and the first release run).
+  The ECO keeps ``BUFx2`` out of that repair, and signoff-top-9 finds no
+  pin over its limit.
 - Lane setup at SS, lane data slew at SS and lane clock slew at TT:
-  signoff-3 passes on eco-4, with +3.8 ps of setup and 43.8 ps of clock
-  slew at TT against 60 ps.
+  signoff-5 passes on rel2-lane, with +3.8 ps of setup and 43.8 ps of
+  clock slew at TT against 60 ps.
 - Strip static drop: M5 and M7 straps at half the pitch in the top
-  region, 1.67% and 1.47% in signoff-top-6.
+  region, 1.67% and 1.47% in signoff-top-9.
 - Flat setup at ``scan_in[1]`` into lane 0: a ``BUFx4`` beside every lane
   pin whose top net reaches more than 15 um (310 pins) and setup repair
   with a 35 ps margin at global route and in the ECO. Flat setup at SS
-  is +3.8 ps (eco-top-7 with eco-4).
-- Flat skew: 97.4 ps (eco-top-7 with eco-4), with the register files'
+  is +3.8 ps (rel2-top with rel2-lane).
+- Flat skew: 97.4 ps (rel2-top with rel2-lane), with the register files'
   clock 45 ps ahead of the top's registers and the lane taps padded on
   the routed strip.
 - Early reset registers of lanes 0 and 3: every lane's reset registers
   stand 1.3 to 4.5 um from its reset pins, which they reach 84.0 to
   144.0 ps after the lane's mean clock arrival, against 200 ps
-  (eco-top-7).
+  (rel2-top).
 - ``ring_clk`` slew at the lanes' pins: the ``BUFx12`` tap beside each
   pin. Lane ring output loads over 5 fF: the ``BUFx4`` beside each lane
-  pin. The electrical check of signoff-top-6 passes every lane pin.
+  pin. The electrical check of signoff-top-9 passes every lane pin.
 - The top's hold buffers over 10% of its cell area: the clock stage's
   first hold repair uses the delay cell ``HB4xp67`` (1,040 of the top's
-  1,499 hold buffers), and hold buffers are 7.81% of the top's cell area
-  (eco-top-7).
+  1,499 hold buffers), and hold buffers are 7.80% of the top's cell area
+  (rel2-top).

@@ -1093,7 +1093,7 @@ stage.
      -
      - 0
      - 9,625 um2, identical to eco-4
-     - *Release run*
+     - *Release runs*
    * - signoff-4
      - lane
      - sign-off of rel-lane
@@ -1103,7 +1103,7 @@ stage.
      -
      - 0
      - SIGNOFF PASS, 27 checks (lock not applicable)
-     - *Release run*
+     - *Release runs*
    * - rel-top
      - top
      - ``make signoff`` in the clean clone, ECO of two rounds
@@ -1113,7 +1113,7 @@ stage.
      -
      - 0
      - 1,499 hold buffers (7.80%)
-     - *Release run*
+     - *Release runs*
    * - signoff-top-7
      - top
      - sign-off of rel-top
@@ -1123,7 +1123,7 @@ stage.
      -
      - 0
      - SIGNOFF OPEN (electrical, one pin)
-     - *Release run*
+     - *Release runs*
    * - eco-top-8
      - top
      - ECO without BUFx2 on the tap balance of rel-top
@@ -1144,6 +1144,46 @@ stage.
      - 0
      - SIGNOFF FAIL on levels and record only, both from the folder (no lane sign-off in it); electrical passes
      - *Lane pins and hold cells at the top*
+   * - rel2-lane
+     - lane
+     - ``make signoff`` in a clean clone of 0b995d1, lane to GDS and views
+     - 3.8
+     - 0.0
+     - 0.6 (FF)
+     -
+     - 0
+     - 9,625 um2, identical to eco-4
+     - *Release runs*
+   * - signoff-5
+     - lane
+     - sign-off of rel2-lane
+     - 3.8
+     - 0.0
+     - 0.6 (FF)
+     -
+     - 0
+     - SIGNOFF PASS, 28 checks
+     - *Release runs*
+   * - rel2-top
+     - top
+     - ``make signoff`` in the same clone, ECO of one round
+     - 21.3
+     - 0.0
+     - 8.4 (FF)
+     -
+     - 0
+     - 1,499 hold buffers (7.80%)
+     - *Release runs*
+   * - signoff-top-9
+     - top
+     - sign-off of rel2-top
+     - 18.6
+     - 0.0
+     - 8.4 (FF)
+     -
+     - 0
+     - SIGNOFF PASS, 29 checks
+     - *Release runs*
 
 The placement runs come from the RTL of commit 32c0762 and the flow as
 committed in f0996f2. Run place-4 is what ``make place-lane`` rebuilds.
@@ -1231,14 +1271,18 @@ lane's clock stage from the placement of place-7 with the delay cells free
 in its first hold repair, in a build folder of its own; no commit's flow
 builds it.
 
-Runs rel-lane, signoff-4, rel-top and signoff-top-7 are the release run
-(record *Release run*): ``make gds-lane views-lane-final`` in a clean
+Runs rel-lane, signoff-4, rel-top and signoff-top-7 are the first release run
+(record *Release runs*): ``make gds-lane views-lane-final`` in a clean
 clone of commit 337c666, then ``make signoff`` in the same clone at commit
 ffffc5b, with commit b53f1f4 brought in before the top's ECO. Run
 eco-top-8 is the ECO of commit 97c4490 on the tap balance of rel-top, in
 a build folder of its own. Run signoff-top-8 is its final stage and GDS,
 run by hand with the scripts of that commit in the same folder beside the
 lane of eco-4, and the sign-off and own checks on them.
+
+Runs rel2-lane, signoff-5, rel2-top and signoff-top-9 are the release 1.0
+run (record *Release runs*): one ``make signoff`` in a clean clone of
+commit 0b995d1 with an empty build folder, without a stop.
 
 Two runs of ``make signoff`` from clean clones, with an empty build
 folder and HOME, were stopped in the lane's stages once a trial on the

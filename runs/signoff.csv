@@ -18,16 +18,16 @@ cmp_lane,wire_length_um,310347
 waxwing_cmp,bench_cycles,3591
 waxwing_cmp,bench_input_stall_cycles,0
 waxwing_cmp,bench_pixels_per_cycle,32
-waxwing_cmp,cell_area_um2,1792.95
+waxwing_cmp,cell_area_um2,1791.78
 waxwing_cmp,core_area_um2,100531
 waxwing_cmp,die_area_um2,102285
 waxwing_cmp,excepted_endpoints,8
 waxwing_cmp,exceptions,10
-waxwing_cmp,hold_slack_ns,0.008312
+waxwing_cmp,hold_slack_ns,0.008352
 waxwing_cmp,max_delays_ns,0.941
 waxwing_cmp,period_ns,0.941
-waxwing_cmp,power_mw,318.426
-waxwing_cmp,setup_slack_ns,0.018562
+waxwing_cmp,power_mw,318.437
+waxwing_cmp,setup_slack_ns,0.018558
 waxwing_cmp,synth_cells,7846
 waxwing_cmp,timed_endpoints,16024
-waxwing_cmp,wire_length_um,253256
+waxwing_cmp,wire_length_um,253306

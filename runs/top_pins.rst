@@ -141,7 +141,7 @@ ps, ``u_lane0/scan_in[1]`` at 7.6 ps and ``u_lane0/ring_out_data[6]`` at
 Weak buffers in the ECO's repair
 --------------------------------
 
-The ECO of the release run (*Release run*) ran a second round for the one
+The ECO of the first release run (*Release runs*) ran a second round for the one
 slew miss that its first round had left, as the first round of eco-top-7
 had left one. Each time the pin over its limit was fed by a BUFx2 that the
 round's own ``repair_design`` had inserted in the channel beside an outer

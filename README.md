@@ -10,95 +10,91 @@ onto one 256-bit stream to the DMA engine. It is implemented on ASAP7 at
 1.0625 GHz (941 ps) in two levels: the hardened lane `cmp_lane`, placed
 four times, and the top `waxwing_cmp`.
 
-The design is **not signed off**, and release 1.0 has not been declared.
-One `make signoff` from a clean clone has finished (the release run, at
-the scripts of commit b53f1f4, record *Release run*). In it the lane
-`cmp_lane` ends in **SIGNOFF PASS** with 27 checks passed (signoff-4, the
-same databases as signoff-3 on eco-4), and the strip `waxwing_cmp` ends in
-SIGNOFF OPEN with 27 checks passed and its electrical check open on one
-top pin, 346.2 ps of slew against 320 ps (signoff-top-7). Flat timing
-passes at SS and FF in both modes, the flat clock skew is 97.6 ps against
-100 ps, and the partition checks fail only on the lane's utilization,
-52.15% against 52%, which four attempts have not closed. The ECO has since
-been changed at the cause of the slew miss (commit 97c4490), which the
-next clean run must confirm. The RTL is frozen at commit 1508d8a.
+Release 1.0 is commit 0b995d1. It is **not signed off**, because one
+target of the specification is missed: the lane's utilization is 52.15%
+against 52%, and four attempts have not closed it. One `make signoff`
+from a clean clone of that commit with an empty build folder (the release
+1.0 run, record *Release runs*) ends with **SIGNOFF PASS** for the lane
+`cmp_lane` (signoff-5) and for the strip `waxwing_cmp` (signoff-top-9).
+Flat timing passes at SS and FF in both modes, the flat clock skew is
+97.4 ps against 100 ps, scan shift passes at both levels, the four-state
+check and the hand-off views pass, and the partition checks fail only on
+the lane's utilization. Later commits add only the lane pin slack
+report, documents and records.
+The RTL is frozen at commit 1508d8a.
 
 The sign-off is the installed `signoff` command, a tool that this project
-needs (see *Using the repository*). The misses are listed below and in
+needs (see *Using the repository*). The one miss is listed below and in
 `signoff/pending`.
 
 ![Routed top, M6 and M7](runs/top_final.png)
 
-The routed strip (release run, rel-top on rel-lane): 696.4 x 146.9 um,
-lanes 0 to 3 from west to east with the register files of the top region
-in the middle. The outer lanes' buses cross the inner lanes on M6
+The routed strip (release 1.0 run, rel2-top on rel2-lane): 696.4 x 146.9
+um, lanes 0 to 3 from west to east with the register files of the top
+region in the middle. The outer lanes' buses cross the inner lanes on M6
 (orange), and M7 carries the grid's straps off the lanes. `make
 picture-top` draws it from the final DEF. The routed lane is pictured in
 the floorplan document (*Waxwing-CMP floorplan*).
 
 ## Targets and results
 
-Figures come from the runs named in the table (*Runs*, in runs/). The
-lane's are from the release run (rel-lane and signoff-4), whose databases
-are identical to those of eco-4 and signoff-3. The strip's are from the
-release run (rel-top and signoff-top-7, scripts of commit b53f1f4), and
-the flat figures from the own checks of that run. Paths through the SRAMs
-rest on their typical-only model, so they are estimates.
+Figures come from the runs named in the table (*Runs*, in runs/), all of
+them from the release 1.0 run: rel2-lane and its sign-off signoff-5,
+whose databases are identical to those of eco-4 and signoff-3, and
+rel2-top and its sign-off signoff-top-9. The flat figures come from the
+own checks of that run. Paths through the SRAMs rest on their
+typical-only model, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | lane +3.8 ps; top +18.6 ps; flat +3.8 ps | signoff-4, signoff-top-7, rel-top |
-| Hold at FF, 8 ps uncertainty | WNS >= 0 | lane +0.6 ps; top +8.3 ps; flat +1.9 ps (func), +3.5 ps (shift) | signoff-4, signoff-top-7, rel-top |
+| Main clock at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | lane +3.8 ps; top +18.6 ps; flat +3.8 ps | signoff-5, signoff-top-9, rel2-top |
+| Hold at FF, 8 ps uncertainty | WNS >= 0 | lane +0.6 ps; top +8.4 ps; flat +1.9 ps (func), +3.5 ps (shift) | signoff-5, signoff-top-9, rel2-top |
 | Input stalls in the workload | 0 | 0 | bench `workload` |
 | Pixels per cycle, four lanes | >= 31.6 | 32.00 | bench `workload` |
-| Skew, flat, SRAM pins included | <= 100 ps | 97.6 ps at SS; lane alone 70.5 ps | rel-top, signoff-3 |
-| Insertion delay | <= 595 ps | 545.9 ps at SS at a lane 3 SRAM clock pin | rel-top |
-| Clock slew at TT | <= 60 ps | lane 43.8 ps | signoff-3 |
-| Partition utilization | 52% | lane 52.15% (every instance but fillers over the core) | rel-lane |
-| Channels between partitions | <= 10 um | 8.208 um between lanes 0 and 1 and between lanes 2 and 3 | rel-top |
-| Strip shape | about 5:1 | 696.384 x 146.88 um (102,285 um2), 4.7:1 | rel-top |
-| Lane die (goal 19,000 um2) | | 137.376 x 138.24 um (18,991 um2) | eco-4 |
-| Cells | 26,000 a lane, 11,000 top | lane 54,306 in synthesis, 55,800 placed; top 7,846 in synthesis, 12,329 placed | signoff-4, signoff-top-7 |
-| SLVT share | <= 25% of cells | 0% (no SLVT cell is used) | rel-lane, rel-top |
-| Hold buffers | < 10% of cell area | lane 3.51% (3,902 buffers); top 7.80% (1,499 buffers) | rel-lane, rel-top |
-| Static IR drop | 1% lane, 2% top | lane 0.86%; top 1.67% | signoff-4, signoff-top-7 |
-| Power on the workload | | 41.5 mW a lane; 318.4 mW for the strip | signoff-4, signoff-top-7 |
-| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | signoff-4, `make test` |
-| Mutants caught | 26 of 30, 14 of 20 | lane 29/30 and 20/20; top 30/30 and 19/20 | signoff-4, signoff-top-7 |
-| DRC, LVS | clean | clean at both levels (the top's deck on 210 of 1,050 windows) | signoff-4, signoff-top-7 |
-| Lane pin slew and load, in the top | views' limits | every lane pin within its limit; one top pin, `_06643_/A`, at 346.2 ps against 320 ps | signoff-top-7 |
+| Skew, flat, SRAM pins included | <= 100 ps | 97.4 ps at SS; lane alone 70.5 ps | rel2-top, signoff-5 |
+| Insertion delay | <= 595 ps | 545.8 ps at SS at a lane 3 SRAM clock pin | rel2-top |
+| Clock slew at TT | <= 60 ps | lane 43.8 ps | signoff-5 |
+| Partition utilization | 52% | lane 52.15% (every instance but fillers over the core) | rel2-lane |
+| Channels between partitions | <= 10 um | 8.208 um between lanes 0 and 1 and between lanes 2 and 3 | rel2-top |
+| Strip shape | about 5:1 | 696.384 x 146.88 um (102,285 um2), 4.7:1 | rel2-top |
+| Lane die (goal 19,000 um2) | | 137.376 x 138.24 um (18,991 um2) | rel2-lane |
+| Cells | 26,000 a lane, 11,000 top | lane 54,306 in synthesis, 55,800 placed; top 7,846 in synthesis, 12,306 placed | signoff-5, signoff-top-9 |
+| SLVT share | <= 25% of cells | 0% (no SLVT cell is used) | rel2-lane, rel2-top |
+| Hold buffers | < 10% of cell area | lane 3.51% (3,902 buffers); top 7.80% (1,499 buffers) | rel2-lane, rel2-top |
+| Static IR drop | 1% lane, 2% top | lane 0.86%; top 1.67% | signoff-5, signoff-top-9 |
+| Power on the workload | | 41.5 mW a lane; 318.4 mW for the strip | signoff-5, signoff-top-9 |
+| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | signoff-5, `make test` |
+| Mutants caught | 26 of 30, 14 of 20 | lane 29/30 and 20/20; top 30/30 and 19/20 | signoff-5, signoff-top-9 |
+| DRC, LVS | clean | clean at both levels (the top's deck on 210 of 1,050 windows) | signoff-5, signoff-top-9 |
+| Lane pin slew and load, in the top | views' limits | every lane pin within its limit | signoff-top-9, rel2-top |
 
-## Own checks and open items
+## Own checks and the open item
 
-The own checks ran as steps of the release run's `make signoff`, on its
-final databases.
+The own checks ran as steps of the release 1.0 run's `make signoff`, on
+its final databases.
 
 | Check | Result | Run |
 |---|---|---|
-| Scan shift, lane (final netlist) | pass: 9,272 scan flops in 4 chains | rel-lane |
-| Scan shift, top (final netlist, stand-in lanes) | pass: chain 16 of 2,331 flops, chains 0 to 15 through the lane pins | rel-top |
+| Scan shift, lane (final netlist) | pass: 9,272 scan flops in 4 chains | rel2-lane |
+| Scan shift, top (final netlist, stand-in lanes) | pass: chain 16 of 2,331 flops, chains 0 to 15 through the lane pins | rel2-top |
 | Four-state simulation (Icarus) | pass: no control output unknown after reset | RTL |
-| Hand-off views | pass: every view present, lane pins match the netlist | rel-top, rel-lane |
-| Clock report | pass: flat skew 97.6 ps, insertion 545.9 ps at SS; taps 225.8 to 230.7 ps (record *Clock report of the release run*) | rel-top, rel-lane |
-| Flat timing | pass: func SS setup +3.8 ps, func FF hold +1.9 ps, shift FF hold +3.5 ps; slew behind every lane input within the lane's own figure, every lane output within 5 fF | rel-top, rel-lane |
-| Partition checks | fail: lane utilization 52.15% against 52%; top hold buffers 7.80% pass | rel-lane, rel-top |
+| Hand-off views | pass: every view present, lane pins match the netlist | rel2-top, rel2-lane |
+| Clock report | pass: flat skew 97.4 ps, insertion 545.8 ps at SS; taps 225.8 to 230.6 ps (record *Clock report of release 1.0*) | rel2-top, rel2-lane |
+| Flat timing | pass: func SS setup +3.8 ps, func FF hold +1.9 ps, shift FF hold +3.5 ps; slew behind every lane input within the lane's own figure, every lane output within 5 fF | rel2-top, rel2-lane |
+| Partition checks | fail: lane utilization 52.15% against 52%; top hold buffers 7.80% pass | rel2-lane, rel2-top |
 | Clock-path slew | no script: no SDC limits clock-path slew; the flow holds the lane's tree to 60 ps and reports it at SS, TT and FF | |
 
-The open items, each with its figure in `signoff/pending` and its record
-in runs/:
+The open item stands in `signoff/pending` with its figure, and its
+attempts are recorded in *Lane closure runs*:
 
-- The top's electrical check: one pin, `_06643_/A`, at 346.2 ps against
-  320 ps at SS after the release run's second ECO round, on a 140 um net
-  across lane 2 driven by a BUFx2 that the ECO's own repair inserted
-  (eco-top-7 had the same fault across lane 1). The ECO now keeps BUFx2
-  out of that repair. On the release run's tap balance its first round
-  left no slew or load miss (eco-top-8), but no sign-off has judged that
-  database.
-- The lane's utilization, 52.15%. A trial that allows the hold cell
-  `HB1xp67` ended at 51.65% after its ECO (eco-6), but with setup -12.6
-  ps at SS, so it is not in the flow; HB4xp67 in the clock stage made
-  the lane larger (cts-10).
-- Release 1.0, which waits for a clean run with the strip signed off.
+- The lane's utilization, 52.15% against 52%. A core one grid step wider
+  (eco-4) was taken back by more hold buffers, SRAM clock feeds above the
+  leaves saved 26 um2 at global route (grt-9) but were not taken through
+  routing, a trial that allows the hold
+  cell `HB1xp67` ended at 51.65% after its ECO (eco-6) but with setup
+  -12.6 ps at SS, so it is not in the flow, and HB4xp67 in the clock
+  stage made the lane larger (cts-10). The outline goal of 19,000 um2
+  leaves no further grid step.
 
 ## RTL freeze
 
