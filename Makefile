@@ -4,15 +4,21 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 KIT := $(FLOW_HOME)/platforms/asap7
 BUILD := build/flow
 # Thread counts are pinned, because the placer, the resizer and the router
-# give other results at another count. Detailed routing and the ECO
-# stages run on 8, every other stage on 4, and a command line cannot
-# change either.
+# give other results at another count, and a command line cannot change
+# them. The count is part of each routing stage's stamp. The lane's
+# detailed route and ECO run alone on the machine's 15 cores and take 14.
+# The top's routing stages run beside the lane's sign-off (4) and take 10.
+# Every other stage takes 4.
 override THREADS := 4
-override ROUTE_THREADS := 8
+override ROUTE_THREADS := 14
+override TOP_ROUTE_THREADS := 10
+override SIGNOFF_TOP_THREADS := 8
 
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 YOSYS := yosys -q
 STAMP := flow/stamp
+# Each stage's wall time goes to one list in the build folder.
+TIMED = flow/timed $(BUILD)/stage_times.txt $@
 
 LANE := $(BUILD)/cmp_lane
 TOP := $(BUILD)/waxwing_cmp
@@ -82,13 +88,13 @@ $(LANE)/synth.stamp: FORCE
 	@STAMP_SETTINGS='$(SYNTH_ENV)' $(STAMP) $@ $(LANE_RTL) flow/synth.tcl
 
 $(LANE)/synth.v: $(LANE)/synth.stamp $(SYNTH_LIBS)
-	$(SYNTH_ENV) BLOCK=cmp_lane BLOCK_DIR=$(LANE) RTL_FILES="$(LANE_RTL)" \
+	$(TIMED) env $(SYNTH_ENV) BLOCK=cmp_lane BLOCK_DIR=$(LANE) RTL_FILES="$(LANE_RTL)" \
 	SYNTH_BLACKBOXES="" MACRO_LIBS="$(KIT)/lib/NLDM/fakeram7_128x64.lib" \
 	$(YOSYS) -l $(LANE)/synth.log -c flow/synth.tcl
 
 # LANE FLOW
 LANE_SETUP := flow/cmp_lane/setup.tcl $(FLOW_LIB)
-LANE_RUN = BLOCK_DIR=$(LANE) $(OPENROAD)
+LANE_RUN = $(TIMED) env BLOCK_DIR=$(LANE) $(OPENROAD)
 
 floorplan-lane: $(LANE)/1_floorplan.odb
 pdn-lane: $(LANE)/2_pdn.odb
@@ -118,7 +124,7 @@ $(LANE)/4_place.odb: $(LANE)/3_global.odb $(LANE)/4_place.stamp
 clock-lane: $(LANE)/5_cts.odb
 
 $(LANE)/5_cts.stamp: $(LANE)/4_place.odb FORCE
-	@$(STAMP) $@ $(LANE)/4_place.odb flow/cmp_lane/clock.tcl flow/cmp_lane/corners.tcl $(LANE_SETUP) \
+	@$(STAMP) $@ $(LANE)/4_place.odb flow/cmp_lane/clock.tcl flow/scan_order.tcl flow/cmp_lane/corners.tcl $(LANE_SETUP) \
 	  constraints/cmp_lane_func.sdc constraints/cmp_lane_shift.sdc
 $(LANE)/5_cts.odb: $(LANE)/4_place.odb $(LANE)/5_cts.stamp
 	$(LANE_RUN) -log $(LANE)/5_cts.log flow/cmp_lane/clock.tcl
@@ -142,24 +148,30 @@ grt-lane: $(LANE)/6_grt.odb
 route-lane: $(LANE)/7_route.odb
 
 $(LANE)/6_grt.stamp: $(LANE)/5_cts.odb FORCE
-	@$(STAMP) $@ $(LANE)/5_cts.odb flow/cmp_lane/grt.tcl flow/cmp_lane/corners.tcl $(LANE_SETUP) constraints/cmp_lane_func.sdc
+	@$(STAMP) $@ $(LANE)/5_cts.odb flow/cmp_lane/grt.tcl flow/scan_order.tcl flow/cmp_lane/corners.tcl $(LANE_SETUP) constraints/cmp_lane_func.sdc
 $(LANE)/6_grt.odb: $(LANE)/5_cts.odb $(LANE)/6_grt.stamp
 	$(LANE_RUN) -log $(LANE)/6_grt.log flow/cmp_lane/grt.tcl
 
 $(LANE)/7_route.stamp: $(LANE)/6_grt.odb FORCE
-	@$(STAMP) $@ $(LANE)/6_grt.odb flow/cmp_lane/route.tcl flow/cmp_lane/corners.tcl $(LANE_SETUP) constraints/cmp_lane_func.sdc
+	@STAMP_SETTINGS='threads $(ROUTE_THREADS)' $(STAMP) $@ $(LANE)/6_grt.odb flow/cmp_lane/route.tcl flow/cmp_lane/corners.tcl $(LANE_SETUP) constraints/cmp_lane_func.sdc
 $(LANE)/7_route.odb: $(LANE)/6_grt.odb $(LANE)/7_route.stamp
-	BLOCK_DIR=$(LANE) openroad -exit -no_splash -threads $(ROUTE_THREADS) -log $(LANE)/7_route.log flow/cmp_lane/route.tcl
+	$(TIMED) env BLOCK_DIR=$(LANE) openroad -exit -no_splash -threads $(ROUTE_THREADS) -log $(LANE)/7_route.log flow/cmp_lane/route.tcl
+
+# Hold buffers of a lane stage by the pin they end on and by clock group,
+# for the run records (make hold-report-lane STAGE=6_grt).
+.PHONY: hold-report-lane
+hold-report-lane:
+	BLOCK_DIR=$(LANE) STAGE=$(STAGE) $(OPENROAD) -log $(LANE)/$(STAGE).hold.log flow/cmp_lane/hold_report.tcl
 
 # The ECO stage repairs what extraction shows on the routed lane and
 # routes the touched nets again.
 eco-lane: $(LANE)/8_eco.odb
 
 $(LANE)/8_eco.stamp: $(LANE)/7_route.odb FORCE
-	@$(STAMP) $@ $(LANE)/7_route.odb $(LANE)/7_route.spef flow/cmp_lane/eco.tcl flow/eco_route.tcl flow/cmp_lane/corners.tcl \
+	@STAMP_SETTINGS='threads $(ROUTE_THREADS)' $(STAMP) $@ $(LANE)/7_route.odb $(LANE)/7_route.spef flow/cmp_lane/eco.tcl flow/eco_route.tcl flow/scan_order.tcl flow/cmp_lane/corners.tcl \
 	  $(LANE_SETUP) constraints/cmp_lane_func.sdc
 $(LANE)/8_eco.odb: $(LANE)/7_route.odb $(LANE)/8_eco.stamp
-	BLOCK_DIR=$(LANE) openroad -exit -no_splash -threads $(ROUTE_THREADS) -log $(LANE)/8_eco.log flow/cmp_lane/eco.tcl
+	$(TIMED) env BLOCK_DIR=$(LANE) openroad -exit -no_splash -threads $(ROUTE_THREADS) -log $(LANE)/8_eco.log flow/cmp_lane/eco.tcl
 
 # TOP FLOW
 synth-top: $(TOP)/synth.v
@@ -168,14 +180,14 @@ $(TOP)/synth.stamp: FORCE
 	@STAMP_SETTINGS='$(SYNTH_ENV)' $(STAMP) $@ $(TOP_RTL) flow/synth.tcl
 
 $(TOP)/synth.v: $(TOP)/synth.stamp $(SYNTH_LIBS)
-	$(SYNTH_ENV) BLOCK=waxwing_cmp BLOCK_DIR=$(TOP) RTL_FILES="$(TOP_RTL)" \
+	$(TIMED) env $(SYNTH_ENV) BLOCK=waxwing_cmp BLOCK_DIR=$(TOP) RTL_FILES="$(TOP_RTL)" \
 	SYNTH_BLACKBOXES="cmp_lane" MACRO_LIBS="$(KIT)/lib/NLDM/fakeregfile_128x64.lib $(KIT)/lib/NLDM/fakeram7_128x64.lib" \
 	$(YOSYS) -l $(TOP)/synth.log -c flow/synth.tcl
 
 TOP_SETUP := flow/waxwing_cmp/setup.tcl flow/eco_route.tcl $(FLOW_LIB)
 # The top reads the views of the routed lane.
 TOP_VIEWS := $(LANE)/views
-TOP_RUN = BLOCK_DIR=$(TOP) LANE_VIEWS=$(TOP_VIEWS) $(OPENROAD)
+TOP_RUN = $(TIMED) env BLOCK_DIR=$(TOP) LANE_VIEWS=$(TOP_VIEWS) $(OPENROAD)
 
 floorplan-top: $(TOP)/1_floorplan.odb
 
@@ -317,18 +329,18 @@ drop-top: $(TOP)/4_place.odb
 # --record renews runs/signoff.csv.
 .PHONY: signoff signoff-lane signoff-top
 
-CHECK_STEPS := flat-timing clock-report partition-checks scan-shift-lane scan-shift-top xcheck handoff
+CHECK_STEPS := flat-timing clock-report lane-pin-slack partition-checks scan-shift-lane scan-shift-top xcheck handoff
 
 signoff-lane: $(LANE)/6_final.gds $(LANE)/views/cmp_lane_ff.lib
-	signoff run signoff/cmp_lane.toml -j $(THREADS) --record --out build/signoff/cmp_lane \
+	$(TIMED) signoff run signoff/cmp_lane.toml -j $(THREADS) --record --out build/signoff/cmp_lane \
 	  > $(BUILD)/signoff-lane.log 2>&1; status=$$?; tail -1 $(BUILD)/signoff-lane.log; exit $$status
 
 signoff-top: $(TOP)/6_final.gds $(LANE)/views/cmp_lane_ff.lib
-	signoff run signoff/waxwing_cmp.toml -j $(THREADS) --record --out build/signoff/waxwing_cmp \
+	$(TIMED) signoff run signoff/waxwing_cmp.toml -j $(SIGNOFF_TOP_THREADS) --record --out build/signoff/waxwing_cmp \
 	  > $(BUILD)/signoff-top.log 2>&1; status=$$?; tail -1 $(BUILD)/signoff-top.log; exit $$status
 
 signoff:
-	@failed=""; \
+	@failed=""; start=$$(date +%s); \
 	$(MAKE) --no-print-directory gds-lane views-lane-final || \
 	  { echo "make signoff: failed: lane-build, later steps not run"; exit 1; }; \
 	$(MAKE) --no-print-directory signoff-lane & lane=$$!; \
@@ -338,10 +350,11 @@ signoff:
 	  echo "make signoff: failed:$$failed, later steps not run"; exit 1; fi; \
 	$(MAKE) --no-print-directory signoff-top & top=$$!; \
 	for step in $(CHECK_STEPS); do \
-	  $(MAKE) --no-print-directory -j 4 $$step || failed="$$failed $$step"; \
+	  flow/timed $(BUILD)/stage_times.txt $$step $(MAKE) --no-print-directory -j 4 $$step || failed="$$failed $$step"; \
 	done; \
 	wait $$top || failed="$$failed signoff-top"; \
 	echo "lane: $$(tail -1 $(BUILD)/signoff-lane.log 2>/dev/null)"; \
 	echo "top: $$(tail -1 $(BUILD)/signoff-top.log 2>/dev/null)"; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes, stage times in $(BUILD)/stage_times.txt"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

@@ -166,13 +166,49 @@ After the floorplan every flip-flop is swapped to the ``SDFH`` cell of the
 same drive and flavor, with ``SE`` on ``scan_en``. The stages of the two
 synchronizers (commit request and acknowledge) are found by structure, a
 flip-flop whose D comes from a flip-flop of another clock and the flip-flop
-after it, and are left out. After global placement the chains are
-stitched by location: chains 0 to 2 take the ``clk`` flip-flops in three
-vertical bands of equal count from west to east, chain 3 takes every
-``ring_clk`` flip-flop. Inside a band a chain climbs the west half row by
-row and comes back down the east half, so both of its ends lie near the
-scan pins on the south edge. ``SDFHx1`` has only ``QN``, so every stage
+after it, and are left out. ``SDFHx1`` has only ``QN``, so every stage
 inverts.
+
+The chains are stitched twice. After global placement they are stitched
+by location, so that placement and its repair see every scan net: chains 0
+to 2 take the ``clk`` flip-flops in three vertical bands of equal count
+from west to east, chain 3 takes every ``ring_clk`` flip-flop, and a chain
+climbs the west half of its band and comes back down the east half.
+
+The clock stage orders them again once the tree is built and its leaf
+buffers are moved, and before its first hold repair. A scan step whose
+capturing flip-flop is clocked later than its launching one needs hold
+buffers at FF, in both modes, so the order follows the tree:
+
+- Each clock's flip-flops are cut into its chains along a west-to-east
+  walk of its tree, with the same chain lengths as before (2,830 on
+  chains 0 to 2, 782 on chain 3).
+- A chain starts at its flip-flop nearest to ``scan_in`` and ends at its
+  flip-flop nearest to ``scan_out``.
+- In between, the chain finishes each subtree before it starts the next,
+  so consecutive flip-flops share a leaf or a parent buffer wherever the
+  tree allows. Inside a node, the next item is the one of least cost: the
+  step's length, plus 2 um for each picosecond by which its estimated hold
+  slack at FF falls below 20 ps (the repair margin of 10 ps and 10 ps for
+  the drift to extraction), plus 4 um for each micrometre over a 20 um
+  step limit, which keeps the load that a step adds to a functional
+  output to about 4 fF.
+- The estimate takes the early FF arrivals of the built tree, the 5%
+  derates and the credit of the common clock path, with an offset fitted
+  to the steps within one leaf.
+- A subtree whose flip-flops do not hang together within the step limit
+  is not walked as a unit. The active tables' gated subtrees spread 46
+  registers each over 93 um of the lane's width.
+- Finally, a run of up to four flip-flops behind a step over the limit or
+  under the repair margin is moved, either way round, between two nearby
+  flip-flops wherever that lowers the cost.
+
+The stage's log gives, for each chain and mode, its flip-flops, leaf and
+parent changes, longest step, the distance of its ends from the scan pins
+and the worst FF hold slack of its scan inputs. In ``shift`` OpenSTA
+passes no clock through a gate whose test enable is held at 1, so the
+gated flip-flops' scan inputs are counted as untimed there. Sign-off times
+them.
 
 Strip
 -----

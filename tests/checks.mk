@@ -75,12 +75,14 @@ clock-report: $(CLOCK_LOGS)
 
 # SLACK AT THE LANE PINS
 # A report for the budgets document, not a check. SS is read for setup and
-# FF for hold, in func.
-PIN_SLACK_LOGS := $(CHECKS_DIR)/lane_pin_slack.ss.log $(CHECKS_DIR)/lane_pin_slack.ff.log
+# FF for hold, every group in func and the scan groups in shift as well.
+PIN_SLACK_LOGS := $(foreach mode,func shift,$(foreach corner,ss ff,$(CHECKS_DIR)/lane_pin_slack.$(mode).$(corner).log))
+PIN_SLACK_GROUPS_shift := scan_in scan_out
 
 $(CHECKS_DIR)/lane_pin_slack.%.log: $(FLAT_SPEF) FORCE
 	@mkdir -p $(@D)
-	-$(call flat_env,func,$*) $(STA_CHECK) tests/lane_pin_slack.tcl > $@ 2>&1
+	-$(call flat_env,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*))) \
+	  PIN_GROUPS="$(PIN_SLACK_GROUPS_$(word 1,$(subst ., ,$*)))" $(STA_CHECK) tests/lane_pin_slack.tcl > $@ 2>&1
 
 lane-pin-slack: $(PIN_SLACK_LOGS)
 	@status=0; for log in $(PIN_SLACK_LOGS); do \

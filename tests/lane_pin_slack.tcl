@@ -19,6 +19,19 @@ set groups {
 }
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 
+# A session may read only some groups, named in PIN_GROUPS.
+if {[info exists ::env(PIN_GROUPS)] && [string trim $::env(PIN_GROUPS)] ne ""} {
+  set chosen {}
+  foreach name $::env(PIN_GROUPS) {
+    if {![dict exists $groups $name]} {
+      puts "FAIL PIN_GROUPS names $name, which is no pin group"
+      exit 1
+    }
+    dict set chosen $name [dict get $groups $name]
+  }
+  set groups $chosen
+}
+
 if {[catch {
   set corner $::env(CORNER)
   set side [dict get {ss max ff min} $corner]
@@ -62,8 +75,8 @@ if {[catch {
 }
 
 # REPORT
-puts [format "%-16s %-6s %6s %10s %s" group corner pins "slack (ps)" "worst pin"]
+puts [format "%-16s %-6s %-6s %6s %10s %s" group mode corner pins "slack (ps)" "worst pin"]
 foreach row $rows {
-  puts [format "%-16s %-6s %6s %10s %s" {*}$row]
+  puts [format "%-16s %-6s %-6s %6s %10s %s" [lindex $row 0] $::env(MODE) {*}[lrange $row 1 end]]
 }
 puts DONE

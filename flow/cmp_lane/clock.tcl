@@ -113,6 +113,34 @@ limit_clock_slew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SCAN ORDER
+# Global placement cut and ordered the chains before the tree existed, so
+# consecutive flops often sat on different leaves, and 2,530 of the 3,902
+# hold buffers of run eco-4 ended on scan inputs. The chains are ordered
+# again here along the built tree, ahead of the first hold repair. The
+# hold goal is the repair margin and 10 ps for the drift to extraction
+# (worst FF hold went from +2.0 ps after the tree to -15.1 ps after route
+# in runs cts-4 and route-5). The step limit keeps the extra load on a
+# functional output to about 4 fF.
+source flow/scan_order.tcl
+set scan_repair_margin 10.0    ;# ps, as in the hold repair below
+set scan_hold_goal 20.0        ;# ps
+set scan_hold_weight 2.0       ;# um per ps under the goal
+set scan_step_limit 20.0       ;# um
+set scan_length_weight 4.0     ;# um per um over the limit
+report_chain_cells 5_cts_placed $scan_chains
+set scan_orders [order_scan_chains $scan_chains]
+estimate_parasitics -placement
+report_scan_steps $scan_orders func
+set sdc_files {constraints/cmp_lane_shift.sdc}
+read_constraints
+set_propagated_clock [all_clocks]
+report_scan_steps $scan_orders shift
+set sdc_files {constraints/cmp_lane_func.sdc}
+read_constraints
+limit_clock_slew
+set_propagated_clock [all_clocks]
+
 # TIMING REPAIR
 # The fast corner needs hold margin at the SRAM inputs, and flat timing of
 # the strip reads a block's hold a few picoseconds worse than the block alone.
@@ -143,5 +171,7 @@ estimate_parasitics -placement
 report_stage_timing 5_cts
 report_corners 5_cts
 report_clock_tree 5_cts
+report_hold_buffers 5_cts
+report_chain_cells 5_cts $scan_chains
 
 save_stage 5_cts

@@ -1,6 +1,7 @@
 source flow/cmp_lane/setup.tcl
 source flow/cmp_lane/corners.tcl
 source flow/eco_route.tcl
+source flow/scan_order.tcl
 set ::clock_tree_built 1
 open_stage 7_route
 limit_clock_slew
@@ -180,6 +181,8 @@ foreach corner $corners {
 report_stage_timing 8_eco
 report_corners 8_eco
 report_clock_tree 8_eco
+report_hold_buffers 8_eco
+report_chain_cells 8_eco $scan_chains
 
 # ROUTING VIOLATIONS
 # Markers left by the router do not stop the flow, because sign-off judges

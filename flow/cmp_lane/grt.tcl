@@ -1,5 +1,6 @@
 source flow/cmp_lane/setup.tcl
 source flow/cmp_lane/corners.tcl
+source flow/scan_order.tcl
 set ::clock_tree_built 1
 open_stage 5_cts
 set_propagated_clock [all_clocks]
@@ -49,6 +50,8 @@ estimate_parasitics -global_routing
 report_stage_timing 6_grt
 report_corners 6_grt
 report_clock_tree 6_grt
+report_hold_buffers 6_grt
+report_chain_cells 6_grt $scan_chains
 
 save_stage 6_grt
 

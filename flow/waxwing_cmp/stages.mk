@@ -25,22 +25,22 @@ $(TOP)/6_grt.odb: $(TOP)/5_cts.odb $(TOP)/6_grt.stamp
 	$(TOP_RUN) -log $(TOP)/6_grt.log flow/waxwing_cmp/grt.tcl
 
 $(TOP)/7_route.stamp: $(TOP)/6_grt.odb FORCE
-	@$(STAMP) $@ $(TOP)/6_grt.odb flow/waxwing_cmp/route.tcl $(TOP_TREE_INPUTS)
+	@STAMP_SETTINGS='threads $(TOP_ROUTE_THREADS)' $(STAMP) $@ $(TOP)/6_grt.odb flow/waxwing_cmp/route.tcl $(TOP_TREE_INPUTS)
 $(TOP)/7_route.odb: $(TOP)/6_grt.odb $(TOP)/7_route.stamp
-	BLOCK_DIR=$(TOP) LANE_VIEWS=$(TOP_VIEWS) openroad -exit -no_splash -threads $(ROUTE_THREADS) -log $(TOP)/7_route.log flow/waxwing_cmp/route.tcl
+	$(TIMED) env BLOCK_DIR=$(TOP) LANE_VIEWS=$(TOP_VIEWS) openroad -exit -no_splash -threads $(TOP_ROUTE_THREADS) -log $(TOP)/7_route.log flow/waxwing_cmp/route.tcl
 
 # The routed taps are padded to the latest one, and hold and setup are
 # repaired, each on the routed database with its extracted parasitics.
 $(TOP)/7_balance.stamp: $(TOP)/7_route.odb FORCE
-	@$(STAMP) $@ $(TOP)/7_route.odb $(TOP)/7_route.spef flow/waxwing_cmp/balance.tcl $(TOP_TREE_INPUTS)
+	@STAMP_SETTINGS='threads $(TOP_ROUTE_THREADS)' $(STAMP) $@ $(TOP)/7_route.odb $(TOP)/7_route.spef flow/waxwing_cmp/balance.tcl $(TOP_TREE_INPUTS)
 $(TOP)/7_balance.odb: $(TOP)/7_route.odb $(TOP)/7_balance.stamp
-	BLOCK_DIR=$(TOP) LANE_VIEWS=$(TOP_VIEWS) openroad -exit -no_splash -threads $(ROUTE_THREADS) -log $(TOP)/7_balance.log flow/waxwing_cmp/balance.tcl
+	$(TIMED) env BLOCK_DIR=$(TOP) LANE_VIEWS=$(TOP_VIEWS) openroad -exit -no_splash -threads $(TOP_ROUTE_THREADS) -log $(TOP)/7_balance.log flow/waxwing_cmp/balance.tcl
 
 $(TOP)/8_eco.stamp: $(TOP)/7_balance.odb FORCE
-	@$(STAMP) $@ $(TOP)/7_balance.odb $(TOP)/7_balance.spef flow/waxwing_cmp/eco.tcl $(TOP_TREE_INPUTS) \
+	@STAMP_SETTINGS='threads $(TOP_ROUTE_THREADS)' $(STAMP) $@ $(TOP)/7_balance.odb $(TOP)/7_balance.spef flow/waxwing_cmp/eco.tcl $(TOP_TREE_INPUTS) \
 	  constraints/waxwing_cmp_shift.sdc
 $(TOP)/8_eco.odb: $(TOP)/7_balance.odb $(TOP)/8_eco.stamp
-	BLOCK_DIR=$(TOP) LANE_VIEWS=$(TOP_VIEWS) openroad -exit -no_splash -threads $(ROUTE_THREADS) -log $(TOP)/8_eco.log flow/waxwing_cmp/eco.tcl
+	$(TIMED) env BLOCK_DIR=$(TOP) LANE_VIEWS=$(TOP_VIEWS) openroad -exit -no_splash -threads $(TOP_ROUTE_THREADS) -log $(TOP)/8_eco.log flow/waxwing_cmp/eco.tcl
 
 # The GDS rule (gds-top) reads the DEF that this stage writes.
 $(TOP)/6_final.stamp: $(TOP)/8_eco.odb FORCE
