@@ -333,9 +333,13 @@ region at its east edge and crosses lane 2 through the north band. Only
 the scan inputs are tighter, at +25.3 ps. They carry no data in ``func``,
 and the ``func`` budget does not cover their wire. At FF the tightest
 group is the pixel stream (+15.2 ps, ``u_lane0/s_axis_tdata[18]``).
-``shift`` was not measured by group, and neither were the setup at FF and
-the hold at SS. The flat runs of the same build pass in ``shift`` at both
-corners, with +3.5 ps of hold at FF.
+``make lane-pin-slack`` now also reads the scan groups in ``shift``. On
+the files of rel2-top and rel2-lane, ``scan_en`` and ``scan_in`` read
++6,480.5 ps at SS and +58.6 ps at FF (``u_lane2/scan_in[0]``), and
+``scan_out`` +6,510.3 ps and +97.8 ps. The other groups were not measured
+in ``shift``, and no group was measured for setup at FF or hold at SS.
+The flat runs of the same build pass in ``shift`` at both corners, with
++3.5 ps of hold at FF.
 
 Top-level ports
 ---------------

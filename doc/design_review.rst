@@ -233,3 +233,76 @@ way.
        commit, so a ring read shows that the defaults are active whatever
        the shadow holds.
      - ``zeros`` (status sequence)
+
+Review of the area recovery plan
+--------------------------------
+
+The plan to recover the lane's area by ordering the scan chains on the
+built clock tree was reviewed against the records of release 1.0 before
+the work began, for limits, mode changes and budgets. The runs named
+below are recorded in *Scan order on the clock tree*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Two leaves with equal arrival at SS that split high in the tree.
+       At FF the launching flop's clock to output must cover the SI hold
+       time, the 8 ps uncertainty, the 10 ps repair margin and the 5%
+       derate on both unshared branches, and little or nothing is left.
+       SI arcs are checked in ``func`` as well.
+     - high
+     - Each step is chosen by an estimate of its derated FF hold slack on
+       the built tree, fitted to OpenSTA's slack of the steps within one
+       leaf, with 10 ps over the repair margin as its goal. Steps within a
+       leaf or under one parent buffer come first. The stage's log gives
+       the worst FF hold slack of each chain in both modes.
+     - cts-11 log, ``scan steps func``: 67 scan inputs under the margin
+       against 1,714; hold buffers on scan inputs 70 (cts-11), 98
+       (grt-12) and 101 (eco-9), against 2,054, 2,297 and 2,411
+   * - A2
+     - A step from a register that launches a near-critical path adds SI
+       wire to its output, and setup repair then spends on it what the
+       hold buffer saved.
+     - medium
+     - Steps over 20 um are charged 4 um for each micrometre over, a
+       run of flops behind such a step is moved where it costs less, and
+       the cells that repair puts on chain nets are counted.
+     - cts-11 log, ``longest step``: 23.9 to 87.2 um; grt-12 log,
+       ``chain cells 6_grt``: 95 repair cells (7.9 um2) and 104 hold
+       buffers (7.6 um2); eco-9 log, ``chain cells 8_eco``: 96 repair
+       cells (8.0 um2) and 108 hold buffers (7.9 um2)
+   * - A3
+     - Ordering by arrival puts a chain's first flop far from
+       ``scan_in``. Flat setup from ``scan_in[1]`` into lane 0 was the
+       strip's worst path twice.
+     - medium
+     - Each chain starts at its flop nearest to ``scan_in`` and ends at
+       its flop nearest to ``scan_out``.
+     - cts-11 log, ``ends``: 2.1 to 56.6 um from the pins on the ``clk``
+       chains (9.5 to 53.0 um in release 1.0); lane pin slack of the scan
+       groups in both modes, read on the release run
+   * - A4
+     - The clock stage's two hold repairs insert about 2,800 buffers on
+       the old SI nets before it saves, and an order made later leaves
+       them in the area count.
+     - high
+     - The order is made inside the clock stage, after the leaves are
+       moved and before the first hold repair.
+     - cts-11 log, ``chain cells 5_cts_placed``: no hold buffer on a
+       chain net when the order is made; the stage inserted 926 hold
+       buffers against 2,864 in cts-4
+   * - A5
+     - The ECO added 2 to 40 um2 in earlier runs, more than the 26.3 um2
+       to recover, so a gain read before it can vanish.
+     - medium
+     - A candidate goes to detailed route only at or below 9,558 um2 at
+       global route and is accepted on its area after the ECO.
+     - grt-12: 9,436 um2; eco-7: 9,441 um2 (51.15%); eco-9: 9,446 um2
+       (51.17%)

@@ -1184,6 +1184,66 @@ stage.
      - 0
      - SIGNOFF PASS, 29 checks
      - *Release runs*
+   * - cts-11
+     - lane
+     - clock tree, chains ordered on the tree
+     - -9.2
+     - -130.8
+     - 3.6 (FF)
+     -
+     -
+     - 9,390 um2, 926 hold buffers (70 on scan inputs)
+     - *Scan order on the clock tree*
+   * - grt-12
+     - lane
+     - global route and repair
+     - -22.4
+     - -374.9
+     - -9.2 (FF)
+     - 0
+     -
+     - 9,436 um2, 1,265 hold buffers (98 on scan inputs)
+     - *Scan order on the clock tree*
+   * - route-8
+     - lane
+     - detailed route, extracted, 14 threads
+     - -14.9
+     - -239.6
+     - -8.5 (FF)
+     -
+     - 0
+     - 9,436 um2
+     - *Scan order on the clock tree*
+   * - eco-7
+     - lane
+     - ECO, every net routed again, 14 threads
+     - -9.0
+     - -26.7
+     - 0.7 (FF)
+     -
+     - 0
+     - 9,441 um2, 51.15%, 1,314 hold buffers
+     - *Scan order on the clock tree*
+   * - eco-8
+     - lane
+     - ECO routing only the changed nets (trial, stopped on DRT-1231)
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Scan order on the clock tree*
+   * - eco-9
+     - lane
+     - ECO with 15 ps setup and 8 ps hold margins, every net routed again
+     - -7.9
+     - -19.2
+     - 4.0 (FF)
+     -
+     - 0
+     - 9,446 um2, 51.17%, 1,365 hold buffers
+     - *Scan order on the clock tree*
 
 The placement runs come from the RTL of commit 32c0762 and the flow as
 committed in f0996f2. Run place-4 is what ``make place-lane`` rebuilds.

@@ -53,7 +53,7 @@ typical-only model, so they are estimates.
 | Pixels per cycle, four lanes | >= 31.6 | 32.00 | bench `workload` |
 | Skew, flat, SRAM pins included | <= 100 ps | 97.4 ps at SS; lane alone 70.5 ps | rel2-top, signoff-5 |
 | Insertion delay | <= 595 ps | 545.8 ps at SS at a lane 3 SRAM clock pin | rel2-top |
-| Clock slew at TT | <= 60 ps | lane 43.8 ps | signoff-5 |
+| Clock slew at TT | <= 60 ps | lane 43.8 ps; top 18.5 ps (the top's own clock pins, lanes as views) | signoff-5, signoff-top-9 |
 | Partition utilization | 52% | lane 52.15% (every instance but fillers over the core) | rel2-lane |
 | Channels between partitions | <= 10 um | 8.208 um between lanes 0 and 1 and between lanes 2 and 3 | rel2-top |
 | Strip shape | about 5:1 | 696.384 x 146.88 um (102,285 um2), 4.7:1 | rel2-top |
@@ -96,6 +96,20 @@ attempts are recorded in *Lane closure runs*:
   stage made the lane larger (cts-10). The outline goal of 19,000 um2
   leaves no further grid step.
 
+Since release 1.0 the lane's clock stage orders the scan chains again on
+the built tree, before its first hold repair (record *Scan order on the
+clock tree*). Most of release 1.0's hold buffers sat on scan steps
+between leaves. In a trial from release 1.0's placement the clock stage
+inserted 926 hold buffers against 2,864 and the lane ended its ECO at
+9,441 um2, 51.15% of the core (eco-7), with hold +0.7 ps at FF but setup
+-9.0 ps at SS on the requantizer's segment compare, which the ECO's full
+route reads worse than its repair did. With the route's drift as the
+ECO's margins (eco-9) the lane ends at 51.17% with hold +4.0 ps at FF,
+and setup still misses by 7.9 ps: the active-table registers are clocked
+about 20 ps after the requantizer registers that they feed. That miss is
+now listed in `signoff/pending` as well. No release run has been made on
+this flow yet, so release 1.0 stands.
+
 ## RTL freeze
 
 The RTL is frozen at commit 1508d8a, which added the lane status bits of
@@ -117,14 +131,23 @@ project's sign-off and is needed for `make test` and `make signoff`.
 | `make gds-lane views-lane-final` | The lane to GDS, with its abstract, Liberty per corner, netlist and SPEF in `build/flow/cmp_lane/views` |
 | `make gds-top` | The top to GDS, on the lane's views and GDS |
 | `make flat-timing clock-report partition-checks` | The project's own checks on the final databases |
-| `make lane-pin-slack` | A report for the budgets document: the worst flat slack through each lane pin group, setup at SS and hold at FF |
+| `make lane-pin-slack` | A report for the budgets document: the worst flat slack through each lane pin group, setup at SS and hold at FF (a step of `make signoff`) |
+| `make hold-report-lane STAGE=6_grt` | The hold buffers of a lane stage by the pin they end on and by the clock groups of their paths, for the run records |
 | `make help` | Every target |
 
 Build products go to `build/`, and every stage is redone when the content
-of its inputs changes. Detailed routing, the tap balance and the ECO
-stages run with 8 threads and the other stages with 4. The Makefile pins
-both counts, so a command line cannot change them, and a stage repeats
-exactly at those counts.
+of its inputs changes. The lane's detailed route and ECO run with 14
+threads, since nothing runs beside them. The top's detailed route, tap
+balance and ECO run with 10 beside the lane's sign-off, the top's sign-off
+with 8 beside the own checks, and every other stage with 4. The Makefile
+pins these counts, so a command line cannot change them, and a stage
+repeats exactly at its count. Each stage's wall time is added to
+`build/flow/stage_times.txt`.
+
+Release 1.0 is rebuilt by `make signoff` in a clean clone of commit
+0b995d1 with an empty build folder. Its Makefile pins 8 threads for the
+routing stages of both levels, and at that count the run reproduces the
+release 1.0 databases (record *Release runs*).
 
 ## Hand-off views
 
