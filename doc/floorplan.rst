@@ -139,6 +139,15 @@ Pins
 shadow tables are its only loads. The tree of ``clk`` starts from the east
 edge at mid-height, next to the lane word and the credit return.
 
+The tree builder pads each clock gate's branch with delay buffers
+(``delaybuf_*``) to its estimate of the latency below the gate. For the
+active tables that estimate was short: twelve of the sixteen gates sat
+behind one more delay buffer than the other four, and their registers
+were clocked about 20 ps after the requantizer registers that they feed,
+on the lane's worst setup paths. The clock stage therefore takes out a
+delay buffer that some active-table gates pass and others do not, when no
+other sink lies below it (run record *Scan order on the clock tree*).
+
 Power grid
 ~~~~~~~~~~
 

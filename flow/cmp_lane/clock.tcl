@@ -61,6 +61,86 @@ foreach {name flops} $ram_clocks {
   puts "clock of $name joins the leaf of [$nearest getName]"
 }
 
+# ACTIVE TABLE GATES
+# The tree builder pads each clock gate's branch to its estimate of the
+# latency below the gate. Twelve of the sixteen active-table gates sat
+# behind one more delay buffer than the other four (delaybuf_5_clk), and
+# after the ECO of run eco-9 their registers were clocked 332 to 341 ps at
+# SS, against 299 to 321 ps for the other four and 313 ps on average for
+# the requantizer registers that they feed. Every failing setup path of
+# eco-9 started at one of the twelve. A delay buffer of the builder (it
+# names them delaybuf_*) that some active-table gates pass and others do
+# not, and below which there is no other sink, is taken out, and its loads
+# move to its input.
+proc clock_drivers_above {inst pin} {
+  set drivers {}
+  set net [[$inst findITerm $pin] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      return $drivers
+    }
+    lappend drivers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc sinks_below {inst} {
+  set sinks {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match BUF* [[$load getMaster] getName]]} {
+      lappend sinks {*}[sinks_below $load]
+    } else {
+      lappend sinks $load
+    }
+  }
+  return $sinks
+}
+
+set active_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match {u_config.g_active*} [$inst getName]]} {
+    lappend active_gates $inst
+  }
+}
+set passes {}
+foreach gate $active_gates {
+  foreach driver [clock_drivers_above $gate CLK] {
+    if {[string match delaybuf* [$driver getName]]} {
+      dict incr passes [$driver getName]
+    }
+  }
+}
+dict for {name count} $passes {
+  if {$count == [llength $active_gates]} continue
+  set delay [$block findInst $name]
+  set others 0
+  foreach sink [sinks_below $delay] {
+    if {$sink ni $active_gates} {
+      incr others
+    }
+  }
+  if {$others} continue
+  set input [[$delay findITerm A] getNet]
+  set output [[$delay findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $output
+  puts "clock delay buffer $name taken out above $count of [llength $active_gates] active-table gates"
+}
+
 # LEAF BUFFERS
 # In the gated subtrees the tree builder leaves some leaf buffers at the
 # branch points of its H-tree, up to 45 um from the few registers that
