@@ -1244,6 +1244,46 @@ stage.
      - 0
      - 9,446 um2, 51.17%, 1,365 hold buffers
      - *Scan order on the clock tree*
+   * - cts-12
+     - lane
+     - clock tree, active-table gates one level up (trial, stopped)
+     - -9.2
+     - -149.8
+     - 3.6 (FF)
+     -
+     -
+     - 9,389 um2, 930 hold buffers
+     - *Scan order on the clock tree*
+   * - signoff-6
+     - lane
+     - sign-off of eco-9
+     - -7.9
+     - -19.2
+     - 4.0 (FF)
+     -
+     - 0
+     - SIGNOFF FAIL, 27 passed, slack failed
+     - *Scan order on the clock tree*
+   * - cts-13
+     - lane
+     - clock tree, builder's delay buffer above 12 active-table gates taken out
+     - -9.7
+     - -216.0
+     - 3.6 (FF)
+     -
+     -
+     - 9,387 um2, 932 hold buffers
+     - *Scan order on the clock tree*
+   * - grt-14
+     - lane
+     - global route and repair
+     - -4.1
+     - -11.6
+     - 1.4 (FF)
+     - 0
+     -
+     - 9,427 um2, 1,250 hold buffers (105 on scan inputs)
+     - *Scan order on the clock tree*
 
 The placement runs come from the RTL of commit 32c0762 and the flow as
 committed in f0996f2. Run place-4 is what ``make place-lane`` rebuilds.

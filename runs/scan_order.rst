@@ -265,6 +265,30 @@ Two ways out were tried on route-8:
 Hold now has 4.0 ps, against 0.6 ps in release 1.0, but setup lost 22.9
 ps to the new routes and misses by 7.9 ps. The stage took 41 minutes.
 
+eco-9 went on to its final database, GDS and views and to the lane's
+sign-off (signoff-6), which read the pending list of commit 6947872, in
+which the setup miss was not yet listed::
+
+    FAIL  slack        35 of 36 items passed, 758 s
+            fail setup/func/SS: -0.0079 ns (at least 0), u_config.g_active[15].threshold[1]/QN to u_requant.base1[0][4]/D; 7 of 18923 endpoints miss, by 0.01922 ns in all
+    SIGNOFF FAIL cmp_lane (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed: hold +4.0 ps at FF, clock pin slew 58.45 ps at
+TT, static drop 0.88%, 41.4 mW, 53,290 placed cells against 55,800,
+mutants 100%, DRC (40 of 196 windows) and LVS clean, the lock included.
+Its ``--record`` rewrote ``runs/signoff.csv``, which was set back to the
+release 1.0 figures. ``make scan-shift-lane`` on eco-9's final netlist::
+
+    chain 0 on clk: 2830 flops, output true
+    chain 1 on clk: 2830 flops, output true
+    chain 2 on clk: 2830 flops, output true
+    chain 3 on ring_clk: 782 flops, output true
+    BENCH PASS 9272 scan flops in 4 chains
+
+The top was not built on this lane, so flat timing, the flat skew, the
+clock report, the lane pin slack and the top's scan shift were not run
+on it.
+
 Why the segment compare misses
 ------------------------------
 
@@ -289,7 +313,67 @@ route moves it by 12 to 23 ps either way. The next step is to bring the
 active-table gates earlier in the tree, at the clock stage. Hold from
 those registers into the free tree, which an earlier clock makes
 tighter, was at least +35.0 ps at FF in cts-11 before repair, so about
-20 ps can be taken. It was not tried in this run.
+20 ps can be taken.
+
+A first attempt (cts-12, in a build folder of its own from the same
+placement) fed the sixteen active-table gates from the input of the four
+leaf buffers above them and removed those buffers::
+
+    clock buffer clkbuf_leaf_6_clk removed, its gates now on its input
+    active-table gates fed one level up: 4 leaf buffers above them
+
+The active tables' mean early FF arrival moved only from 201.0 to 198.8
+ps against 184.9 ps for the free registers, because the net above now
+drives the gates over the wire that the leaf buffers had driven. Setup at
+the clock stage stayed at -9.2 ps (TNS -149.8 ps against -130.8 ps). The
+run was stopped after its clock stage, and the change is not in the flow.
+
+The tree itself showed the cause. Above the gates, the tree builder had
+padded the gates' branches to its estimate of the latency below them:
+all sixteen active-table gates pass ``delaybuf_6_clk`` and
+``delaybuf_7_clk``, and twelve of them also ``delaybuf_5_clk``. On eco-9
+the registers of those twelve were clocked 331.6 to 341.0 ps at SS, those
+of the other four 298.7 to 320.5 ps, and the requantizer's ``base1``
+registers 313.3 ps on average (306.2 to 322.6 ps).
+
+The clock stage now takes out a delay buffer of the builder that some
+active-table gates pass and others do not, with nothing else below it
+(cts-13, same placement, build folder of its own)::
+
+    clock delay buffer delaybuf_5_clk taken out above 12 of 16 active-table gates
+
+At the clock stage the twelve gates' registers moved about 23 ps earlier
+on placement estimates, to the requantizer registers' mean. Global route
+(grt-14) then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design area (um2)
+     - Hold buffers (scan, SRAM, logic)
+     - Setup SS (ps)
+     - Hold FF (ps)
+   * - grt-6
+     - 9,585
+     - 3,351 (2,297, 58, 996)
+     - +1.4
+     - -18.9
+   * - grt-12
+     - 9,436
+     - 1,265 (98, 53, 1,114)
+     - -22.4 (TNS -374.9)
+     - -9.2
+   * - grt-14
+     - 9,427
+     - 1,250 (105, 52, 1,093)
+     - -4.1 (TNS -11.6)
+     - +1.4
+
+The worst active-table path is now at +0.7 ps, and the six endpoints
+under zero start at ``u_input.head_data[48]`` and ``[95]``. grt-14 was
+not taken further in this session: detailed route, the ECO and sign-off
+on it are the next runs.
 
 Hold buffers by clock group
 ---------------------------

@@ -105,10 +105,14 @@ inserted 926 hold buffers against 2,864 and the lane ended its ECO at
 -9.0 ps at SS on the requantizer's segment compare, which the ECO's full
 route reads worse than its repair did. With the route's drift as the
 ECO's margins (eco-9) the lane ends at 51.17% with hold +4.0 ps at FF,
-and setup still misses by 7.9 ps: the active-table registers are clocked
-about 20 ps after the requantizer registers that they feed. That miss is
-now listed in `signoff/pending` as well. No release run has been made on
-this flow yet, so release 1.0 stands.
+and setup still misses by 7.9 ps: twelve of the sixteen active-table
+gates sat behind one more delay buffer of the tree builder than the
+others, so their registers were clocked about 20 ps after the
+requantizer registers that they feed. The clock stage now takes that
+buffer out, which brought setup at global route from -22.4 ps to -4.1 ps
+(grt-14), but it has not been routed yet, so the miss stays in
+`signoff/pending`. No release run has been made on this flow yet, so
+release 1.0 stands.
 
 ## RTL freeze
 
