@@ -51,6 +51,7 @@ help:
 	@echo "make test-flow-checks      the flow's own stops must fail on planted faults"
 	@echo "make early-lane early-top  signoff --early on the placed lane and the top netlist"
 	@echo "make eco-lane              repair and reroute on the routed lane"
+	@echo "make swap-lane             threshold swaps in place for the setup misses that the ECO leaves"
 	@echo "make final-lane            lane final database, DEF, netlist, SPEF and SDC"
 	@echo "make views-lane-final      lane abstract, netlist, SPEF and Liberty per corner from the routed lane"
 	@echo "make gds-lane gds-top      GDS of each level"
@@ -142,7 +143,7 @@ $(LANE)/views_place/cmp_lane.lef: $(LANE)/4_place.odb $(LANE)/views_place.stamp
 $(LANE)/views/cmp_lane.lef: $(LANE)/views/cmp_lane_ff.lib
 
 # LANE ROUTING
-.PHONY: grt-lane route-lane eco-lane
+.PHONY: grt-lane route-lane eco-lane swap-lane
 
 grt-lane: $(LANE)/6_grt.odb
 route-lane: $(LANE)/7_route.odb
@@ -172,6 +173,16 @@ $(LANE)/8_eco.stamp: $(LANE)/7_route.odb FORCE
 	  $(LANE_SETUP) constraints/cmp_lane_func.sdc
 $(LANE)/8_eco.odb: $(LANE)/7_route.odb $(LANE)/8_eco.stamp
 	$(TIMED) env BLOCK_DIR=$(LANE) openroad -exit -no_splash -threads $(ROUTE_THREADS) -log $(LANE)/8_eco.log flow/cmp_lane/eco.tcl
+
+# The swap stage takes the setup misses that the ECO's new routes leave
+# by threshold swaps in place, which change no wire.
+swap-lane: $(LANE)/9_swap.odb
+
+$(LANE)/9_swap.stamp: $(LANE)/8_eco.odb FORCE
+	@$(STAMP) $@ $(LANE)/8_eco.odb $(LANE)/8_eco.spef $(LANE)/8_eco.drc.rpt flow/cmp_lane/swap.tcl flow/threshold_swap.tcl flow/scan_order.tcl \
+	  flow/cmp_lane/corners.tcl $(LANE_SETUP) constraints/cmp_lane_func.sdc
+$(LANE)/9_swap.odb: $(LANE)/8_eco.odb $(LANE)/9_swap.stamp
+	$(LANE_RUN) -log $(LANE)/9_swap.log flow/cmp_lane/swap.tcl
 
 # TOP FLOW
 synth-top: $(TOP)/synth.v

@@ -6,10 +6,10 @@ gds-lane: $(LANE)/6_final.gds
 views-lane-final: $(LANE)/views/cmp_lane_ff.lib
 gds-top: $(TOP)/6_final.gds
 
-$(LANE)/6_final.stamp: $(LANE)/8_eco.odb FORCE
-	@$(STAMP) $@ $(LANE)/8_eco.odb $(LANE)/8_eco.spef flow/cmp_lane/final.tcl $(LANE_SETUP) \
+$(LANE)/6_final.stamp: $(LANE)/9_swap.odb FORCE
+	@$(STAMP) $@ $(LANE)/9_swap.odb $(LANE)/9_swap.spef flow/cmp_lane/final.tcl $(LANE_SETUP) \
 	  constraints/cmp_lane_func.sdc
-$(LANE)/6_final.odb: $(LANE)/8_eco.odb $(LANE)/6_final.stamp
+$(LANE)/6_final.odb: $(LANE)/9_swap.odb $(LANE)/6_final.stamp
 	$(LANE_RUN) -log $(LANE)/6_final.log flow/cmp_lane/final.tcl
 
 # One session per corner. The ss session also writes the abstract and

@@ -1,19 +1,19 @@
 source flow/cmp_lane/setup.tcl
 set ::clock_tree_built 1
 
-foreach input [list [stage_file 8_eco] $block_dir/8_eco.spef] {
+foreach input [list [stage_file 9_swap] $block_dir/9_swap.spef] {
   if {![file exists $input]} {
-    error "missing $input, run the lane ECO stage first"
+    error "missing $input, run the lane's swap stage first"
   }
 }
 
-open_stage 8_eco
+open_stage 9_swap
 set_propagated_clock [all_clocks]
 
 # FINAL DATABASE
 save_stage 6_final
 write_def $block_dir/6_final.def
-file copy -force $block_dir/8_eco.spef $block_dir/6_final.spef
+file copy -force $block_dir/9_swap.spef $block_dir/6_final.spef
 write_sdc -no_timestamp -digits 3 $block_dir/6_final.sdc
 
 # NETLIST
