@@ -40,16 +40,41 @@ set block [ord::get_db_block]
 set before [cell_snapshot]
 set hold_before [sta::worst_slack_scene [sta::find_scene ff] min]
 
+# The lane's views time the input ports at their stated slews, without
+# the sign-off's driving cell, and the views session stops on a port path
+# that misses setup there. That reads a port path up to 4.5 ps worse than
+# here (rst_n into the active table: +2.4 ps here, -2.1 ps in the views
+# of the release run's ECO), so paths from the data inputs get more margin.
+set port_margin 10.0    ;# ps over swap_margin, on paths from data inputs
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk ring_clk}} {
+    lappend data_inputs $port
+  }
+}
+
+# The RVT cells on the paths within the margin: the worst path of each
+# endpoint, and the paths from the data inputs within their larger margin.
+# Each query's paths are read before the next query, which frees them.
+proc round_candidates {frozen} {
+  set paths [find_timing_paths -path_delay max -scenes ss -sort_by_slack -group_path_count $::swap_paths \
+    -endpoint_path_count 1 -slack_max $::swap_margin]
+  set ::round_paths [llength $paths]
+  set candidates [swap_candidates $paths $frozen]
+  set paths [find_timing_paths -from $::data_inputs -path_delay max -scenes ss -sort_by_slack \
+    -group_path_count $::swap_paths -endpoint_path_count 1 -slack_max [expr {$::swap_margin + $::port_margin}]]
+  incr ::round_paths [llength $paths]
+  return [dict merge $candidates [swap_candidates $paths $frozen]]
+}
+
 set frozen {}
 set swapped_cells {}
 for {set round 1} {$round <= $swap_rounds} {incr round} {
   set setup [sta::worst_slack_scene [sta::find_scene ss] max]
-  if {$setup * 1e12 >= $swap_margin} break
-  set paths [find_timing_paths -path_delay max -scenes ss -sort_by_slack -group_path_count $swap_paths \
-    -endpoint_path_count 1 -slack_max $swap_margin]
-  set candidates [swap_candidates $paths $frozen]
+  set candidates [round_candidates $frozen]
+  if {!$round_paths} break
   if {![dict size $candidates]} {
-    puts [format "swap: round %d, setup %.1f ps at SS, no RVT cell left on %d paths" $round [expr {$setup * 1e12}] [llength $paths]]
+    puts [format "swap: round %d, setup %.1f ps at SS, no RVT cell left on %d paths" $round [expr {$setup * 1e12}] $round_paths]
     break
   }
   dict for {name twin} $candidates {
@@ -80,7 +105,7 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
     }
   }
   puts [format "swap: round %d, setup %.1f ps at SS on %d paths, %d cells to LVT, %d back for hold, now setup %.1f ps, hold %.1f ps at FF" \
-    $round [expr {$setup * 1e12}] [llength $paths] [dict size $candidates] $reverted \
+    $round [expr {$setup * 1e12}] $round_paths [dict size $candidates] $reverted \
     [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}] \
     [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}]]
 }
