@@ -1284,6 +1284,66 @@ stage.
      -
      - 9,427 um2, 1,250 hold buffers (105 on scan inputs)
      - *Scan order on the clock tree*
+   * - rel3-lane
+     - lane
+     - release 1.1 attempt: synthesis to ECO, stopped in the views session
+     - -15.8
+     - -88.5
+     - 4.4 (FF)
+     -
+     - 1
+     - 9,432 um2, 1,293 hold buffers (106 on scan inputs)
+     - *Release runs*
+   * - swap-1
+     - lane
+     - threshold swaps on eco-9
+     - 5.2
+     - 0.0
+     - 4.0 (FF)
+     -
+     - 0
+     - 9,446 um2, 42 cells to LVT
+     - *Release runs*
+   * - swap-2
+     - lane
+     - threshold swaps on rel3-lane's ECO, final stage and views
+     - 2.1
+     - 0.0
+     - 4.4 (FF)
+     -
+     - 1
+     - 9,432 um2, 122 cells to LVT
+     - *Release runs*
+   * - signoff-7
+     - lane
+     - sign-off of swap-2
+     - 2.1
+     - 0.0
+     - 4.4 (FF)
+     -
+     - 1 (routing check)
+     - SIGNOFF FAIL: routing, and slack on its stale pending row only
+     - *Release runs*
+   * - route-9
+     - lane
+     - detailed route of rel3-lane's global route with M5 blocked inside the SRAM pin edges
+     - -13.6
+     - -195.6
+     - -0.4 (FF)
+     -
+     - 0
+     - 9,427 um2
+     - *Release runs*
+   * - eco-top-9
+     - top
+     - clock tree to final database on the lane of swap-2
+     - -27.8
+     - -27.8
+     - 7.4 (FF)
+     -
+     - 0
+     - 82,463 um2 (with the lanes)
+     - *Release runs*
 
 The placement runs come from the RTL of commit 32c0762 and the flow as
 committed in f0996f2. Run place-4 is what ``make place-lane`` rebuilds.
@@ -1383,6 +1443,14 @@ lane of eco-4, and the sign-off and own checks on them.
 Runs rel2-lane, signoff-5, rel2-top and signoff-top-9 are the release 1.0
 run (record *Release runs*): one ``make signoff`` in a clean clone of
 commit 0b995d1 with an empty build folder, without a stop.
+
+Run rel3-lane is the first release 1.1 attempt (record *Release runs*):
+``make signoff`` in a clean clone of commit 4f8f810 with an empty build
+folder, stopped by the lane's views session. Runs swap-2, signoff-7 and
+eco-top-9 are one ``make signoff`` in a clean clone of commit 07f8481
+whose build folder held a copy of rel3-lane's lane folder; it is not a
+release run. Runs swap-1 and route-9 ran by hand in build folders of
+their own, on eco-9's ECO database and on rel3-lane's global route.
 
 Two runs of ``make signoff`` from clean clones, with an empty build
 folder and HOME, were stopped in the lane's stages once a trial on the

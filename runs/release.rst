@@ -1,6 +1,212 @@
 Release runs
 ============
 
+Release 1.1, first attempt
+--------------------------
+
+``make signoff`` ran in a clean clone of commit 4f8f810 with an empty
+build folder, at the pinned thread counts (4; 14 for the lane's detailed
+route and ECO), beside the locked limits (run rel3-lane). It stopped
+after 71 minutes, in the lane's views session, so the top was not built
+and neither level was signed off. During the lane's detailed route and
+ECO the trials of the swap stage below ran beside it at one to four
+threads, so those two stage times are longer than they would be alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane stage (rel3-lane)
+     - Wall time (s)
+     - Result
+   * - synthesis
+     - 49
+     - synth.v identical to release 1.0's
+   * - floorplan, grid, global and detailed placement
+     - 14, 60, 218, 78
+     - 4_place.odb identical to release 1.0's
+   * - clock tree
+     - 582
+     - 5_cts.odb identical to cts-13's; setup -9.7 ps at SS, hold +3.6 ps
+       at FF, 932 hold buffers (70 on scan inputs)
+   * - global route
+     - 627
+     - 6_grt.odb identical to grt-14's; setup -4.1 ps, hold +1.4 ps,
+       9,427 um2
+   * - detailed route
+     - 2,800
+     - setup -12.0 ps (TNS -179.1 ps), hold -0.6 ps, 1 routing violation
+   * - ECO
+     - 3,348
+     - setup -15.8 ps (TNS -88.5 ps), hold +4.4 ps, 9,432 um2, 1,293 hold
+       buffers (106 on scan inputs, 52 on SRAM data), 1 routing violation
+   * - final
+     - 35
+     -
+   * - views
+     - 45
+     - stopped: port path at SS -2.1 ps
+
+The ECO's setup repair ended at +15.1 ps in its own view (168 cells
+resized, 2 cloned, 45 pin swaps, then 43 hold buffers), and the route of
+every signal net from its guides read the same paths at -15.8 ps, a
+drift of 31 ps against 23 ps in eco-9. The worst path ran from an
+active-table register (``u_config.g_active[11].threshold[2]``, clocked at
+307.2 ps) into the requantizer (``u_requant.code1[4][2]``, 271.7 ps at
+the early derate). The views session then stopped on the lane's port
+paths at their stated slews::
+
+    port paths at ss, max: worst slack -2.1 ps from rst_n to u_config.g_active[0].step[2]/D
+
+The same path read +2.4 ps with the sign-off's driving cell: the stated
+40 ps slew at ``rst_n`` slows the hold buffer behind the pin by 9.3 ps.
+Both routing stages left one short on M4 at the east edge of
+``u_store.g_side[0].u_ram0``, on net9460 (``wd_in[27]`` of both ram0
+macros): the M5 track at x = 56.028 um lies 4 nm inside the macro, whose
+abstract covers its pins with an M4 obstruction, and the via from that
+track to M4 reaches past the pin::
+
+    violation type: Short
+        srcs: net:net9460 inst:u_store.g_side\[0\].u_ram0.u_macro
+        bbox = (56.0050, 82.8000) - (56.0080, 82.8240) on Layer M4
+
+Swap stage
+~~~~~~~~~~
+
+The misses that the ECO's full route leaves are now taken by a stage of
+their own, ``9_swap`` (commits 712783e and 07f8481), between the ECO and
+the final stage. It swaps the logic cells on the paths within 2 ps of a
+miss at SS from RVT to LVT, and on paths from the data inputs within 12
+ps, since the views time those pins at their stated slews. The two
+flavours of a cell have the same outline, pins and metal in the kit's
+LEF, so no wire changes and the ECO's extraction is read again after the
+swaps. A swapped cell on a path that then misses hold at FF goes back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Database
+     - Cells swapped
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - swap-1 (commit 712783e)
+     - eco-9
+     - 42
+     - -7.9 to +5.2
+     - +4.0 to +4.0
+   * - swap-2 (commit 07f8481)
+     - rel3-lane's ECO
+     - 122
+     - -15.8 to +2.1
+     - +4.4 to +4.4
+
+On swap-2 the views session passed: port paths +37.6 ps at SS and +15.7
+ps at FF. OpenROAD's own ``repair_timing -sequence vt_swap`` crashed on
+the routed database (signal 11 in ``GlobalRouter::addDirtyNet``, called
+from ``dbInst::swapMaster``), so the stage walks the paths itself.
+
+Trial of the rest of the run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To measure the stages after the lane's ECO and to see the top on the new
+lane, ``make signoff`` ran again in a clean clone of commit 07f8481 whose
+build folder held a copy of rel3-lane's lane folder. The stamps of the
+lane's stages to the ECO matched, so it ran the swap stage (swap-2), the
+lane's final stage, views and GDS, the lane's sign-off (signoff-7) beside
+the top's stages (run eco-top-9), then the top's sign-off beside the own
+checks. It is not a release run.
+
+The lane's sign-off ended::
+
+    SIGNOFF FAIL cmp_lane (not signed off): 26 passed; failed: routing, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    FAIL  slack        36 of 37 items passed, 683 s
+            fail pending/*: nothing fails under the pending row cmp_lane:slack: remove the row
+    FAIL  routing      5 of 6 items passed, 1172 s
+            fail rules/Short/M4: 1 in .../signoff/cmp_lane/routing/violations.txt: inst:u_store.g_side[0].u_ram0.u_macro and net9460 at 56.007 82.812 um
+
+Setup +2.1 ps at SS and hold +4.4 ps at FF, so the slack check failed
+only on the pending row, which is now removed; power 41.4 mW; lock,
+LVS, DRC, IR drop, gate simulation and mutants passed. The routing check
+failed on the short above.
+
+Route trial (route-9): the route stage with M5 blocked over a strip of
+two M5 pitches inside each SRAM's pin edge (commit 55ef685), on rel3-lane's
+global route, ended with 0 violations against 1, setup -13.6 ps at SS
+(TNS -195.6 ps) against -12.0 ps, and hold -0.4 ps at FF against -0.6
+ps. Its ECO and sign-off were not run.
+
+The top on the swapped lane (eco-top-9), worst setup at SS and hold at FF
+by stage, beside release 1.0's (rel2-top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - rel2-top setup (ps)
+   * - clock tree
+     - -9.4
+     - +9.0
+     - -12.2
+   * - global route
+     - -20.1
+     - +9.5
+     - -34.0
+   * - detailed route
+     - -43.4
+     - +2.8
+     - +19.9
+   * - tap balance
+     - -22.0
+     - +7.4
+     - +24.0
+   * - ECO, two rounds
+     - -27.8
+     - +7.4
+     - +17.2
+
+From global route on, the one miss is the path from the top's
+``scan_in[2]`` (in the middle of the strip, x = 384 um) to lane 0's
+``scan_in[2]`` pin, 314 um west along the south band. At the tap
+balance it read::
+
+    wire2676/Y (BUFx12f_ASAP7_75t_L)   22.7   923.5
+    place6494/Y (BUFx12f_ASAP7_75t_L) 120.9  1044.4
+    place6493/Y (BUFx12f_ASAP7_75t_L) 101.7  1146.0
+    place6492/Y (BUFx12f_ASAP7_75t_L)  61.3  1207.4
+    u_lane0_scan_in_2_buffer/Y         26.3  1233.7
+    library setup time                110.0  1211.8
+    slack (VIOLATED)                   -22.0
+
+against +64.5 ps on release 1.0's tap balance, where the same repeaters
+took 75.3, 83.6 and 42.8 ps and the lane's view gave 124.7 ps of setup
+credit at that pin. The lane's views of the new lane give less credit at
+the first three scan inputs at SS (scan_in[0] -95.5 ps against -121.6,
+scan_in[2] -116.5 against -124.7, at the tables' first point), which
+follows from the new chain heads; the rest of the loss is in the top's
+wires. The cause of the slower wires was not looked into.
+
+Own checks of the trial, as far as they ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing
+     - fail: func SS setup -32.9 ps at ``u_lane0/u_coder.stage3_data[106]/SI``
+       (the ``scan_in[2]`` path above); func and shift FF hold -5.5 ps
+       (TNS -83.7 ps) at ``u_fifo2.stage1_data[79]/D``, from
+       ``u_lane2/u_output.out_data[79]`` (clocked at 256.2 ps at FF) into
+       the top's register behind the twelve pads of its register root,
+       where the top's own view read +7.4 ps; shift SS passes
+   * - Clock report
+     - fail: flat skew 108.3 ps at SS (limit 100 ps), from the register
+       file clock pins of ``u_fifo1.g_sram[0]`` (428.4 ps) to lane 3's
+       latest register (536.7 ps); insertion 536.7 ps; taps 226.1 to
+       235.9 ps; each lane's registers spread 61.8 ps; at FF skew 89.6 ps
+       passes. Release 1.0: 97.4 ps, its earliest sink at 448.4 ps
 Release 1.0
 -----------
 

@@ -98,21 +98,30 @@ attempts are recorded in *Lane closure runs*:
 
 Since release 1.0 the lane's clock stage orders the scan chains again on
 the built tree, before its first hold repair (record *Scan order on the
-clock tree*). Most of release 1.0's hold buffers sat on scan steps
-between leaves. In a trial from release 1.0's placement the clock stage
-inserted 926 hold buffers against 2,864 and the lane ended its ECO at
-9,441 um2, 51.15% of the core (eco-7), with hold +0.7 ps at FF but setup
--9.0 ps at SS on the requantizer's segment compare, which the ECO's full
-route reads worse than its repair did. With the route's drift as the
-ECO's margins (eco-9) the lane ends at 51.17% with hold +4.0 ps at FF,
-and setup still misses by 7.9 ps: twelve of the sixteen active-table
-gates sat behind one more delay buffer of the tree builder than the
-others, so their registers were clocked about 20 ps after the
-requantizer registers that they feed. The clock stage now takes that
-buffer out, which brought setup at global route from -22.4 ps to -4.1 ps
-(grt-14), but it has not been routed yet, so the miss stays in
-`signoff/pending`. No release run has been made on this flow yet, so
-release 1.0 stands.
+clock tree*), and takes out a delay buffer of the tree builder that
+twelve of the sixteen active-table gates passed and the other four did
+not. A first release 1.1 attempt on that flow (commit 4f8f810, run
+rel3-lane, record *Release runs*) reproduced the trials to global route
+and ended the lane's ECO at 9,432 um2, 51.1% of the core, with hold +4.4
+ps at FF but setup -15.8 ps at SS: the ECO's route of every net from its
+guides read its repaired paths 31 ps worse than its repair did. Its views
+session then stopped on a port path (-2.1 ps at SS from `rst_n`).
+
+A swap stage now takes those misses after the ECO, by swapping logic
+cells on the failing paths from RVT to LVT in place, which changes no
+wire. On rel3-lane's ECO (run swap-2) setup became +2.1 ps at SS with
+hold +4.4 ps at FF, and the views passed. Its sign-off (signoff-7) passes
+setup and hold but fails the routing check on one short at an SRAM pin
+that both routing stages left (net9460 at the east edge of
+`u_store.g_side[0].u_ram0`); the route stage now blocks M5 over a strip
+inside each SRAM's pin edge, which has not yet been taken through an ECO
+and sign-off. The top, built on that lane in the same trial (run
+eco-top-9), misses setup on the path from the top's `scan_in[2]` to lane
+0 (-27.8 ps after its ECO; -22.0 ps at the tap balance against +64.5 ps
+on release 1.0), and its own checks read flat FF hold -5.5 ps into the
+top's FIFO registers from lane 2 and a flat skew of 108.3 ps against 100
+ps. So release 1.0 stands, and each of these misses is in
+`signoff/pending`.
 
 ## RTL freeze
 
