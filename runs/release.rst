@@ -207,6 +207,91 @@ Own checks of the trial, as far as they ran:
        latest register (536.7 ps); insertion 536.7 ps; taps 226.1 to
        235.9 ps; each lane's registers spread 61.8 ps; at FF skew 89.6 ps
        passes. Release 1.0: 97.4 ps, its earliest sink at 448.4 ps
+   * - Lane pin slack
+     - scan inputs at SS in function -32.9 ps (``u_lane0/scan_in[2]``),
+       +35.3 ps at FF; in shift +44.7 ps at FF; scan outputs +53.8 ps at
+       SS and +115.2 ps at FF
+   * - Partition checks
+     - pass: lane utilization 51.1% (cells, taps and macros over the
+       core) against 52%; hold buffers lane 1.19% (1,293), top 6.67%
+       (1,233); channels 8.208 um; no SLVT cell
+   * - Scan shift
+     - pass at both levels
+   * - Four-state simulation, hand-off views
+     - pass
+
+The top's sign-off (signoff-top-10) ended::
+
+    SIGNOFF FAIL waxwing_cmp (not signed off): 27 passed; failed: slack, levels; not applicable: frozen, antenna, rebuilt, faults, record
+            fail setup/func/SS: -0.027455 ns (at least 0), scan_in[2] to u_lane0/scan_in[2]; 1 of 7698 endpoints miss, by 0.02746 ns in all
+            fail cmp_lane: build/signoff/cmp_lane/report.json says FAIL
+
+Routing, LVS, DRC (its windows), IR drop, electrical and mutants passed.
+The two long nets of the ``scan_in[2]`` path are routed on M1 to M3 only,
+in both releases (net6437 and net6436: 7 M2 and 2 M3 segments).
+
+Stage times
+~~~~~~~~~~~
+
+Wall times from ``build/flow/stage_times.txt`` of the two clones, in
+minutes. The lane's detailed route and ECO ran beside trials in rel3-lane;
+route-8 and eco-9 ran them alone at the same thread count. The top's
+stages ran beside the lane's sign-off for their first 29 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Run
+   * - lane: synthesis to detailed placement
+     - 7.0
+     - rel3-lane
+   * - lane: clock tree, global route
+     - 9.7, 10.5
+     - rel3-lane
+   * - lane: detailed route
+     - 46.7 (42.1 alone)
+     - rel3-lane (route-8)
+   * - lane: ECO
+     - 55.8 (41.4 alone)
+     - rel3-lane (eco-9)
+   * - lane: swap, final, views
+     - 3.9, 0.7, 2.8
+     - swap-2
+   * - lane sign-off (beside the top's stages)
+     - 29.2
+     - signoff-7
+   * - top: synthesis to detailed placement
+     - 3.6
+     - eco-top-9
+   * - top: clock tree, global route
+     - 5.7, 5.4
+     - eco-top-9
+   * - top: detailed route, tap balance
+     - 29.0, 24.5
+     - eco-top-9
+   * - top: ECO (two rounds), final
+     - 55.4, 1.1
+     - eco-top-9
+   * - top sign-off (beside the own checks)
+     - 25.7
+     - signoff-top-10
+   * - own checks: flat timing, clock report
+     - 6.4, 4.6
+     - eco-top-9
+
+The trial's ``make signoff``, from the swap stage to the last own check,
+printed::
+
+    make signoff: 155 minutes, stage times in build/flow/stage_times.txt
+    make signoff: failed: signoff-lane flat-timing clock-report signoff-top
+
+With the lane's stages to its ECO at their times alone (110 minutes) that
+makes about 4 hours 25 minutes for a whole run, within the 6 hours that
+the run may take; a whole ``make signoff`` on this flow has not been
+measured in one piece. Most of the time is in the detailed routes: the lane's route and
+its ECO's route of every net, and the top's route and two ECO rounds.
 Release 1.0
 -----------
 
