@@ -50,6 +50,7 @@ while {1} {
   }
   set pads {}
   set tap_mean 0.0
+  set tap_latest 0.0
   foreach lane $lanes {
     set arrival [clock_arrival $lane/clk ss max]
     set count [expr {round(($latest - $arrival) / $step)}]
@@ -57,12 +58,15 @@ while {1} {
       lappend pads [$block findInst clk_tap_$lane] $count
     }
     set tap_mean [expr {$tap_mean + ($arrival + $count * $step) / 4.0}]
+    set tap_latest [expr {max($tap_latest, $arrival + $count * $step)}]
     puts [format "round %d, %s: tap at %.1f ps, latest tap %.1f ps, %d pads" $rounds $lane $arrival $latest $count]
   }
 
   # REGISTER AND SRAM TREES
   # Each is padded at its root to the taps' new mean plus the lane's mean
-  # insertion, the register files earlier by their advance.
+  # insertion, the register files earlier by their advance, but with no
+  # register file left below the skew floor of the taps' new latest
+  # (setup.tcl).
   lassign [lane_insertion clk ss] first last
   set target [expr {$tap_mean + ($first + $last) / 2}]
   set flops {}
@@ -89,6 +93,17 @@ while {1} {
   foreach {root pins goal} $roots {
     set mean [mean_arrival $pins]
     set count [expr {max(0, round(($goal - $mean) / $step))}]
+    if {$root eq "clk_rams_root"} {
+      # No register file below the skew floor (setup.tcl).
+      set earliest ""
+      foreach pin $pins {
+        set time [clock_arrival $pin ss max]
+        set earliest [expr {$earliest eq "" ? $time : min($earliest, $time)}]
+      }
+      set floor [ram_clock_floor [expr {$tap_latest + $last}]]
+      set count [expr {max($count, int(ceil(($floor - $earliest) / $step)))}]
+      puts [format "round %d, register files: earliest %.1f ps, skew floor %.1f ps" $rounds $earliest $floor]
+    }
     if {$count > 0} {
       lappend pads [$block findInst $root] $count
     }
@@ -101,7 +116,7 @@ while {1} {
   # nets are never routed (one stayed open in a trial).
   set before [snapshot]
   remove_fillers
-  global_route -start_incremental -critical_nets_percentage 0
+  global_route -start_incremental -critical_nets_percentage 0 -resistance_aware
   foreach {inst count} $pads {
     pad_output $inst $count
     incr padded $count

@@ -137,8 +137,22 @@ set rams [add_clock_net clk_rams]
 set ram_root [add_clock_buffer clk_rams_root $clock_root_buffer $trunk $rams \
   $root_x [expr {$root_y + int(2 * $dbu)}]]
 
-# Each FIFO's eight clock pins face the channel inside its pairs and get
-# one buffer at their centroid.
+# Each FIFO's eight clock pins face the channel inside its two pairs. A
+# buffer at the FIFO's centroid drives one buffer at the centroid of each
+# pair's four pins. With one buffer for all eight, the pairs of one FIFO
+# stood up to 21 ps apart at SS (u_fifo1: 428.4 and 450.4 ps, run
+# signoff-top-10), through the routes of the one net that spanned both,
+# and the earlier pair set the flat skew of 108.3 ps.
+proc centroid {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [pin_centre $iterm] px py
+    incr x [expr {$px / [llength $iterms]}]
+    incr y [expr {$py / [llength $iterms]}]
+  }
+  return [list $x $y]
+}
 set fifo_pins {}
 foreach iterm $ram_pins {
   if {![regexp {^u_fifo(\d)} [[$iterm getInst] getName] -> fifo]} {
@@ -147,17 +161,29 @@ foreach iterm $ram_pins {
   dict lappend fifo_pins $fifo $iterm
 }
 dict for {fifo pins} $fifo_pins {
-  set net [add_clock_net clk_fifo$fifo]
-  set x 0
-  set y 0
+  set pairs {}
   foreach iterm $pins {
-    lassign [pin_centre $iterm] px py
-    incr x [expr {$px / [llength $pins]}]
-    incr y [expr {$py / [llength $pins]}]
-    $iterm disconnect
-    $iterm connect $net
+    dict lappend pairs [[[$iterm getInst] getBBox] yMin] $iterm
   }
-  add_clock_buffer clk_fifo${fifo}_buffer $clock_tap_buffer $rams $net $x $y
+  if {[dict size $pairs] != 2} {
+    error "u_fifo$fifo: register files in [dict size $pairs] rows, expected two pairs"
+  }
+  set net [add_clock_net clk_fifo$fifo]
+  add_clock_buffer clk_fifo${fifo}_buffer $clock_tap_buffer $rams $net {*}[centroid $pins]
+  set index 0
+  foreach row [lsort -integer [dict keys $pairs]] {
+    set members [dict get $pairs $row]
+    if {[llength $members] != 4} {
+      error "u_fifo$fifo: [llength $members] clock pins in one pair, expected four"
+    }
+    set pair_net [add_clock_net clk_fifo${fifo}_pair$index]
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $pair_net
+    }
+    add_clock_buffer clk_fifo${fifo}_pair${index}_buffer $clock_tap_buffer $net $pair_net {*}[centroid $members]
+    incr index
+  }
 }
 
 # With the fast corner loaded the tree builder finds no layout for its
@@ -284,7 +310,18 @@ set ram_clock_pins {}
 foreach iterm $ram_pins {
   lappend ram_clock_pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
-pad_tree $ram_root $ram_clock_pins [expr {$target - $ram_clock_advance}]
+# The register files' goal is their advance before the lanes' mean, but
+# no earlier than the skew floor (setup.tcl). pad_tree stops within half a
+# pad of its goal, so the floor is raised by half a pad: a BUFx2 pad
+# measured 24.4 ps at SS in the tap balance.
+set lanes_latest 0.0
+foreach lane $lanes {
+  set lanes_latest [expr {max($lanes_latest, [clock_arrival $lane/clk ss max] + $last)}]
+}
+set ram_goal [expr {max($target - $ram_clock_advance, [ram_clock_floor $lanes_latest] + 12.2)}]
+puts [format "register files: goal %.1f ps (advance %.1f ps before %.1f, floor %.1f ps below lanes' latest %.1f ps)" \
+  $ram_goal $ram_clock_advance $target [ram_clock_floor $lanes_latest] $lanes_latest]
+pad_tree $ram_root $ram_clock_pins $ram_goal
 
 lassign [lane_insertion ring_clk ss] first last
 set ring_target 0.0

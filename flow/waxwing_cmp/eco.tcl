@@ -40,7 +40,7 @@ if {$setup >= $setup_margin && $hold >= 0 && !$markers && !$slews && !$loads} {
 proc eco_round {slew_margin margin} {
   set before [snapshot]
   remove_fillers
-  global_route -start_incremental -critical_nets_percentage 0
+  global_route -start_incremental -critical_nets_percentage 0 -resistance_aware
   buffer_lane_pins $::lane_pin_reach
   # The weakest buffers are kept out of this repair. Twice a BUFx2 that
   # it inserted drove a net of 140 um across a lane, which the global

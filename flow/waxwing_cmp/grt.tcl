@@ -20,16 +20,22 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # nets the router took the west trunk from M6 into 280 um of M7 jogs over
 # lane 1 in a trial, lane 0's tap came 150 ps late and hold repair put in
 # 1,778 buffers.
+# Layers are assigned by resistance. Without it the router had laid the
+# three band segments from scan_in[2] to lane 0 (118, 99 and 77 um) all
+# on M2, at 46 ohm/um against 12 on M6; their repeaters took 284 ps at SS
+# and the top missed setup there by 27.5 ps (run signoff-top-10). With it
+# the same segments lie on M6 (run grt-top-10, on the same lane views).
 set congestion $block_dir/6_grt.congestion.rpt
 file delete $congestion
-global_route -congestion_report_file $congestion -allow_congestion -verbose -critical_nets_percentage 0
+global_route -congestion_report_file $congestion -allow_congestion -verbose -critical_nets_percentage 0 \
+  -resistance_aware
 
 # TIMING REPAIR
 # Wire delays from the global routes exceed the placement estimates, so
 # setup and hold are repaired again, and the moved nets rerouted.
 estimate_parasitics -global_routing
 report_corners 6_grt_before_repair
-global_route -start_incremental -critical_nets_percentage 0
+global_route -start_incremental -critical_nets_percentage 0 -resistance_aware
 repair_design
 repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin
 repair_hold 10

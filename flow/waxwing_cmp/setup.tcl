@@ -85,6 +85,22 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # run eco-top-6). 23 of the top's endpoints lay within 30 ps then.
 set setup_margin 35.0           ;# ps
 
+# LANE ARCS AT HOLD
+# A lane view gives each output one arc, the late arrival with the lane's
+# late derate inside, and the top derates it early as any cell. For the
+# lane's clk outputs the early arrival was 0.848 to 0.875 of the late one
+# (views session on the lane of eco-top-9, both corners; sync_hold 0.81),
+# so the top read hold from lane 2's out_data[79] into u_fifo2 at +7.4
+# ps where flat timing read -5.5 ps (signoff-top-10). The flow's own
+# timing derates the lanes' arcs early to 0.85, so that its hold repair
+# sees about the early arrival; the sign-off reads the SDC alone.
+set lane_early_derate 0.85
+rename read_constraints read_sdc_files
+proc read_constraints {} {
+  read_sdc_files
+  set_timing_derate -early $::lane_early_derate -cell_delay [get_lib_cells */cmp_lane]
+}
+
 # CHECKS
 # OpenSTA lists a flop whose only arrival comes from an unclocked port as
 # unconstrained, even where set_max_delay bounds it. The two reset
@@ -138,6 +154,20 @@ set clock_pad_buffer BUFx2_ASAP7_75t_L
 # the part of the 100 ps that they leave (skew budget in the floorplan
 # notes).
 set ram_clock_advance 45.0     ;# ps
+# The register files are clocked no earlier than the flat skew limit
+# allows below the lanes' latest registers, which is read as the latest
+# tap plus the latest insertion in the lane's view, with an allowance and
+# a margin. Flat timing read the taps 8.2 to 9.7 ps and the lanes' latest
+# sinks 9.5 ps later than the top did on the view (signoff-top-10 and the
+# clock report of that run), and with the new lane's insertion spread
+# (227.4 to 299.6 ps at SS in its view) the advance alone put the
+# register files 8.3 ps below that floor (flat skew 108.3 ps).
+set flat_skew_limit 100.0      ;# ps
+set flat_view_allowance 10.0   ;# ps
+set flat_skew_margin 8.0       ;# ps
+proc ram_clock_floor {lanes_latest} {
+  return [expr {$lanes_latest + $::flat_view_allowance - $::flat_skew_limit + $::flat_skew_margin}]
+}
 # Routed rounds of tap and root padding at most, each with its own
 # detailed route and extraction. Two rounds brought the taps within 10.8
 # ps in run balance-top-3, but every later detailed route of that
