@@ -262,14 +262,12 @@ Measured at the lane pins
 -------------------------
 
 Flat timing in ``func`` on both levels' netlists and the stitched SPEF of
-run rel2-top with rel2-lane, with the top's port budgets at the strip's
-pins and the lane's own exceptions under each copy. ``make lane-pin-slack``
-ran on the final databases of signoff-top-8 and eco-4, whose netlists,
-DEF and SPEF are the same as those of rel2-top and rel2-lane but for the
-SPEF's date line. Each figure is the worst
-slack of any path through a pin of the group in any of the four lanes.
-It is a property of the whole path, not a check of the lane's budget on
-its own.
+the release 1.1 run (rel4-top with rel4-lane), with the top's port
+budgets at the strip's pins and the lane's own exceptions under each
+copy, as ``make lane-pin-slack`` measured it as a step of that run's
+``make signoff``. Each figure is the worst slack of any path through a
+pin of the group in any of the four lanes. It is a property of the whole
+path, not a check of the lane's budget on its own.
 
 .. list-table::
    :header-rows: 1
@@ -279,67 +277,68 @@ its own.
      - Worst hold slack at FF
      - Run
    * - ``s_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``
-     - +121.4 ps
-     - +15.2 ps
-     - rel2-top with rel2-lane
+     - +152.7 ps
+     - +9.5 ps
+     - rel4-top with rel4-lane
    * - ``s_axis_tready``
-     - +287.7 ps
-     - +103.1 ps
-     - rel2-top with rel2-lane
+     - +295.7 ps
+     - +95.2 ps
+     - rel4-top with rel4-lane
    * - ``out_*``
-     - +540.7 ps
-     - +19.7 ps
-     - rel2-top with rel2-lane
+     - +477.2 ps
+     - +20.1 ps
+     - rel4-top with rel4-lane
    * - ``credit_return``
-     - +34.3 ps
-     - +64.4 ps
-     - rel2-top with rel2-lane
+     - +72.3 ps
+     - +82.4 ps
+     - rel4-top with rel4-lane
    * - ``sync_go``, ``sync_drop``
-     - +83.1 ps
-     - +58.5 ps
-     - rel2-top with rel2-lane
+     - +74.1 ps
+     - +66.5 ps
+     - rel4-top with rel4-lane
    * - ``sync_hold``, ``sync_frame``
-     - +321.9 ps
-     - +45.9 ps
-     - rel2-top with rel2-lane
+     - +361.9 ps
+     - +31.1 ps
+     - rel4-top with rel4-lane
    * - ``rst_n``, ``rst_early_n``
-     - +86.2 ps
-     - +22.4 ps
-     - rel2-top with rel2-lane
+     - +152.6 ps
+     - +24.7 ps
+     - rel4-top with rel4-lane
    * - ``ring_in_*``
-     - +1545.1 ps
-     - +125.6 ps
-     - rel2-top with rel2-lane
+     - +1569.9 ps
+     - +119.7 ps
+     - rel4-top with rel4-lane
    * - ``ring_out_*``
-     - +644.7 ps
-     - +131.4 ps
-     - rel2-top with rel2-lane
+     - +678.2 ps
+     - +131.6 ps
+     - rel4-top with rel4-lane
    * - ``ring_rst_n``
-     - +644.7 ps
-     - +117.1 ps
-     - rel2-top with rel2-lane
+     - +678.2 ps
+     - +136.9 ps
+     - rel4-top with rel4-lane
    * - ``scan_en``, ``scan_in``
-     - +25.3 ps (``scan_in[0]`` of lane 0)
-     - +55.5 ps
-     - rel2-top with rel2-lane
+     - +28.0 ps (``scan_in[2]`` of lane 0)
+     - +54.9 ps
+     - rel4-top with rel4-lane
    * - ``scan_out``
-     - +47.5 ps
-     - +100.9 ps
-     - rel2-top with rel2-lane
+     - +76.8 ps
+     - +125.3 ps
+     - rel4-top with rel4-lane
 
-Every group has positive slack. The tightest data group at SS is
-``credit_return`` (+34.3 ps), on lane 3, where the credit leaves the top
-region at its east edge and crosses lane 2 through the north band. Only
-the scan inputs are tighter, at +25.3 ps. They carry no data in ``func``,
-and the ``func`` budget does not cover their wire. At FF the tightest
-group is the pixel stream (+15.2 ps, ``u_lane0/s_axis_tdata[18]``).
-``make lane-pin-slack`` now also reads the scan groups in ``shift``. On
-the files of rel2-top and rel2-lane, ``scan_en`` and ``scan_in`` read
-+6,480.5 ps at SS and +58.6 ps at FF (``u_lane2/scan_in[0]``), and
-``scan_out`` +6,510.3 ps and +97.8 ps. The other groups were not measured
-in ``shift``, and no group was measured for setup at FF or hold at SS.
-The flat runs of the same build pass in ``shift`` at both corners, with
-+3.5 ps of hold at FF.
+Every group has positive slack. The tightest group at SS is the scan
+inputs (+28.0 ps, ``u_lane0/scan_in[2]``), which carry no data in
+``func``; the ``func`` budget does not cover their wire. In release 1.0
+they read +25.3 ps, and in the trial eco-top-9 -32.9 ps, before the top's
+global routes assigned layers by resistance (record *Release runs*). The
+tightest data group at SS is ``credit_return`` (+72.3 ps). At FF the
+tightest group is the pixel stream (+9.5 ps, ``u_lane3/s_axis_tdata[11]``).
+In ``shift`` on the same files, ``scan_en`` and ``scan_in`` read +6,488.1
+ps at SS and +56.5 ps at FF (``u_lane2/scan_in[2]``), and ``scan_out``
++6,534.6 ps and +123.7 ps. The other groups were not measured in
+``shift``, and no group was measured for setup at FF or hold at SS. The
+flat runs of the same build pass in ``shift`` at both corners, with +0.7
+ps of hold at FF. Release 1.0's table (rel2-top with rel2-lane) stands in
+this file's earlier commits.
 
 Top-level ports
 ---------------

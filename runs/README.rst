@@ -1344,6 +1344,56 @@ stage.
      - 0
      - 82,463 um2 (with the lanes)
      - *Release runs*
+   * - balance-top-9
+     - top
+     - trial: clock tree to tap balance on eco-top-9's lane views with the top changes of commit bf737eb
+     - +21.7
+     - 0
+     - 8.0 (FF, lane arcs at 0.85 early)
+     - 0
+     - 0
+     -
+     - *Release runs*
+   * - rel4-lane
+     - lane
+     - release 1.1: synthesis to views
+     - +2.6
+     - 0
+     - 7.3 (FF)
+     - 0
+     - 0
+     - 9,432 um2 (51.1%), 1,297 hold buffers (106 on scan inputs)
+     - *Release runs*
+   * - signoff-8
+     - lane
+     - sign-off of rel4-lane: SIGNOFF PASS, 28 checks
+     - +2.6
+     -
+     - 7.3 (FF)
+     -
+     - 0
+     - 46,618 cells, 41.4 mW
+     - *Release runs*
+   * - rel4-top
+     - top
+     - release 1.1: synthesis to final database on rel4-lane
+     - +24.0
+     - 0
+     - 0.7 (FF, lane arcs at 0.85 early)
+     - 0
+     - 0
+     - 82,431 um2 (with the lanes), 1,247 hold buffers
+     - *Release runs*
+   * - signoff-top-11
+     - top
+     - sign-off of rel4-top: SIGNOFF PASS, 29 checks
+     - +24.0
+     -
+     - 0.7 (FF)
+     -
+     - 0
+     - 11,896 cells placed, 317.8 mW
+     - *Release runs*
 
 The placement runs come from the RTL of commit 32c0762 and the flow as
 committed in f0996f2. Run place-4 is what ``make place-lane`` rebuilds.
@@ -1459,3 +1509,14 @@ commit d3bfbd5 after balance-top-4, in global route, and the clone of
 commit 2f27368 after balance-top-5, in detailed route. The synthesis,
 placement, clock tree and global route reports of the second were
 identical to those of synth-3 and place-7 to grt-6.
+
+Runs rel4-lane, signoff-8, rel4-top and signoff-top-11 are the release
+1.1 run (record *Release runs*): ``make gds-lane views-lane-final`` in a
+clean clone of commit a3e075b with an empty build folder, then ``make
+signoff`` in the same clone at commit bf737eb, which differs from a3e075b
+only in the top's flow and the pending list and rebuilt no lane stage.
+Run balance-top-9 (with cts-top-8, grt-top-10 and route-top-9, the
+stages named in the record) ran the top's stage scripts, as committed in
+bf737eb but for one comment, by
+hand from eco-top-9's placement on eco-top-9's lane views, in a build
+folder of its own, and was stopped at the start of its ECO.

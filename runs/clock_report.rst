@@ -1,11 +1,13 @@
-Clock report of release 1.0
+Clock report of release 1.1
 ===========================
 
 The project's clock report (``make clock-report``) on the flat design of
-the release 1.0 run (*Release runs*, runs rel2-top with rel2-lane): both
+the release 1.1 run (*Release runs*, runs rel4-top with rel4-lane): both
 levels' final netlists and the stitched SPEF, ``func`` mode, at SS and at
-FF. The limits bind at SS. Below is the report as the check printed it,
-with its blank lines removed.
+FF. The limits bind at SS. Below are the check's two logs as it printed
+them, with their blank lines removed. Release 1.0's report
+(run rel2-top) read a flat skew of 97.4 ps and an insertion of 545.8 ps
+at SS.
 
 SS
 --
@@ -15,76 +17,76 @@ SS
     lane exceptions: 32 applied over 4 copies
     clk at ss, 36349 sinks, arrivals in ps
     lane          tap   first sink    last sink   spread    sinks
-    u_lane0     227.6        466.7        543.1     76.4     8496
-    u_lane1     230.0        468.9        545.2     76.3     8496
-    u_lane2     225.8        464.7        541.0     76.3     8496
-    u_lane3     230.6        469.5        545.8     76.3     8496
-    tap spread 4.8, from u_lane2 at 225.8 to u_lane3 at 230.6
+    u_lane0     236.8        476.2        536.1     59.9     8496
+    u_lane1     234.7        473.7        533.5     59.8     8496
+    u_lane2     234.0        472.9        532.7     59.7     8496
+    u_lane3     243.2        482.2        542.0     59.8     8496
+    tap spread 9.2, from u_lane2 at 234.0 to u_lane3 at 243.2
     level     flops flop      arrival  pin
-    top        2333 earliest    482.3  u_fifo3.stage2_data[111]/CLK
-    top        2333 latest      526.1  u_fifo1.write_row[2]/CLK
-    u_lane0    8492 earliest    466.7  u_lane0/u_store.g_state[0].count[43]/CLK
-    u_lane0    8492 latest      538.8  u_lane0/u_requant.out_code[57]/CLK
-    u_lane1    8492 earliest    468.9  u_lane1/u_store.g_state[0].count[43]/CLK
-    u_lane1    8492 latest      540.9  u_lane1/u_requant.out_code[57]/CLK
-    u_lane2    8492 earliest    464.7  u_lane2/u_store.g_state[0].count[43]/CLK
-    u_lane2    8492 latest      536.7  u_lane2/u_requant.out_code[57]/CLK
-    u_lane3    8492 earliest    469.5  u_lane3/u_store.g_state[0].count[43]/CLK
-    u_lane3    8492 latest      541.5  u_lane3/u_requant.out_code[57]/CLK
+    top        2333 earliest    465.2  u_fifo2.stage1_data[1]/CLK
+    top        2333 latest      514.5  u_fifo1.header_row[4]/CLK
+    u_lane0    8492 earliest    476.2  u_lane0/u_store.g_state[0].count[40]/CLK
+    u_lane0    8492 latest      533.3  u_lane0/u_requant.out_code[57]/CLK
+    u_lane1    8492 earliest    473.7  u_lane1/u_store.g_state[0].count[40]/CLK
+    u_lane1    8492 latest      530.6  u_lane1/u_requant.out_code[57]/CLK
+    u_lane2    8492 earliest    472.9  u_lane2/u_store.g_state[0].count[40]/CLK
+    u_lane2    8492 latest      529.8  u_lane2/u_requant.out_code[57]/CLK
+    u_lane3    8492 earliest    482.2  u_lane3/u_store.g_state[0].count[40]/CLK
+    u_lane3    8492 latest      539.1  u_lane3/u_requant.out_code[57]/CLK
     SRAM clock pin                                            arrival
-    u_fifo0.g_sram[0].u_sram.u_macro/rclk                       464.9
-    u_fifo0.g_sram[0].u_sram.u_macro/wclk                       464.0
-    u_fifo0.g_sram[1].u_sram.u_macro/rclk                       463.4
-    u_fifo0.g_sram[1].u_sram.u_macro/wclk                       462.4
-    u_fifo0.g_sram[2].u_sram.u_macro/rclk                       467.4
-    u_fifo0.g_sram[2].u_sram.u_macro/wclk                       467.5
-    u_fifo0.g_sram[3].u_sram.u_macro/rclk                       465.9
-    u_fifo0.g_sram[3].u_sram.u_macro/wclk                       466.0
-    u_fifo1.g_sram[0].u_sram.u_macro/rclk                       469.9
-    u_fifo1.g_sram[0].u_sram.u_macro/wclk                       468.9
-    u_fifo1.g_sram[1].u_sram.u_macro/rclk                       466.6
-    u_fifo1.g_sram[1].u_sram.u_macro/wclk                       465.7
-    u_fifo1.g_sram[2].u_sram.u_macro/rclk                       478.5
-    u_fifo1.g_sram[2].u_sram.u_macro/wclk                       477.6
-    u_fifo1.g_sram[3].u_sram.u_macro/rclk                       481.4
-    u_fifo1.g_sram[3].u_sram.u_macro/wclk                       480.8
-    u_fifo2.g_sram[0].u_sram.u_macro/rclk                       450.0
-    u_fifo2.g_sram[0].u_sram.u_macro/wclk                       449.0
-    u_fifo2.g_sram[1].u_sram.u_macro/rclk                       449.3
-    u_fifo2.g_sram[1].u_sram.u_macro/wclk                       448.4
-    u_fifo2.g_sram[2].u_sram.u_macro/rclk                       453.0
-    u_fifo2.g_sram[2].u_sram.u_macro/wclk                       453.1
-    u_fifo2.g_sram[3].u_sram.u_macro/rclk                       452.2
-    u_fifo2.g_sram[3].u_sram.u_macro/wclk                       452.4
-    u_fifo3.g_sram[0].u_sram.u_macro/rclk                       452.5
-    u_fifo3.g_sram[0].u_sram.u_macro/wclk                       451.5
-    u_fifo3.g_sram[1].u_sram.u_macro/rclk                       451.3
-    u_fifo3.g_sram[1].u_sram.u_macro/wclk                       450.6
-    u_fifo3.g_sram[2].u_sram.u_macro/rclk                       455.0
-    u_fifo3.g_sram[2].u_sram.u_macro/wclk                       455.9
-    u_fifo3.g_sram[3].u_sram.u_macro/rclk                       454.1
-    u_fifo3.g_sram[3].u_sram.u_macro/wclk                       454.7
-    u_lane0/u_store.g_side[0].u_ram0.u_macro/clk                537.9
-    u_lane0/u_store.g_side[0].u_ram1.u_macro/clk                542.1
-    u_lane0/u_store.g_side[1].u_ram0.u_macro/clk                543.1
-    u_lane0/u_store.g_side[1].u_ram1.u_macro/clk                537.9
-    u_lane1/u_store.g_side[0].u_ram0.u_macro/clk                540.0
-    u_lane1/u_store.g_side[0].u_ram1.u_macro/clk                544.2
-    u_lane1/u_store.g_side[1].u_ram0.u_macro/clk                545.2
-    u_lane1/u_store.g_side[1].u_ram1.u_macro/clk                540.0
-    u_lane2/u_store.g_side[0].u_ram0.u_macro/clk                535.8
-    u_lane2/u_store.g_side[0].u_ram1.u_macro/clk                539.9
-    u_lane2/u_store.g_side[1].u_ram0.u_macro/clk                541.0
-    u_lane2/u_store.g_side[1].u_ram1.u_macro/clk                535.7
-    u_lane3/u_store.g_side[0].u_ram0.u_macro/clk                540.6
-    u_lane3/u_store.g_side[0].u_ram1.u_macro/clk                544.8
-    u_lane3/u_store.g_side[1].u_ram0.u_macro/clk                545.8
-    u_lane3/u_store.g_side[1].u_ram1.u_macro/clk                540.6
-    earliest sink u_fifo2.g_sram[1].u_sram.u_macro/wclk 448.4
-    latest sink u_lane3/u_store.g_side[1].u_ram0.u_macro/clk 545.8
+    u_fifo0.g_sram[0].u_sram.u_macro/rclk                       486.1
+    u_fifo0.g_sram[0].u_sram.u_macro/wclk                       485.1
+    u_fifo0.g_sram[1].u_sram.u_macro/rclk                       485.7
+    u_fifo0.g_sram[1].u_sram.u_macro/wclk                       484.7
+    u_fifo0.g_sram[2].u_sram.u_macro/rclk                       485.8
+    u_fifo0.g_sram[2].u_sram.u_macro/wclk                       486.8
+    u_fifo0.g_sram[3].u_sram.u_macro/rclk                       483.7
+    u_fifo0.g_sram[3].u_sram.u_macro/wclk                       484.7
+    u_fifo1.g_sram[0].u_sram.u_macro/rclk                       486.9
+    u_fifo1.g_sram[0].u_sram.u_macro/wclk                       485.9
+    u_fifo1.g_sram[1].u_sram.u_macro/rclk                       485.1
+    u_fifo1.g_sram[1].u_sram.u_macro/wclk                       484.4
+    u_fifo1.g_sram[2].u_sram.u_macro/rclk                       487.7
+    u_fifo1.g_sram[2].u_sram.u_macro/wclk                       487.7
+    u_fifo1.g_sram[3].u_sram.u_macro/rclk                       486.2
+    u_fifo1.g_sram[3].u_sram.u_macro/wclk                       486.1
+    u_fifo2.g_sram[0].u_sram.u_macro/rclk                       485.8
+    u_fifo2.g_sram[0].u_sram.u_macro/wclk                       484.8
+    u_fifo2.g_sram[1].u_sram.u_macro/rclk                       484.3
+    u_fifo2.g_sram[1].u_sram.u_macro/wclk                       483.3
+    u_fifo2.g_sram[2].u_sram.u_macro/rclk                       486.6
+    u_fifo2.g_sram[2].u_sram.u_macro/wclk                       487.5
+    u_fifo2.g_sram[3].u_sram.u_macro/rclk                       482.9
+    u_fifo2.g_sram[3].u_sram.u_macro/wclk                       483.5
+    u_fifo3.g_sram[0].u_sram.u_macro/rclk                       483.7
+    u_fifo3.g_sram[0].u_sram.u_macro/wclk                       483.8
+    u_fifo3.g_sram[1].u_sram.u_macro/rclk                       481.9
+    u_fifo3.g_sram[1].u_sram.u_macro/wclk                       482.6
+    u_fifo3.g_sram[2].u_sram.u_macro/rclk                       483.9
+    u_fifo3.g_sram[2].u_sram.u_macro/wclk                       483.9
+    u_fifo3.g_sram[3].u_sram.u_macro/rclk                       481.7
+    u_fifo3.g_sram[3].u_sram.u_macro/wclk                       482.4
+    u_lane0/u_store.g_side[0].u_ram0.u_macro/clk                528.0
+    u_lane0/u_store.g_side[0].u_ram1.u_macro/clk                536.1
+    u_lane0/u_store.g_side[1].u_ram0.u_macro/clk                531.4
+    u_lane0/u_store.g_side[1].u_ram1.u_macro/clk                535.3
+    u_lane1/u_store.g_side[0].u_ram0.u_macro/clk                525.4
+    u_lane1/u_store.g_side[0].u_ram1.u_macro/clk                533.5
+    u_lane1/u_store.g_side[1].u_ram0.u_macro/clk                528.7
+    u_lane1/u_store.g_side[1].u_ram1.u_macro/clk                532.7
+    u_lane2/u_store.g_side[0].u_ram0.u_macro/clk                524.6
+    u_lane2/u_store.g_side[0].u_ram1.u_macro/clk                532.7
+    u_lane2/u_store.g_side[1].u_ram0.u_macro/clk                527.9
+    u_lane2/u_store.g_side[1].u_ram1.u_macro/clk                531.9
+    u_lane3/u_store.g_side[0].u_ram0.u_macro/clk                533.9
+    u_lane3/u_store.g_side[0].u_ram1.u_macro/clk                542.0
+    u_lane3/u_store.g_side[1].u_ram0.u_macro/clk                537.2
+    u_lane3/u_store.g_side[1].u_ram1.u_macro/clk                541.2
+    earliest sink u_fifo2.stage1_data[1]/CLK 465.2
+    latest sink u_lane3/u_store.g_side[0].u_ram1.u_macro/clk 542.0
     figure       measured      limit result
-    skew             97.4     <= 100 pass
-    insertion       545.8     <= 595 pass
+    skew             76.7     <= 100 pass
+    insertion       542.0     <= 595 pass
     PASS
 
 FF
@@ -95,75 +97,75 @@ FF
     lane exceptions: 32 applied over 4 copies
     clk at ff, 36349 sinks, arrivals in ps
     lane          tap   first sink    last sink   spread    sinks
-    u_lane0     148.2        288.3        344.2     55.9     8496
-    u_lane1     135.5        275.5        331.4     56.0     8496
-    u_lane2     133.3        273.2        329.2     56.0     8496
-    u_lane3     150.6        290.5        346.5     56.0     8496
-    tap spread 17.3, from u_lane2 at 133.3 to u_lane3 at 150.6
+    u_lane0     155.7        296.3        336.6     40.3     8496
+    u_lane1     139.1        279.4        319.7     40.3     8496
+    u_lane2     140.4        280.7        321.0     40.3     8496
+    u_lane3     155.6        295.9        336.2     40.3     8496
+    tap spread 16.5, from u_lane1 at 139.1 to u_lane0 at 155.7
     level     flops flop      arrival  pin
-    top        2333 earliest    281.2  u_merger.skid_data[75]/CLK
-    top        2333 latest      303.8  u_fifo1.write_row[2]/CLK
-    u_lane0    8492 earliest    288.3  u_lane0/u_store.g_state[0].count[43]/CLK
-    u_lane0    8492 latest      340.6  u_lane0/u_requant.code1[0][6]/CLK
-    u_lane1    8492 earliest    275.5  u_lane1/u_store.g_state[0].count[43]/CLK
-    u_lane1    8492 latest      327.8  u_lane1/u_requant.code1[0][6]/CLK
-    u_lane2    8492 earliest    273.2  u_lane2/u_store.g_state[0].count[43]/CLK
-    u_lane2    8492 latest      325.6  u_lane2/u_requant.code1[0][6]/CLK
-    u_lane3    8492 earliest    290.5  u_lane3/u_store.g_state[0].count[43]/CLK
-    u_lane3    8492 latest      342.9  u_lane3/u_requant.code1[0][6]/CLK
+    top        2333 earliest    267.2  u_fifo2.stage1_data[1]/CLK
+    top        2333 latest      298.6  u_fifo3.write_data[61]/CLK
+    u_lane0    8492 earliest    296.3  u_lane0/u_store.g_state[0].count[40]/CLK
+    u_lane0    8492 latest      333.8  u_lane0/u_requant.code1[0][6]/CLK
+    u_lane1    8492 earliest    279.4  u_lane1/u_store.g_state[0].count[40]/CLK
+    u_lane1    8492 latest      316.9  u_lane1/u_requant.code1[0][6]/CLK
+    u_lane2    8492 earliest    280.7  u_lane2/u_store.g_state[0].count[40]/CLK
+    u_lane2    8492 latest      318.2  u_lane2/u_requant.code1[0][6]/CLK
+    u_lane3    8492 earliest    295.9  u_lane3/u_store.g_state[0].count[40]/CLK
+    u_lane3    8492 latest      333.4  u_lane3/u_requant.code1[0][6]/CLK
     SRAM clock pin                                            arrival
-    u_fifo0.g_sram[0].u_sram.u_macro/rclk                       286.0
-    u_fifo0.g_sram[0].u_sram.u_macro/wclk                       285.1
-    u_fifo0.g_sram[1].u_sram.u_macro/rclk                       284.5
-    u_fifo0.g_sram[1].u_sram.u_macro/wclk                       283.6
-    u_fifo0.g_sram[2].u_sram.u_macro/rclk                       288.3
-    u_fifo0.g_sram[2].u_sram.u_macro/wclk                       288.4
-    u_fifo0.g_sram[3].u_sram.u_macro/rclk                       286.8
-    u_fifo0.g_sram[3].u_sram.u_macro/wclk                       287.0
-    u_fifo1.g_sram[0].u_sram.u_macro/rclk                       295.2
-    u_fifo1.g_sram[0].u_sram.u_macro/wclk                       294.3
-    u_fifo1.g_sram[1].u_sram.u_macro/rclk                       292.2
-    u_fifo1.g_sram[1].u_sram.u_macro/wclk                       291.4
-    u_fifo1.g_sram[2].u_sram.u_macro/rclk                       303.0
-    u_fifo1.g_sram[2].u_sram.u_macro/wclk                       302.2
-    u_fifo1.g_sram[3].u_sram.u_macro/rclk                       305.7
-    u_fifo1.g_sram[3].u_sram.u_macro/wclk                       305.1
-    u_fifo2.g_sram[0].u_sram.u_macro/rclk                       272.5
-    u_fifo2.g_sram[0].u_sram.u_macro/wclk                       271.6
-    u_fifo2.g_sram[1].u_sram.u_macro/rclk                       271.9
-    u_fifo2.g_sram[1].u_sram.u_macro/wclk                       271.0
-    u_fifo2.g_sram[2].u_sram.u_macro/rclk                       275.3
-    u_fifo2.g_sram[2].u_sram.u_macro/wclk                       275.4
-    u_fifo2.g_sram[3].u_sram.u_macro/rclk                       274.6
-    u_fifo2.g_sram[3].u_sram.u_macro/wclk                       274.7
-    u_fifo3.g_sram[0].u_sram.u_macro/rclk                       274.7
-    u_fifo3.g_sram[0].u_sram.u_macro/wclk                       273.8
-    u_fifo3.g_sram[1].u_sram.u_macro/rclk                       273.6
-    u_fifo3.g_sram[1].u_sram.u_macro/wclk                       273.0
-    u_fifo3.g_sram[2].u_sram.u_macro/rclk                       277.0
-    u_fifo3.g_sram[2].u_sram.u_macro/wclk                       277.9
-    u_fifo3.g_sram[3].u_sram.u_macro/rclk                       276.2
-    u_fifo3.g_sram[3].u_sram.u_macro/wclk                       276.8
-    u_lane0/u_store.g_side[0].u_ram0.u_macro/clk                338.4
-    u_lane0/u_store.g_side[0].u_ram1.u_macro/clk                343.3
-    u_lane0/u_store.g_side[1].u_ram0.u_macro/clk                344.2
-    u_lane0/u_store.g_side[1].u_ram1.u_macro/clk                339.7
-    u_lane1/u_store.g_side[0].u_ram0.u_macro/clk                325.6
-    u_lane1/u_store.g_side[0].u_ram1.u_macro/clk                330.5
-    u_lane1/u_store.g_side[1].u_ram0.u_macro/clk                331.4
-    u_lane1/u_store.g_side[1].u_ram1.u_macro/clk                326.9
-    u_lane2/u_store.g_side[0].u_ram0.u_macro/clk                323.4
-    u_lane2/u_store.g_side[0].u_ram1.u_macro/clk                328.3
-    u_lane2/u_store.g_side[1].u_ram0.u_macro/clk                329.2
-    u_lane2/u_store.g_side[1].u_ram1.u_macro/clk                324.7
-    u_lane3/u_store.g_side[0].u_ram0.u_macro/clk                340.7
-    u_lane3/u_store.g_side[0].u_ram1.u_macro/clk                345.6
-    u_lane3/u_store.g_side[1].u_ram0.u_macro/clk                346.5
-    u_lane3/u_store.g_side[1].u_ram1.u_macro/clk                342.0
-    earliest sink u_fifo2.g_sram[1].u_sram.u_macro/wclk 271.0
-    latest sink u_lane3/u_store.g_side[1].u_ram0.u_macro/clk 346.5
+    u_fifo0.g_sram[0].u_sram.u_macro/rclk                       286.2
+    u_fifo0.g_sram[0].u_sram.u_macro/wclk                       285.2
+    u_fifo0.g_sram[1].u_sram.u_macro/rclk                       285.8
+    u_fifo0.g_sram[1].u_sram.u_macro/wclk                       284.8
+    u_fifo0.g_sram[2].u_sram.u_macro/rclk                       285.9
+    u_fifo0.g_sram[2].u_sram.u_macro/wclk                       286.8
+    u_fifo0.g_sram[3].u_sram.u_macro/rclk                       283.9
+    u_fifo0.g_sram[3].u_sram.u_macro/wclk                       284.9
+    u_fifo1.g_sram[0].u_sram.u_macro/rclk                       286.3
+    u_fifo1.g_sram[0].u_sram.u_macro/wclk                       285.4
+    u_fifo1.g_sram[1].u_sram.u_macro/rclk                       284.6
+    u_fifo1.g_sram[1].u_sram.u_macro/wclk                       284.0
+    u_fifo1.g_sram[2].u_sram.u_macro/rclk                       287.2
+    u_fifo1.g_sram[2].u_sram.u_macro/wclk                       287.1
+    u_fifo1.g_sram[3].u_sram.u_macro/rclk                       285.8
+    u_fifo1.g_sram[3].u_sram.u_macro/wclk                       285.7
+    u_fifo2.g_sram[0].u_sram.u_macro/rclk                       285.6
+    u_fifo2.g_sram[0].u_sram.u_macro/wclk                       284.7
+    u_fifo2.g_sram[1].u_sram.u_macro/rclk                       284.2
+    u_fifo2.g_sram[1].u_sram.u_macro/wclk                       283.3
+    u_fifo2.g_sram[2].u_sram.u_macro/rclk                       286.3
+    u_fifo2.g_sram[2].u_sram.u_macro/wclk                       287.2
+    u_fifo2.g_sram[3].u_sram.u_macro/rclk                       282.8
+    u_fifo2.g_sram[3].u_sram.u_macro/wclk                       283.5
+    u_fifo3.g_sram[0].u_sram.u_macro/rclk                       284.6
+    u_fifo3.g_sram[0].u_sram.u_macro/wclk                       284.7
+    u_fifo3.g_sram[1].u_sram.u_macro/rclk                       282.9
+    u_fifo3.g_sram[1].u_sram.u_macro/wclk                       283.6
+    u_fifo3.g_sram[2].u_sram.u_macro/rclk                       284.7
+    u_fifo3.g_sram[2].u_sram.u_macro/wclk                       284.8
+    u_fifo3.g_sram[3].u_sram.u_macro/rclk                       282.6
+    u_fifo3.g_sram[3].u_sram.u_macro/wclk                       283.3
+    u_lane0/u_store.g_side[0].u_ram0.u_macro/clk                329.9
+    u_lane0/u_store.g_side[0].u_ram1.u_macro/clk                336.3
+    u_lane0/u_store.g_side[1].u_ram0.u_macro/clk                333.6
+    u_lane0/u_store.g_side[1].u_ram1.u_macro/clk                336.6
+    u_lane1/u_store.g_side[0].u_ram0.u_macro/clk                313.0
+    u_lane1/u_store.g_side[0].u_ram1.u_macro/clk                319.4
+    u_lane1/u_store.g_side[1].u_ram0.u_macro/clk                316.8
+    u_lane1/u_store.g_side[1].u_ram1.u_macro/clk                319.7
+    u_lane2/u_store.g_side[0].u_ram0.u_macro/clk                314.3
+    u_lane2/u_store.g_side[0].u_ram1.u_macro/clk                320.7
+    u_lane2/u_store.g_side[1].u_ram0.u_macro/clk                318.1
+    u_lane2/u_store.g_side[1].u_ram1.u_macro/clk                321.0
+    u_lane3/u_store.g_side[0].u_ram0.u_macro/clk                329.4
+    u_lane3/u_store.g_side[0].u_ram1.u_macro/clk                335.9
+    u_lane3/u_store.g_side[1].u_ram0.u_macro/clk                333.2
+    u_lane3/u_store.g_side[1].u_ram1.u_macro/clk                336.2
+    earliest sink u_fifo2.stage1_data[1]/CLK 267.2
+    latest sink u_lane0/u_store.g_side[1].u_ram1.u_macro/clk 336.6
     figure       measured      limit result
-    skew             75.5     <= 100 pass
-    insertion       346.5     <= 595 pass
+    skew             69.4     <= 100 pass
+    insertion       336.6     <= 595 pass
     The limits bind at ss. Figures at ff are for information.
     PASS

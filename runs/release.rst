@@ -1,6 +1,250 @@
 Release runs
 ============
 
+Release 1.1
+-----------
+
+``make gds-lane views-lane-final`` ran in a clean clone of commit a3e075b
+with an empty build folder, at the pinned thread counts, beside the
+locked limits (run rel4-lane). Once it had ended, the same clone was
+brought to commit bf737eb, whose changes after a3e075b lie only in the
+top's flow and the pending list, and ``make signoff`` ran there: its
+stamps matched every lane stage, so it built none of them again, and it
+went on with the lane's sign-off (signoff-8) beside the top's stages
+(rel4-top), then the top's sign-off (signoff-top-11) beside the own
+checks. During the lane's detailed route and ECO, and the top's stages
+to the first minutes of its detailed route, the top trial below ran
+beside it at four to six threads, so those stage times are longer than
+they would be alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane stage (rel4-lane)
+     - Wall time (s)
+     - Result
+   * - synthesis
+     - 57
+     - synth.v identical to release 1.0's
+   * - floorplan, grid, global and detailed placement
+     - 15, 59, 205, 76
+     -
+   * - clock tree
+     - 581
+     - setup -9.7 ps at SS, hold +3.6 ps at FF, 932 hold buffers (70 on
+       scan inputs)
+   * - global route
+     - 714
+     - 6_grt.odb identical to grt-14's and rel3-lane's; setup -4.1 ps,
+       hold +1.4 ps, 1,250 hold buffers
+   * - detailed route
+     - 2,697
+     - setup -13.6 ps (TNS -195.6 ps), hold -0.4 ps, 0 routing
+       violations, as route-9
+   * - ECO
+     - 3,326
+     - setup -14.4 ps (TNS -21.4 ps), hold +7.3 ps, 9,432 um2 (51.1%),
+       1,297 hold buffers (106 on scan inputs, 52 on SRAM data), 0
+       routing violations
+   * - swap
+     - 200
+     - 72 cells from RVT to LVT on 27 paths, none back for hold: setup
+       +2.6 ps, hold +7.3 ps
+   * - final, views
+     - 35, 177
+     - port paths +36.4 ps at SS (``sync_drop``), +15.5 ps at FF
+       (``s_axis_tdata[111]``)
+
+The lane's sign-off (signoff-8) ended::
+
+    SIGNOFF PASS cmp_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +2.6 ps at SS (``u_input.head_data[27]`` into
+``u_requant.base1[1][11]``), hold +7.3 ps at FF, clock slew 55.0 ps at
+TT against 60 ps (``u_store.rd_data[127]/CLK``), IR drop 0.82% on VSS,
+power 41.4 mW, die 18,991 um2 and 46,618 cells.
+
+The top, stage by stage (rel4-top), worst setup at SS and hold at FF as
+the flow reads them (from the clock tree on with the lanes' arcs derated
+early to 0.85, so hold is not comparable with release 1.0's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top stage (rel4-top)
+     - Wall time (s)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Notes
+   * - synthesis to detailed placement
+     - 5, 11, 73, 97, 26
+     -
+     -
+     -
+   * - clock tree
+     - 354
+     - -7.8
+     - +6.8
+     - register files' goal 479.5 ps (the skew floor, 467.3 ps, plus
+       half a pad); 789 hold buffers
+   * - global route
+     - 344
+     - +35.0
+     - +9.8
+     - 228 hold buffers
+   * - detailed route
+     - 1,866
+     - +22.0
+     - +5.9
+     - 0 routing violations
+   * - tap balance
+     - 1,737
+     - -6.0
+     - -15.3
+     - taps 187.0 to 226.5 ps before, 225.7 to 235.0 ps after; register
+       files 448.5 ps earliest against a floor of 451.1 ps, so one pad
+       on their root (+32.7 ps)
+   * - ECO, one round
+     - 1,525
+     - +24.0
+     - +0.7
+     - 230 hold buffers (the register files' inputs, after their pad), 540
+       nets routed again, 0 routing violations
+   * - final
+     - 63
+     - +24.0
+     - +0.7
+     -
+
+The top's sign-off (signoff-top-11) ended::
+
+    SIGNOFF PASS waxwing_cmp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +24.0 ps at SS (``u_fifo0.g_sram[0]`` read data into
+``u_fifo2.complete_blocks[7]``), hold +0.7 ps at FF (``u_fifo2.write_data[62]``
+into the register file's ``wdata_in[62]``), the levels check on signoff-8's
+report, IR drop 1.66% on VDD, power 317.8 mW, clock slew 17.8 ps at TT at
+the top's own clock pins, 0 routing violations and DRC on 210 of the
+die's 1,050 windows. One control mutant survived (106, in
+``u_lane2.u_coder.rank``), 19 of 20 against the limit of 14.
+
+Own checks of the run, all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing
+     - func SS setup +2.6 ps (``u_lane0/u_requant.base1[1][11]/D``, the
+       lane's own path); func and shift FF hold +0.7 ps
+       (``u_fifo2.g_sram[2]`` ``wdata_in[62]``); func and shift SS hold
+       +26.0 ps; 740 lane input pins within the lane's own slew figure
+   * - Clock report
+     - flat skew 76.7 ps at SS and 69.4 ps at FF (limit 100 ps), from
+       ``u_fifo2.stage1_data[1]/CLK`` (465.2 ps) to lane 3's latest SRAM
+       clock pin (542.0 ps); insertion 542.0 ps (limit 595 ps); taps
+       234.0 to 243.2 ps; register file clock pins 481.7 to 488.3 ps
+   * - Lane pin slack
+     - scan inputs +28.0 ps at SS in ``func`` (``u_lane0/scan_in[2]``,
+       -32.9 ps in eco-top-9), +54.9 ps at FF; pixel stream +9.5 ps at FF
+       (``u_lane3/s_axis_tdata[11]``); every group positive
+   * - Partition checks
+     - lane utilization 51.1% against 52%; hold buffers lane 1.20%
+       (1,297), top 6.58% (1,247); no SLVT cell; channels 8.208 um
+   * - Scan shift, four-state simulation, hand-off views
+     - scan shift: 9,272 lane flops in 4 chains, 2,331 top flops on chain
+       16 with the 16 lane chains through the lane pins; no control
+       output unknown after reset; every hand-off view present, the
+       lane's 362 pins matching its netlist
+
+Stage times of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``build/flow/stage_times.txt`` of the clone, in minutes: lane
+synthesis to global route 28.5, detailed route 45.0, ECO 55.4, swap 3.3,
+final and views 3.5 (rel4-lane, 135.7 minutes in all, with the top trial
+beside it from its detailed route on); top synthesis to placement 3.5,
+clock tree 5.9, global route 5.7, detailed route 31.1, tap balance 29.0,
+ECO 25.4, final 1.1; the lane's sign-off 27.9 beside the top's stages;
+the top's sign-off 24.2 beside the own checks (flat timing 5.7, clock
+report 4.5, lane pin slack 14.6, partition checks 0.2, scan shift 3.0 and 0.5, four-state check and
+hand-off views 0.1). ``make signoff`` itself took 130 minutes, so the
+release took about 266 minutes (4 h 26 min) from the empty build folder,
+with the stop between the two commands.
+
+
+Top changes after the first attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three causes were read from the trial eco-top-9 and its own checks, and
+each change was taken through a top trial on eco-top-9's lane views in a
+build folder of its own (runs cts-top-8 to balance-top-9, from
+eco-top-9's placement, at four threads for the tree and global route and
+six for the rest; stopped after the tap balance so that the release run
+had the machine).
+
+- The ``scan_in[2]`` path. ``report_wire_length`` on eco-top-9's final
+  database put the three band segments from the port to lane 0 (118.8,
+  99.6 and 77.1 um) on M2 only, at 46 ohm/um in the kit's RC against 20
+  on M4 and 12 on M6. A region adjustment of M2 in the bands, at 0.8 and
+  at 1.0, moved none of them (global routes of eco-top-9's tree by hand).
+  ``global_route -resistance_aware`` put all three on M6, and every
+  global route of the top now uses it.
+- The flat FF hold into ``u_fifo2``. A views session on the lane of
+  eco-top-9 read lane 2's ``out_data[79]`` at 206.6 ps early and 237.6
+  ps late at FF; the view's one arc carries the late figure (233.3 ps at
+  the table's first load), and the top derated it early to 221.7 ps,
+  15 ps over flat timing. Over the lane's ``clk`` outputs the early
+  arrival was 0.848 to 0.875 of the late one at both corners
+  (``sync_hold`` 0.81). The top's flow now derates the lanes' arcs early
+  to 0.85 in its own timing, so that its hold repair sees about the early
+  arrival; the sign-off's SDC is unchanged.
+- The flat skew. Each FIFO's eight register file clock pins hung on one
+  buffer, and its two pairs stood up to 21 ps apart through that net's
+  routes (``u_fifo1``: 428.4 and 450.4 ps). Each pair now gets a buffer
+  of its own under the FIFO's buffer, and the register files are clocked
+  no earlier than a floor of 82 ps below the lanes' latest registers (the
+  latest tap plus the view's latest insertion, with 10 ps for the
+  difference that flat timing read and 8 ps of margin), in the clock
+  stage and the tap balance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Register file clock pins at SS (ps)
+     - eco-top-9 setup (ps)
+   * - clock tree (cts-top-8)
+     - -9.4
+     - +1.8
+     - 495.8 to 499.9 (estimates)
+     - -9.4
+   * - global route (grt-top-10)
+     - +34.8
+     - +10.0
+     - 487.0 to 491.0
+     - -20.1
+   * - detailed route (route-top-9)
+     - +19.8
+     - -0.3
+     - 462.8 earliest
+     - -43.4
+   * - tap balance (balance-top-9)
+     - +21.7
+     - +8.0
+     - 463.5 earliest, skew floor 454.1
+     - -22.0
+
+Hold in these runs is read with the lanes' arcs derated early to 0.85,
+so it is not comparable with eco-top-9's. At the tap balance the top's
+own reading of the flat insertion spans 440.2 to 529.4 ps (89.3 ps; flat
+timing reads the lanes' sinks later, so this is not the clock report's
+figure). The trial's ECO was stopped at its start, and no own check ran
+on it.
+
 Release 1.1, first attempt
 --------------------------
 
@@ -388,7 +632,7 @@ Own checks
        fF
    * - Clock report
      - pass: skew 97.4 ps, insertion 545.8 ps at SS; taps 225.8 to 230.6
-       ps; 75.5 ps and 346.5 ps at FF (*Clock report of release 1.0*)
+       ps; 75.5 ps and 346.5 ps at FF (release 1.0's clock report, whose record now holds release 1.1's)
    * - Partition checks
      - fail: lane utilization 52.1% (52.15%) against 52%; top hold
        buffers 7.80% (1,499) and lane 3.51% (3,902) pass; channels 8.208

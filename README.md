@@ -10,26 +10,27 @@ onto one 256-bit stream to the DMA engine. It is implemented on ASAP7 at
 1.0625 GHz (941 ps) in two levels: the hardened lane `cmp_lane`, placed
 four times, and the top `waxwing_cmp`.
 
-Release 1.0 is commit 0b995d1. It is **not signed off**, because one
-target of the specification is missed: the lane's utilization is 52.15%
-against 52%, and four attempts have not closed it. One `make signoff`
-from a clean clone of that commit with an empty build folder (the release
-1.0 run, record *Release runs*) ends with **SIGNOFF PASS** for the lane
-`cmp_lane` (signoff-5) and for the strip `waxwing_cmp` (signoff-top-9).
-Flat timing passes at SS and FF in both modes, the flat clock skew is
-97.4 ps against 100 ps, scan shift passes at both levels, the four-state
-check and the hand-off views pass, and the partition checks fail only on
-the lane's utilization. Later commits add only the lane pin slack
-report, documents and records.
+Release 1.1 is commit bf737eb, and it is **signed off**. The release
+1.1 run (record *Release runs*) built the lane in a clean clone of commit
+a3e075b with an empty build folder and then ran `make signoff` in the
+same clone at commit bf737eb, whose changes touch only the top's flow
+and the pending list, so it built no lane stage again. It ends with
+**SIGNOFF PASS** for the lane `cmp_lane` (signoff-8, 28 checks) and for
+the strip `waxwing_cmp` (signoff-top-11, 29 checks), and every own check
+passes: flat timing at SS and FF in both modes, the flat clock skew
+(76.7 ps against 100 ps), the lane's utilization (51.1% against 52%),
+the hold buffer shares, scan shift at both levels, the four-state check
+and the hand-off views. Later commits add only documents and records.
+Release 1.0 (commit 0b995d1) missed the lane's utilization, 52.15%.
 The RTL is frozen at commit 1508d8a.
 
 The sign-off is the installed `signoff` command, a tool that this project
-needs (see *Using the repository*). The one miss is listed below and in
-`signoff/pending`.
+needs (see *Using the repository*). `signoff/pending` lists no open
+item.
 
 ![Routed top, M6 and M7](runs/top_final.png)
 
-The routed strip (release 1.0 run, rel2-top on rel2-lane): 696.4 x 146.9
+The routed strip (release 1.1 run, rel4-top on rel4-lane): 696.4 x 146.9
 um, lanes 0 to 3 from west to east with the register files of the top
 region in the middle. The outer lanes' buses cross the inner lanes on M6
 (orange), and M7 carries the grid's straps off the lanes. `make
@@ -39,89 +40,60 @@ the floorplan document (*Waxwing-CMP floorplan*).
 ## Targets and results
 
 Figures come from the runs named in the table (*Runs*, in runs/), all of
-them from the release 1.0 run: rel2-lane and its sign-off signoff-5,
-whose databases are identical to those of eco-4 and signoff-3, and
-rel2-top and its sign-off signoff-top-9. The flat figures come from the
+them from the release 1.1 run: rel4-lane and its sign-off signoff-8, and
+rel4-top and its sign-off signoff-top-11. The flat figures come from the
 own checks of that run. Paths through the SRAMs rest on their
 typical-only model, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | lane +3.8 ps; top +18.6 ps; flat +3.8 ps | signoff-5, signoff-top-9, rel2-top |
-| Hold at FF, 8 ps uncertainty | WNS >= 0 | lane +0.6 ps; top +8.4 ps; flat +1.9 ps (func), +3.5 ps (shift) | signoff-5, signoff-top-9, rel2-top |
+| Main clock at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | lane +2.6 ps; top +24.0 ps; flat +2.6 ps | signoff-8, signoff-top-11, rel4-top |
+| Hold at FF, 8 ps uncertainty | WNS >= 0 | lane +7.3 ps; top +0.7 ps; flat +0.7 ps (func and shift) | signoff-8, signoff-top-11, rel4-top |
 | Input stalls in the workload | 0 | 0 | bench `workload` |
 | Pixels per cycle, four lanes | >= 31.6 | 32.00 | bench `workload` |
-| Skew, flat, SRAM pins included | <= 100 ps | 97.4 ps at SS; lane alone 70.5 ps | rel2-top, signoff-5 |
-| Insertion delay | <= 595 ps | 545.8 ps at SS at a lane 3 SRAM clock pin | rel2-top |
-| Clock slew at TT | <= 60 ps | lane 43.8 ps; top 18.5 ps (the top's own clock pins, lanes as views) | signoff-5, signoff-top-9 |
-| Partition utilization | 52% | lane 52.15% (every instance but fillers over the core) | rel2-lane |
-| Channels between partitions | <= 10 um | 8.208 um between lanes 0 and 1 and between lanes 2 and 3 | rel2-top |
-| Strip shape | about 5:1 | 696.384 x 146.88 um (102,285 um2), 4.7:1 | rel2-top |
-| Lane die (goal 19,000 um2) | | 137.376 x 138.24 um (18,991 um2) | rel2-lane |
-| Cells | 26,000 a lane, 11,000 top | lane 54,306 in synthesis, 55,800 placed; top 7,846 in synthesis, 12,306 placed | signoff-5, signoff-top-9 |
-| SLVT share | <= 25% of cells | 0% (no SLVT cell is used) | rel2-lane, rel2-top |
-| Hold buffers | < 10% of cell area | lane 3.51% (3,902 buffers); top 7.80% (1,499 buffers) | rel2-lane, rel2-top |
-| Static IR drop | 1% lane, 2% top | lane 0.86%; top 1.67% | signoff-5, signoff-top-9 |
-| Power on the workload | | 41.5 mW a lane; 318.4 mW for the strip | signoff-5, signoff-top-9 |
-| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | signoff-5, `make test` |
-| Mutants caught | 26 of 30, 14 of 20 | lane 29/30 and 20/20; top 30/30 and 19/20 | signoff-5, signoff-top-9 |
-| DRC, LVS | clean | clean at both levels (the top's deck on 210 of 1,050 windows) | signoff-5, signoff-top-9 |
-| Lane pin slew and load, in the top | views' limits | every lane pin within its limit | signoff-top-9, rel2-top |
+| Skew, flat, SRAM pins included | <= 100 ps | 76.7 ps at SS, 69.4 ps at FF; lane alone 56.5 ps | rel4-top, signoff-8 |
+| Insertion delay | <= 595 ps | 542.0 ps at SS at a lane 3 SRAM clock pin | rel4-top |
+| Clock slew at TT | <= 60 ps | lane 55.0 ps; top 17.8 ps (the top's own clock pins, lanes as views) | signoff-8, signoff-top-11 |
+| Partition utilization | 52% | lane 51.1% (cells, taps and macros over the core) | rel4-lane |
+| Channels between partitions | <= 10 um | 8.208 um between lanes 0 and 1 and between lanes 2 and 3 | rel4-top |
+| Strip shape | about 5:1 | 696.384 x 146.88 um (102,285 um2), 4.7:1 | rel4-top |
+| Lane die (goal 19,000 um2) | | 137.376 x 138.24 um (18,991 um2) | rel4-lane |
+| Cells | 26,000 a lane, 11,000 top | lane 54,306 in synthesis, 53,166 placed; top 7,846 in synthesis, 11,896 placed | signoff-8, signoff-top-11 |
+| SLVT share | <= 25% of cells | 0% (no SLVT cell is used) | rel4-lane, rel4-top |
+| Hold buffers | < 10% of cell area | lane 1.20% (1,297 buffers); top 6.58% (1,247 buffers) | rel4-lane, rel4-top |
+| Static IR drop | 1% lane, 2% top | lane 0.82%; top 1.66% | signoff-8, signoff-top-11 |
+| Power on the workload | | 41.4 mW a lane; 317.8 mW for the strip | signoff-8, signoff-top-11 |
+| Coverage, lines and branches | >= 90% | 100% and 100% at both levels | signoff-8, signoff-top-11 |
+| Mutants caught | 26 of 30, 14 of 20 | lane 29/30 and 20/20; top 30/30 and 19/20 | signoff-8, signoff-top-11 |
+| DRC, LVS | clean | clean at both levels (the top's deck on 210 of 1,050 windows) | signoff-8, signoff-top-11 |
+| Lane pin slew and load, in the top | views' limits | every lane pin within its limit (highest load 2.82 fF at FF on `u_lane2/out_data[63]`) | signoff-top-11 |
 
-## Own checks and the open item
+## Own checks
 
-The own checks ran as steps of the release 1.0 run's `make signoff`, on
+The own checks ran as steps of the release 1.1 run's `make signoff`, on
 its final databases.
 
 | Check | Result | Run |
 |---|---|---|
-| Scan shift, lane (final netlist) | pass: 9,272 scan flops in 4 chains | rel2-lane |
-| Scan shift, top (final netlist, stand-in lanes) | pass: chain 16 of 2,331 flops, chains 0 to 15 through the lane pins | rel2-top |
+| Scan shift, lane (final netlist) | pass: 9,272 scan flops in 4 chains | rel4-lane |
+| Scan shift, top (final netlist, stand-in lanes) | pass: chain 16 of 2,331 flops, chains 0 to 15 through the lane pins | rel4-top |
 | Four-state simulation (Icarus) | pass: no control output unknown after reset | RTL |
-| Hand-off views | pass: every view present, lane pins match the netlist | rel2-top, rel2-lane |
-| Clock report | pass: flat skew 97.4 ps, insertion 545.8 ps at SS; taps 225.8 to 230.6 ps (record *Clock report of release 1.0*) | rel2-top, rel2-lane |
-| Flat timing | pass: func SS setup +3.8 ps, func FF hold +1.9 ps, shift FF hold +3.5 ps; slew behind every lane input within the lane's own figure, every lane output within 5 fF | rel2-top, rel2-lane |
-| Partition checks | fail: lane utilization 52.15% against 52%; top hold buffers 7.80% pass | rel2-lane, rel2-top |
-| Clock-path slew | no script: no SDC limits clock-path slew; the flow holds the lane's tree to 60 ps and reports it at SS, TT and FF | |
+| Hand-off views | pass: every view present, lane pins match the netlist | rel4-top, rel4-lane |
+| Clock report | pass: flat skew 76.7 ps, insertion 542.0 ps at SS; taps 234.0 to 243.2 ps (record *Clock report of release 1.1*) | rel4-top, rel4-lane |
+| Flat timing | pass: func SS setup +2.6 ps, func and shift FF hold +0.7 ps; slew behind every lane input within the lane's own figure, every lane output within 5 fF | rel4-top, rel4-lane |
+| Partition checks | pass: lane utilization 51.1% against 52%; hold buffers lane 1.20%, top 6.58% | rel4-lane, rel4-top |
+| Clock-path slew | no script: no SDC limits clock-path slew; the flow builds the lane's tree to a 60 ps target and reports its worst pin at SS, TT and FF (73.2, 55.0 and 46.2 ps at `u_store.rd_data[127]/CLK` in rel4-lane), and the sign-off's clock slew at TT is in the table above | |
 
-The open item stands in `signoff/pending` with its figure, and its
-attempts are recorded in *Lane closure runs*:
-
-- The lane's utilization, 52.15% against 52%. A core one grid step wider
-  (eco-4) was taken back by more hold buffers, SRAM clock feeds above the
-  leaves saved 26 um2 at global route (grt-9) but were not taken through
-  routing, a trial that allows the hold
-  cell `HB1xp67` ended at 51.65% after its ECO (eco-6) but with setup
-  -12.6 ps at SS, so it is not in the flow, and HB4xp67 in the clock
-  stage made the lane larger (cts-10). The outline goal of 19,000 um2
-  leaves no further grid step.
-
-Since release 1.0 the lane's clock stage orders the scan chains again on
-the built tree, before its first hold repair (record *Scan order on the
-clock tree*), and takes out a delay buffer of the tree builder that
-twelve of the sixteen active-table gates passed and the other four did
-not. A first release 1.1 attempt on that flow (commit 4f8f810, run
-rel3-lane, record *Release runs*) reproduced the trials to global route
-and ended the lane's ECO at 9,432 um2, 51.1% of the core, with hold +4.4
-ps at FF but setup -15.8 ps at SS: the ECO's route of every net from its
-guides read its repaired paths 31 ps worse than its repair did. Its views
-session then stopped on a port path (-2.1 ps at SS from `rst_n`).
-
-A swap stage now takes those misses after the ECO, by swapping logic
-cells on the failing paths from RVT to LVT in place, which changes no
-wire. On rel3-lane's ECO (run swap-2) setup became +2.1 ps at SS with
-hold +4.4 ps at FF, and the views passed. Its sign-off (signoff-7) passes
-setup and hold but fails the routing check on one short at an SRAM pin
-that both routing stages left (net9460 at the east edge of
-`u_store.g_side[0].u_ram0`); the route stage now blocks M5 over a strip
-inside each SRAM's pin edge, which has not yet been taken through an ECO
-and sign-off. The top, built on that lane in the same trial (run
-eco-top-9), misses setup on the path from the top's `scan_in[2]` to lane
-0 (-27.8 ps after its ECO; -22.0 ps at the tap balance against +64.5 ps
-on release 1.0), and its own checks read flat FF hold -5.5 ps into the
-top's FIFO registers from lane 2 and a flat skew of 108.3 ps against 100
-ps. So release 1.0 stands, and each of these misses is in
-`signoff/pending`.
+Weak points that stay: the top's flat hold is +0.7 ps at FF on a
+register file's data input, the lane's setup +2.6 ps at SS, and the
+lane's clock slew at TT 55.0 ps against 60 ps. The lane's timing views
+give each output one arc, its late arrival, so the top's own reading of
+hold on the lanes' outputs is optimistic by up to 15 ps at FF; the top's
+flow derates those arcs early to 0.85 for its own repair, and flat
+timing is the check of record (record *Release runs*, Top changes after
+the first attempt). One control mutant of the top (106, in
+`u_lane2.u_coder.rank`) survives the locked bench, 19 of 20 against the
+limit of 14.
 
 ## RTL freeze
 
@@ -157,10 +129,14 @@ pins these counts, so a command line cannot change them, and a stage
 repeats exactly at its count. Each stage's wall time is added to
 `build/flow/stage_times.txt`.
 
-Release 1.0 is rebuilt by `make signoff` in a clean clone of commit
-0b995d1 with an empty build folder. Its Makefile pins 8 threads for the
-routing stages of both levels, and at that count the run reproduces the
-release 1.0 databases (record *Release runs*).
+Release 1.1 is rebuilt by `make signoff` in a clean clone of commit
+bf737eb or later with an empty build folder, which runs the lane's
+stages and then the rest in one command; the release run made the same
+stages in two commands (lane at a3e075b, the rest at bf737eb), and the
+lane's inputs are the same in both commits. A whole run took about 4 h
+26 min on this machine's 15 cores. Release 1.0 is rebuilt the same way
+from commit 0b995d1, whose Makefile pins 8 threads for the routing
+stages of both levels (record *Release runs*).
 
 ## Hand-off views
 
