@@ -9,17 +9,24 @@ lanes, the output stream and the clock leave and enter at the centre of
 the south edge, and the configuration ring runs from the west edge to the
 east edge.
 
-These notes describe release 1.0 (commit 0b995d1), which is **not signed
-off** because the lane misses the specification's utilization of 52%.
-Every figure below names the run that gave it (*Runs*). All of them come
-from the release 1.0 run, one ``make signoff`` from a clean clone, unless
-a row says otherwise. The lane's final database is rel2-lane (the same
-files as eco-4), and its sign-off signoff-5 ends in SIGNOFF PASS. The
-strip's final database is rel2-top, built on that lane, and its sign-off
-signoff-top-9 ends in SIGNOFF PASS. Flat figures come from both levels'
-netlists and the stitched SPEF of rel2-top with rel2-lane. Pin positions
-were read from the strip's final database. The miss that the release
-leaves open is listed at the end.
+These notes describe release 1.1 (commit bf737eb), which is **signed
+off**. Every figure below names the run that gave it (*Runs*). All of them
+come from the release 1.1 run unless a row says otherwise. That run built
+the lane with ``make gds-lane views-lane-final`` in a clean clone of
+commit a3e075b and then ran ``make signoff`` in the same clone at commit
+bf737eb, whose changes touch only the top's flow and the pending list, so
+no lane stage was built again (*Release runs*, section Release 1.1). The
+lane's final database is rel4-lane, and its sign-off signoff-8 ends in
+SIGNOFF PASS with 28 checks passed. The strip's final database is
+rel4-top, built on that lane, and its sign-off signoff-top-11 ends in
+SIGNOFF PASS with 29 checks passed. Every own check of the run passes,
+and no item is pending. Flat figures come from both levels' netlists and
+the stitched SPEF of rel4-top with rel4-lane. Pin positions were read
+from the strip's final database of rel4-top.
+
+Release 1.0 (commit 0b995d1) was not signed off, because its lane missed
+the specification's utilization of 52% with 52.15%. The lane of release
+1.1 fills 51.1% of its core (rel4-lane).
 
 Outline and orientation
 -----------------------
@@ -62,7 +69,7 @@ the origin must fall on a multiple of 0.064 um of the chip's own grid.
 Pins
 ----
 
-Coordinates are pin centres along the edge, read from rel2-top.
+Coordinates are pin centres along the edge, read from rel4-top.
 
 .. list-table::
    :header-rows: 1
@@ -159,15 +166,15 @@ Routing layers
    * - Lane
      - M2 to M5
      - M4 to M5
-     - M2 70.3, M3 126.1, M4 83.3, M5 30.7
+     - M2 71.0, M3 122.4, M4 87.3, M5 30.8
      - rails on M1 and M2, M5 straps (the lane's pins)
-     - signoff-5
+     - signoff-8
    * - Strip
      - M2 to M7
      - M4 to M7, trunk at double spacing
-     - M2 57.5, M3 61.2, M4 23.0, M5 28.9, M6 69.6, M7 13.1
+     - M2 48.2, M3 54.3, M4 20.6, M5 23.7, M6 78.5, M7 17.9
      - rails, M5 to M7 straps off the lanes, M8 and M9 mesh
-     - signoff-top-9
+     - signoff-top-11
 
 Both sign-off runs found no signal net above the level's top layer. Over
 the lanes, M6 and M7 carry the buses of lanes 0 and 3, the clock wires to
@@ -220,38 +227,41 @@ for the strip from its M9 pins to the lanes' pins.
      - VSS
      - Limit
      - Run
-   * - Lane (41.5 mW)
+   * - Lane (41.4 mW)
      - 0.32% (2.23 mV)
-     - 0.86% (6.00 mV)
+     - 0.82% (5.71 mV)
      - 1%
-     - signoff-5
-   * - Strip (318.4 mW)
-     - 1.67% (11.7 mV), at ``u_lane0``
-     - 1.47% (10.3 mV), at ``clk_fifo3_buffer``
+     - signoff-8
+   * - Strip (317.8 mW)
+     - 1.66% (11.6 mV), at ``u_lane0``
+     - 1.17% (8.18 mV), at ``u_lane3``
      - 2%
-     - signoff-top-9
+     - signoff-top-11
 
 The strip's drop analysis draws each lane's current at the middle of the
 lane's supply pins. On VDD the worst point of the strip is that of
-lane 0, and the four lanes read 11.5 to 11.7 mV. On VSS the worst point is
-the clock buffer of FIFO 3's register files in the top region, and the
-lanes read 7.8 to 8.2 mV. Adding the two levels' worst figures gives 1.99%
-on VDD and 2.33% on VSS, within the 3% of the specification. This is a
-bound, not a measurement at one point. The SRAMs have only the power that
-their Liberty and the sign-off's per-macro figures give, so both drops
-are estimates.
+lane 0, and the four lanes read 11.5 to 11.6 mV. On VSS the worst point is
+that of lane 3, and the four lanes read 7.8 to 8.2 mV. In the top region
+itself the worst points are the clock buffers of a register file pair, of
+FIFO 1 on VDD (5.90 mV) and of FIFO 3 on VSS (7.05 mV). We read these
+point figures from the voltage files of signoff-top-11. Adding the two
+levels' worst figures gives 1.98% on each rail, within the 3% of the
+specification. This is a bound, not a measurement at one point. The SRAMs
+have only the power that their Liberty and the sign-off's per-macro
+figures give, so both drops are estimates.
 
 Clock
 -----
 
 ``clk`` enters at the south centre (x 385.936) and drives a root buffer
 in the top region, one repeater at each edge of the top region for the
-lane taps, the top's register tree and the register files' branch. A
-``BUFx12`` tap stands beside each lane's ``clk`` pin. Every port budget
-counts from the mean clock arrival at the strip's registers, not from the
-pin, so the chip's tree must treat the strip's ``clk`` pin as a sink with
-the insertion below and balance its own registers that exchange data
-with the strip against it.
+lane taps, the top's register tree and the register files' branch. In
+that branch each FIFO has a buffer of its own, which drives one buffer
+for each of its two register file pairs. A ``BUFx12`` tap stands beside
+each lane's ``clk`` pin. Every port budget counts from the mean clock
+arrival at the strip's registers, not from the pin, so the chip's tree
+must treat the strip's ``clk`` pin as a sink with the insertion below and
+balance its own registers that exchange data with the strip against it.
 
 .. list-table::
    :header-rows: 1
@@ -261,48 +271,58 @@ with the strip against it.
      - FF
      - Run
    * - Mean arrival at the port registers, which the port budgets count from
-     - 469.5 ps (13.4 ps at most from it)
-     - 271.9 ps (TT 343.8 ps)
-     - signoff-top-9
+     - 468.3 ps (8.8 ps at most from it)
+     - 272.8 ps (TT 343.8 ps)
+     - signoff-top-11
    * - Lane taps ``u_lane0`` to ``u_lane3``
-     - 227.6, 230.0, 225.8, 230.6 ps
-     - 148.2, 135.5, 133.3, 150.6 ps
-     - rel2-top with rel2-lane
+     - 236.8, 234.7, 234.0, 243.2 ps
+     - 155.7, 139.1, 140.4, 155.6 ps
+     - rel4-top with rel4-lane
    * - Register files
-     - 448.4 to 481.4 ps
-     - 271.0 to 305.7 ps
-     - rel2-top with rel2-lane
+     - 481.7 to 487.7 ps
+     - 282.6 to 287.2 ps
+     - rel4-top with rel4-lane
    * - Top flip-flops
-     - 482.3 to 526.1 ps
-     - 281.2 to 303.8 ps
-     - rel2-top with rel2-lane
+     - 465.2 to 514.5 ps
+     - 267.2 to 298.6 ps
+     - rel4-top with rel4-lane
    * - Lane flip-flops and SRAMs
-     - 464.7 to 545.8 ps
-     - 273.2 to 346.5 ps
-     - rel2-top with rel2-lane
+     - 472.9 to 542.0 ps
+     - 279.4 to 336.6 ps
+     - rel4-top with rel4-lane
    * - Flat insertion, earliest to latest
-     - 448.4 to 545.8 ps (limit 595 ps)
-     - 271.0 to 346.5 ps
-     - rel2-top with rel2-lane
+     - 465.2 to 542.0 ps (limit 595 ps)
+     - 267.2 to 336.6 ps
+     - rel4-top with rel4-lane
    * - Flat skew
-     - 97.4 ps (limit 100 ps)
-     - 75.5 ps
-     - rel2-top with rel2-lane
+     - 76.7 ps (limit 100 ps)
+     - 69.4 ps
+     - rel4-top with rel4-lane
+   * - Wire on the ``clk`` net from the pin to the root buffer
+     - 13.1 fF
+     -
+     - rel4-top
    * - Load on the ``clk`` pin, with the SDC's ``BUFx4`` driver
      - about 13.6 fF (11.4 fF of wire), 73.1 ps slew at the root buffer
      -
-     - eco-top-7, whose tap balance database is the same file as rel2-top's
+     - eco-top-7, release 1.0 (its tap balance database is the same file
+       as rel2-top's)
+
+The load on the ``clk`` pin and the slew at the root buffer were read
+only in release 1.0 and not again in release 1.1. The wire on that net is
+13.1 fF in the parasitics of rel4-top against 11.4 fF in eco-top-7, so
+the release 1.0 figures understate the load that the chip's driver sees.
 
 The skew inside the strip is the strip's own concern and is charged to
-its port budgets. It stands at 97.4 ps against 100 ps, from a register
-file clock pin of FIFO 2 (448.4 ps) to an SRAM clock pin of lane 3
-(545.8 ps).
+its port budgets. It stands at 76.7 ps against 100 ps, from a top
+flip-flop of FIFO 2 (``u_fifo2.stage1_data[1]``, 465.2 ps) to an SRAM
+clock pin of lane 3 (542.0 ps).
 
 ``ring_clk`` enters on the west edge and is balanced only to the four
 lanes' ring pins. It reaches a root buffer at the north centre through
 an entry buffer and one repeater, and a branch buffer on each side feeds
 a ``BUFx12`` tap beside each lane's ``ring_clk`` pin. The figures below
-come from the top's final clock report of rel2-top, with the lanes' own
+come from the top's final clock report of rel4-top, with the lanes' own
 insertion taken from their timing view.
 
 .. list-table::
@@ -313,17 +333,17 @@ insertion taken from their timing view.
      - FF
      - Run
    * - Lane taps
-     - 480.0 to 484.5 ps
-     - 341.1 to 345.2 ps
-     - rel2-top
+     - 421.4 to 426.3 ps
+     - 290.3 to 294.8 ps
+     - rel4-top
    * - Lane ring registers
-     - 663.4 to 697.2 ps
-     - 451.2 to 471.8 ps
-     - rel2-top
+     - 607.7 to 642.2 ps
+     - 402.2 to 422.8 ps
+     - rel4-top
    * - Ring reset synchronizer of the top (2 flip-flops)
-     - 799.7 ps
-     - 443.1 ps
-     - rel2-top
+     - 792.8 ps
+     - 437.2 ps
+     - rel4-top
 
 ``ring_clk`` is asynchronous to ``clk`` and is not timed against it. In
 shift both clocks run at 10 ns.
@@ -407,23 +427,23 @@ the top's own flip-flops. The synchronizer stages are in no chain. Every
      - ``clk``
      - 2,830 each
      - true
-     - rel2-lane
+     - rel4-lane
    * - 3 of each lane
      - ``scan_in``/``scan_out`` 3, 7, 11, 15
      - ``ring_clk``
      - 782 each
      - true
-     - rel2-lane
+     - rel4-lane
    * - 16
      - ``scan_in[16]``/``scan_out[16]``
      - ``clk``
      - 2,331
      - inverted
-     - rel2-top
+     - rel4-top
 
 Shift runs with ``scan_en`` = 1 and both clocks at 10 ns. The longest
 chain takes 2,830 cycles (28.3 us) to load. The shift simulations passed
-on the final netlists of rel2-lane and rel2-top. The top's run used stand-in
+on the final netlists of rel4-lane and rel4-top. The top's run used stand-in
 lanes for the lanes' chains. Capture was not simulated.
 
 Port budgets and boundary assumptions
@@ -485,66 +505,30 @@ minimum delay is 0 ps.
      -
      - both
 
-The strip's sign-off (signoff-top-9) meets setup and hold in both modes
+The strip's sign-off (signoff-top-11) meets setup and hold in both modes
 with these budgets, on the strip's own parasitics and the lanes' timing
-views: the worst setup slack is +18.6 ps at SS and the worst hold slack
-+8.4 ps at FF. Flat timing on both levels' netlists and parasitics
-(rel2-top with rel2-lane) passes in both modes at both corners, with +3.8 ps
-of setup at SS and +1.9 ps of hold at FF in ``func`` and +3.5 ps of hold
-at FF in ``shift``. The lanes' own budgets follow from these and are
-derived in *Waxwing-CMP budgets*, which also gives the flat slack at each
-lane pin group.
+views. Its worst setup slack is +24.0 ps at SS, from a register file of
+FIFO 0 into ``u_fifo2.complete_blocks[7]``, and its worst hold slack is
++0.7 ps at FF, into the data input ``wdata_in[62]`` of a register file of
+FIFO 2. Flat timing on both levels' netlists and parasitics (rel4-top
+with rel4-lane) passes in both modes at both corners. In ``func`` it
+reads +2.6 ps of setup at SS, on a path inside lane 0, and +0.7 ps of
+hold at FF, at the same register file input. In ``shift`` it reads
++0.7 ps of hold at FF, and hold at SS is +26.0 ps in both modes. The
+lanes' own budgets follow from these and are derived in *Waxwing-CMP
+budgets*, which also gives the flat slack at each lane pin group.
 
-Open miss
----------
+The lanes' timing views give each lane output one arc, which carries its
+late arrival only. Hold read through the views at the lane outputs is
+therefore optimistic, by up to about 15 ps at FF. The top's flow derates
+the lanes' arcs early to 0.85 for its own hold repair, and the sign-off
+reads the views as given, so flat timing is the check of record for hold
+at the lane pins. The same optimism applies wherever the chip times the
+strip's netlist with the lane views on a path from a lane output, for
+example the scan outputs in ``shift``.
 
-One target of the specification is missed, and it stands in
-``signoff/pending`` with its figure.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-     - Limit
-     - Run
-   * - Lane utilization
-     - 52.15%, after four attempts that are recorded in *Runs*: a core
-       one grid step wider (eco-4), SRAM clock feeds above the leaves
-       (grt-9), the hold cell ``HB1xp67`` (eco-6, 51.65% but setup -12.6
-       ps at SS, so not in the flow), and the delay cell ``HB4xp67`` in
-       the clock stage (cts-10, larger). The outline goal of 19,000 um2
-       leaves no further grid step
-     - 52%
-     - rel2-lane
-
-These misses of earlier builds are closed:
-
-- Strip electrical check: twice a ``BUFx2`` that the ECO's own repair
-  inserted drove a net of 140 um across an inner lane and read over 340
-  ps of slew at SS against 320 ps (eco-top-7 and the first release run).
-  The ECO keeps ``BUFx2`` out of that repair, and signoff-top-9 finds no
-  pin over its limit.
-- Lane setup at SS, lane data slew at SS and lane clock slew at TT:
-  signoff-5 passes on rel2-lane, with +3.8 ps of setup and 43.8 ps of
-  clock slew at TT against 60 ps.
-- Strip static drop: M5 and M7 straps at half the pitch in the top
-  region, 1.67% and 1.47% in signoff-top-9.
-- Flat setup at ``scan_in[1]`` into lane 0: a ``BUFx4`` beside every lane
-  pin whose top net reaches more than 15 um (310 pins) and setup repair
-  with a 35 ps margin at global route and in the ECO. Flat setup at SS
-  is +3.8 ps (rel2-top with rel2-lane).
-- Flat skew: 97.4 ps (rel2-top with rel2-lane), with the register files'
-  clock 45 ps ahead of the top's registers and the lane taps padded on
-  the routed strip.
-- Early reset registers of lanes 0 and 3: every lane's reset registers
-  stand 1.3 to 4.5 um from its reset pins, which they reach 84.0 to
-  144.0 ps after the lane's mean clock arrival, against 200 ps
-  (rel2-top).
-- ``ring_clk`` slew at the lanes' pins: the ``BUFx12`` tap beside each
-  pin. Lane ring output loads over 5 fF: the ``BUFx4`` beside each lane
-  pin. The electrical check of signoff-top-9 passes every lane pin.
-- The top's hold buffers over 10% of its cell area: the clock stage's
-  first hold repair uses the delay cell ``HB4xp67`` (1,040 of the top's
-  1,499 hold buffers), and hold buffers are 7.80% of the top's cell area
-  (rel2-top).
+The electrical check of signoff-top-11 finds no pin over its limit, the
+lane pins included. The highest load on a lane output is 2.82 fF at FF
+(``u_lane2/out_data[63]``) against the 5 fF that the lane's views allow,
+and the highest slew at a lane input is 24.6 ps at SS (``u_lane0/clk``)
+against the 30 ps that the lane's SS view allows.

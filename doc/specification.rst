@@ -382,18 +382,19 @@ measured counts are:
      - Placed (final database)
    * - ``cmp_lane``, each of four
      - 26,000
-     - 54,306 (synth-3)
-     - 55,128 (eco-3)
+     - 54,306 (rel4-lane)
+     - 53,166 (rel4-lane)
    * - ``waxwing_cmp``, lanes left out
      - 11,000
-     - 7,846 (signoff-top-4)
-     - 12,077 (eco-top-3)
+     - 7,846 (signoff-top-11)
+     - 11,896 (rel4-top)
 
-Counts are standard cells, without the SRAMs and register files. The
-synthesized counts include ABC's buffers, and the top's is the netlist that
-signoff-top-4 reads. The placed counts are the logic cells of the final
-database, as the partition checks count them, so they include the clock
-tree and the hold buffers (3,342 in the lane, 2,010 at the top).
+Counts are standard cells, without the SRAMs and register files, from
+the release 1.1 run. The synthesized counts include ABC's buffers, and
+the top's is the netlist that signoff-top-11 reads. The placed counts are
+the logic cells of the final database, as the partition checks count
+them, so they include the clock tree and the hold buffers (1,297 in the
+lane, 1,247 at the top).
 
 The lane is about twice its estimate. Synthesized one by one at a coder
 width of 4, on the RTL of the first synthesis (record *Synthesis*, Lane),

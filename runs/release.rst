@@ -55,6 +55,14 @@ they would be alone.
      - port paths +36.4 ps at SS (``sync_drop``), +15.5 ps at FF
        (``s_axis_tdata[111]``)
 
+Hold buffers by the pin they end on, as the stages count them: 932 after
+the clock tree (70 on scan inputs, 52 on SRAM data, 810 on other logic),
+1,250 after global route (105, 52, 1,093) and 1,297 after the ECO (106,
+52, 1,139), against eco-4's 3,902 (2,530 on scan inputs). Between scan
+steps the ECO's database holds 114 hold buffers (8.3 um2) and 89 other
+cells (7.6 um2). The lane's cells, taps and macros come to 51.1% of the
+core against the specification's 52%.
+
 The lane's sign-off (signoff-8) ended::
 
     SIGNOFF PASS cmp_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -144,7 +152,7 @@ Own checks of the run, all passed:
      - flat skew 76.7 ps at SS and 69.4 ps at FF (limit 100 ps), from
        ``u_fifo2.stage1_data[1]/CLK`` (465.2 ps) to lane 3's latest SRAM
        clock pin (542.0 ps); insertion 542.0 ps (limit 595 ps); taps
-       234.0 to 243.2 ps; register file clock pins 481.7 to 488.3 ps
+       234.0 to 243.2 ps; register file clock pins 481.7 to 487.7 ps
    * - Lane pin slack
      - scan inputs +28.0 ps at SS in ``func`` (``u_lane0/scan_in[2]``,
        -32.9 ps in eco-top-9), +54.9 ps at FF; pixel stream +9.5 ps at FF
