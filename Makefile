@@ -1,4 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
+# The flow scripts read the platform from the environment.
+export FLOW_HOME
 # Python with KLayout's module, for the GDS writer and the pictures.
 PYTHON_EXE ?= /opt/eda/bin/python3
 KIT := $(FLOW_HOME)/platforms/asap7
