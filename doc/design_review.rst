@@ -189,8 +189,10 @@ way.
        clear, and plane 0 of the new frame is coded with a ``k`` that the
        decoder does not expect.
      - medium
-     - A start-of-frame block codes every plane with ``k`` = 0 and its
-       updates replace the sums instead of adding to them.
+     - When the coder takes a start-of-frame block, the sums and counts of
+       every plane are cleared and the updates of the previous frame still
+       in the pipeline are dropped, so the block codes every plane with
+       ``k`` = 0.
      - ``stats``; ``escape`` (frame ends)
    * - C3
      - The block bound claimed that ``10c + 1`` bits at ``k`` = 9 is the

@@ -356,7 +356,8 @@ two-stage synchronizer in its own clock at the top, and the SDC bounds the
 pin to its first stage by one ``clk`` period (941 ps) without an input
 delay, so the chip need not time the resets against a clock. The
 flip-flops behind them reset synchronously, so both clocks must run while
-a reset is low.
+a reset is low. Otherwise ``ring_clk`` may stop while no ring word is in
+flight and no commit is pending.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +377,8 @@ a reset is low.
      - 8 ``ring_clk`` cycles (32 ns)
      - clears the ring valid bits and the commit requests at once and the
        shadow tables two ring cycles later; the active tables keep their
-       values
+       values; the ring takes words again from the third ``ring_clk`` edge
+       after the pin rises, and a word that arrives earlier is lost
 
 ``rst_n`` reaches the logic through two synchronizer stages and two
 registered fan-out stages, so all lanes and the top leave reset in the

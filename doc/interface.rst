@@ -261,14 +261,18 @@ word on with ``hop`` decremented, so the target's word leaves with ``hop``
 = 7 and no later lane takes it. A word sent with ``hop`` = ``K`` reaches
 lane ``K``, and leaves the east pin with ``hop`` = ``K - 4`` modulo 8. Each
 lane adds one ``ring_clk`` cycle. The sender writes ``dropped``,
-``pending`` and ``done`` as 0. A word with ``op`` = 3 is passed on without
-effect.
+``pending`` and ``done`` as 0. The target lane sets ``done`` on every
+read, write and commit that it takes, dropped ones included. ``dropped``
+and ``pending`` give the state that the word found, so an accepted commit
+word leaves with ``pending`` = 0. A word with ``op`` = 3 is passed on with
+only its ``hop`` changed.
 
 Register map
 ~~~~~~~~~~~~
 
 Reads return the shadow copy. Writes and reads of unused addresses have no
-effect and read 0, and the word is still marked done.
+effect and read 0, and the word is still marked done. Bits outside the
+listed fields are ignored on a write and read 0.
 
 .. list-table::
    :header-rows: 1
@@ -296,8 +300,11 @@ effect and read 0, and the word is still marked done.
      - 0: commit pending, 1: waiting for frame synchronization,
        2: block in progress, 3: active tables at their defaults
 
-Status bits 1 to 3 come from the main domain through two-stage
-synchronizers, so a read shows them two to three ``ring_clk`` cycles late.
+A read returns the status as it stands after the ``ring_clk`` edge at
+which the target lane takes the word, and so does the ``pending`` flag of
+every word. Bits 1 to 3 pass two-stage synchronizers, so a read shows them
+as they were two to three ``ring_clk`` cycles before the edge at which the
+word leaves the lane.
 
 - Bit 1 is set from ``rst_n`` until the top starts the lane on its held
   start-of-frame beat (``sync_go``). A lane whose source has stopped holds
@@ -311,14 +318,16 @@ synchronizers, so a read shows them two to three ``ring_clk`` cycles late.
 Commit protocol
 ~~~~~~~~~~~~~~~
 
-A commit word raises the lane's request in the ring domain. The main
-domain sees the request through a two-stage synchronizer, copies the whole
-shadow (16 segments and the density threshold) into the active tables in
-one ``clk`` cycle between two input blocks, and raises the acknowledge. The
-ring domain sees the acknowledge through a two-stage synchronizer and
-lowers the request, and the main domain then lowers the acknowledge. The
-commit is pending from the commit word until the ring domain sees the
-acknowledge low. The first block whose first beat enters the requantizer
+A commit word raises the lane's request in the ring domain at the
+``ring_clk`` edge after the lane takes the word. The main domain sees the
+request through a two-stage synchronizer at the second ``clk`` edge after
+that, copies the whole shadow (16 segments and the density threshold) into
+the active tables in one ``clk`` cycle at the first block boundary from
+then on (between two input blocks, as section Where requests meet gives),
+and raises the acknowledge. The ring domain sees the acknowledge through a
+two-stage synchronizer and lowers the request, and the main domain then
+lowers the acknowledge. The commit is pending from the commit word until
+the ring domain sees the acknowledge low. The first block whose first beat enters the requantizer
 after the copy is the first coded under the new tables and carries
 ``new_tables``.
 

@@ -100,9 +100,11 @@ never sends a start of frame holds the other lanes until it does.
 A frame of the full detector is 131,072 beats per lane (1024 blocks). When
 ``tlast`` arrives on a beat other than the last of a block, the block is
 completed with fill pixels of code 0, which the lane generates itself
-while ``tready`` stays low. The block that holds the ``tlast`` beat is
-flagged as the end of the frame, and the block after it as the start of the
-next frame.
+while ``tready`` stays low. The lane can take one beat after the ``tlast``
+beat before ``tready`` falls, and that beat waits in its input buffer until
+the fill is done. The block that holds the ``tlast`` beat is flagged as the
+end of the frame, and the block after it as the start of the next frame.
+At most two taken beats wait between a lane's port and its requantizer.
 
 Requantizer
 ~~~~~~~~~~~
@@ -187,11 +189,10 @@ Each plane ``p`` has a run sum ``S[p]`` (16 bits) and a count ``N[p]``
 - ``k`` of plane ``p`` is computed only after the update from plane ``p``
   of the previous block has landed, so the result does not depend on
   stalls or on how quickly the planes in between were skipped.
-- A block flagged as the start of a frame codes every plane with ``k`` =
-  0, and each of its plane updates replaces ``S[p]`` and ``N[p]`` instead
-  of adding to them. This is the same as clearing the sums at the frame
-  start, but cannot be undone by a late update from the previous frame,
-  so every frame can be decoded alone.
+- When the coder takes a block flagged as the start of a frame,
+  ``S[p]`` and ``N[p]`` of every plane are cleared and no update of the
+  previous frame lands after that, so the block codes every plane with
+  ``k`` = 0 and every frame can be decoded alone.
 
 Zero and verbatim planes leave the statistics unchanged.
 
@@ -314,6 +315,9 @@ values. A request caught by the reset commits whole tables or none,
 because the shadow stays intact until the main side has seen the request
 fall. The minimum length of 8 ``ring_clk`` cycles covers the synchronizer,
 the two-cycle delay and the acknowledge falling on the main side.
+``ring_rst_n`` reaches the ring logic through its two-stage synchronizer,
+so the ring takes words again from the third ``ring_clk`` edge after the
+pin rises, and a word that arrives earlier is lost.
 
 Scan
 ----

@@ -263,9 +263,9 @@ Ring. Every word sent comes out on ``ring_out`` once and in order, with
 three words after an accepted commit find it pending, and words sent 60 ring
 cycles after it (16 with the sources paused) find it done. Read data follows
 the register map and the shadow that the generator keeps. Two fields are not
-checked, because the interface leaves them open: ``pending`` on the
-accepted commit word itself, and ``done`` on a no-operation word. Words that
-are inside the ring when its logic is reset may be lost. Status reads in the
+checked: ``pending`` on the accepted commit word itself, and ``done`` on a
+no-operation word. Words that are inside the ring when its logic is reset
+may be lost. Status reads in the
 case files check bit 0 and bits 15:4 only. Bits 3:1 cross from the main
 domain, so in the case runs their value depends on the phase of the two
 clocks, and they are checked in the status sequence instead.
